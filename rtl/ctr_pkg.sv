@@ -18,7 +18,7 @@ package ctr_pkg;
   // sample and symbol formats
   localparam int SAMPLE_W = 8;
   localparam int SYMBOL_W = 10;
-  localparam int TAG_W = 16;
+  localparam int TAG_W = 12;
 
   // loop-state layout, 16 words of 64 bits for each context
   localparam int STATE_WORD_W = 64;
@@ -29,13 +29,13 @@ package ctr_pkg;
   localparam int CSTATE_W = CSTATE_WORDS * STATE_WORD_W;
 
   // per-context configuration, moved to the engine in beats
-  localparam int CFG_BEAT_W = 16;
+  localparam int CFG_BEAT_W = 8;
   localparam int CFG_BEATS = 6;
   localparam int CFG_W = CFG_BEAT_W * CFG_BEATS;
 
   // per-burst status, moved to the top in beats
-  localparam int STS_BEAT_W = 16;
-  localparam int STS_BEATS = 4;
+  localparam int STS_BEAT_W = 8;
+  localparam int STS_BEATS = 8;
   localparam int STS_W = STS_BEAT_W * STS_BEATS;
 
   // frame-start message fields
@@ -48,5 +48,9 @@ package ctr_pkg;
   // TAP
   localparam int IR_W = 4;
   localparam logic [31:0] IDCODE_VALUE = 32'h1D4C_0C75;
+
+  // loop-state words held in the engine's shadow registers, the rest is zero
+  localparam int TSTATE_SAVED_WORDS = 3;
+  localparam int CSTATE_SAVED_WORDS = 4;
 
 endpackage
