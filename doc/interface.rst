@@ -1,0 +1,613 @@
+Davos-CTR interface
+===================
+
+Davos-CTR takes samples from the channelizer on four sample lanes, delivers
+derotated symbols to the header decoder on two symbol lanes, and takes one
+frame-start message per frame back from the header decoder. A host configures
+and reads the bank through a four-phase register port, and a board test
+controller reaches the memory BIST through an IEEE 1149.1 TAP.
+
+Every port but the resets and the test ports belongs to one of three
+asynchronous clocks: ``clk`` (137.5 MHz), ``reg_clk`` (27 MHz) and ``tck``
+(20 MHz). Inputs are sampled and outputs
+change on the rising edge of their clock, except ``tdo`` and ``tdo_en``, which
+change on the falling edge of ``tck``.
+
+Contexts are numbered 0 to ``4 * CONTEXTS - 1`` at the ports, 0 to 15 at
+the planned four contexts an engine. Context ``g`` is served by engine
+``g mod 4``.
+
+Ports
+-----
+
+.. list-table:: Core and test ports
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - 1 bypasses every reset synchronizer (scan test only)
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, also opens every clock gate
+   * - ``scan_in``
+     - in
+     - 20
+     - 
+     - scan chain inputs, bits 4e+3 to 4e for engine e, bits 19 to 16 for the top
+   * - ``scan_out``
+     - out
+     - 20
+     - 
+     - scan chain outputs, low until the chains are stitched in the layout
+
+Hold ``test_mode`` and ``scan_en`` low in normal operation.
+
+.. list-table:: Sample lane N (N = 0 to 3), clock ``clk``
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``smpN_valid``
+     - in
+     - 1
+     - a sample is offered
+   * - ``smpN_ready``
+     - out
+     - 1
+     - the lane accepts a sample in this cycle
+   * - ``smpN_i``, ``smpN_q``
+     - in
+     - 8 each
+     - sample, signed two's complement
+   * - ``smpN_ctx``
+     - in
+     - 4
+     - context of the sample
+
+.. list-table:: Symbol lane N (N = 0 and 1), clock ``clk``
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``symN_valid``
+     - out
+     - 1
+     - a symbol is offered
+   * - ``symN_ready``
+     - in
+     - 1
+     - the receiver takes the symbol in this cycle
+   * - ``symN_i``, ``symN_q``
+     - out
+     - 10 each
+     - derotated symbol, signed two's complement
+   * - ``symN_ctx``
+     - out
+     - 4
+     - context of the symbol
+   * - ``symN_sof``
+     - out
+     - 1
+     - first symbol of a PLHEADER, as predicted by the frame tracker
+   * - ``symN_pilot``
+     - out
+     - 1
+     - symbol of a pilot block
+
+.. list-table:: Frame-start message, clock ``clk``
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``frm_valid``
+     - in
+     - 1
+     - a message is offered
+   * - ``frm_ready``
+     - out
+     - 1
+     - the message is accepted in this cycle
+   * - ``frm_msg``
+     - in
+     - 12
+     - ``{ctx[3:0], modcod[4:0], short_frame, pilots, decoder_lock}``
+
+.. list-table:: Fields of ``frm_msg``
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:8
+     - ``ctx``
+     - context of the frame
+   * - 7:3
+     - ``modcod``
+     - DVB-S2 MODCOD, 1 to 11 QPSK, 12 to 17 8PSK, 18 to 23 16APSK, 24 to 28
+       32APSK (0 and 29 to 31 are dummy or reserved)
+   * - 2
+     - ``short_frame``
+     - 1 for a short FECFRAME
+   * - 1
+     - ``pilots``
+     - 1 when the frame carries pilot blocks
+   * - 0
+     - ``decoder_lock``
+     - 1 when the header decoder is locked
+
+.. list-table:: Register port, clock ``reg_clk``
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_clk``
+     - in
+     - 1
+     - register port clock
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register port reset, active low, asynchronous
+   * - ``reg_req``
+     - in
+     - 1
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - byte address, bits 1 and 0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is 1 after a read
+
+.. list-table:: TAP, clock ``tck``
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``tck``
+     - in
+     - 1
+     - test clock
+   * - ``trst_n``
+     - in
+     - 1
+     - TAP reset, active low, asynchronous
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - sampled on the rising edge of ``tck``
+   * - ``tdo``
+     - out
+     - 1
+     - changes on the falling edge of ``tck``
+   * - ``tdo_en``
+     - out
+     - 1
+     - 1 in Shift-IR and Shift-DR, changes on the falling edge of ``tck``
+
+Transfers
+---------
+
+Sample lanes, symbol lanes and the frame-start port move one item at every
+rising edge of ``clk`` at which both valid and ready are 1. Once the sender
+raises valid, it must hold valid and the data unchanged until the transfer.
+``smpN_ready`` and ``frm_ready`` come straight from flops and never depend on
+the valid of the same cycle. ``symN_valid`` and the symbol data come from the
+lane's output register, and a new symbol follows in the next cycle without a
+bubble.
+
+Sample lanes
+~~~~~~~~~~~~
+
+Each lane holds a queue of four samples for each engine. A lane accepts one
+sample a cycle, and ``smpN_ready`` is low in a cycle in which any of its four
+queues could be full. Each engine takes one sample a cycle from its four
+queues in round-robin order, and only for a context with room in the engine.
+The four lanes together keep pace with the four engines when contexts arrive
+in any order.
+
+You must send every sample of one context on one lane, because the top keeps
+the order of samples within a lane and not between lanes. Which lane a
+context uses is free, and several contexts may share a lane in any order.
+
+A sample whose context is disabled (``enable`` = 0 in its ``LOOP`` register)
+is accepted and dropped, and counted in ``SAMPLE_DROPS``. A sample with a
+context number of ``4 * CONTEXTS`` or above, which can occur only when the
+bank is built with fewer than four contexts an engine, is dropped and counted
+in the same way.
+
+Symbol lanes
+~~~~~~~~~~~~
+
+Symbol lane 0 carries the symbols of engines 0 and 1 (contexts with
+``g mod 4`` = 0 or 1), and symbol lane 1 those of engines 2 and 3. Each lane
+alternates between its two engines whenever both have a symbol ready. The
+symbols of one context always appear in order on their lane, and the order
+between contexts is free. You may hold ``symN_ready`` low for any time. The
+engines then stop once their symbol buffers are full, and the sample lanes
+close when the burst buffers fill in turn.
+
+Frame-start messages
+~~~~~~~~~~~~~~~~~~~~
+
+``frm_ready`` is 1 in every cycle outside reset, so a message never waits for
+a symbol to move. You must send the message of a frame after its PLHEADER has
+been decoded and before you accept the next symbol of the same context.
+
+The top counts the symbols of each context that are delivered on the symbol
+lanes (12 bits, modulo 4096) and tags each accepted message with the count of
+its context. A message accepted in the same cycle as a symbol of the same
+context is tagged with the count before that symbol. The count of every
+context restarts from zero after ``rst_n`` and after BIST, as the engines'
+symbol indices do.
+
+A message with a context number of ``4 * CONTEXTS`` or above is accepted,
+dropped and counted in ``MESSAGE_DROPS``. A message accepted during a BIST
+drain or run is discarded and not counted. The engine itself drops messages with ``decoder_lock`` = 0 or
+a dummy or reserved MODCOD.
+
+Register port
+~~~~~~~~~~~~~
+
+The port uses a four-phase handshake on ``reg_clk``:
+
+1. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   valid, and hold all four until ``reg_ack`` rises.
+2. ``reg_ack`` rises when the access is complete. After a read, ``reg_rdata``
+   is valid from then on and holds until the next read completes.
+3. You lower ``reg_req``.
+4. ``reg_ack`` falls at the first rising edge of ``reg_clk`` at which
+   ``reg_req`` is 0. You may raise ``reg_req`` for the next access from the
+   next cycle on.
+
+With ``clk`` running at 137.5 MHz, ``reg_ack`` rises no later than the sixth
+rising edge of ``reg_clk`` after the one at which ``reg_req`` is first
+sampled 1. A new request raised soon after the previous ``reg_ack`` fell waits
+inside the port until the previous handshake has returned to idle in ``clk``.
+Every access is a whole 32-bit word.
+
+A write to a register is complete in the register file when ``reg_ack`` rises.
+The engine reads a context's configuration once for each burst of that
+context, before the burst starts, and keeps it for the whole burst. A write
+to a context that an engine is serving therefore takes effect at the first
+burst of that context whose configuration is read after the write. ``LOOP``
+and ``FRAME`` are read together but written separately, so a burst can start
+between your two writes and use one new word and one old word. If both must
+change together, disable the context, write both words and enable it again.
+
+Register map
+------------
+
+Addresses are byte addresses. Unlisted addresses read as 0 and ignore writes.
+Writes to read-only registers are ignored, and unused bits read as 0. The
+configuration registers are cleared by ``reg_rst_n`` only, and every other
+register by ``rst_n``.
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x1D4C0C75, the same value as the TAP's IDCODE
+   * - 0x004
+     - ``CONTROL``
+     - W
+     - bit 0 is write-only: writing 1 clears ``SAMPLE_DROPS`` and
+       ``MESSAGE_DROPS``. Reads 0.
+   * - 0x008
+     - ``SAMPLE_DROPS``
+     - R
+     - samples dropped (context disabled or out of range), saturating at
+       0xFFFFFFFF
+   * - 0x00C
+     - ``MESSAGE_DROPS``
+     - R
+     - frame-start messages dropped (context out of range), saturating at
+       0xFFFFFFFF
+   * - 0x010
+     - ``BIST_STATUS``
+     - R
+     - Bits 15:0 hold the fail flags of the last completed run, bit
+       ``4e + m`` for macro ``m`` of engine ``e`` (0 and 1 burst buffers, 2
+       loop state, 3 symbol buffer). Bit 16 is done and bit 17 running.
+   * - 0x014
+     - ``MER_SUM``
+     - R
+     - error sum of the MER window closed by the last read of any context's
+       ``MER_COUNT``
+
+Context ``g`` (0 to 15) has eight words at ``0x400 + 0x20 * g``. The
+configuration fields are those of the engine's 48-bit configuration word.
+
+.. list-table:: Context registers, offset from ``0x400 + 0x20 * g``
+   :header-rows: 1
+   :widths: 10 18 14 58
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``LOOP``
+     - RW
+     - ``enable`` (bit 0), ``timing_kp_shift`` (4:1), ``timing_ki_shift``
+       (8:5), ``carrier_kp_shift`` (12:9), ``carrier_ki_shift`` (16:13),
+       ``carrier_kf_shift`` (20:17)
+   * - 0x04
+     - ``FRAME``
+     - RW
+     - ``scramble_x_start`` (17:0), ``lock_threshold`` (31:24)
+   * - 0x08
+     - ``LOCK``
+     - R
+     - From the context's last burst, carrier lock (bit 0), frame lock
+       (bit 1), modulation (5:4, 0 QPSK, 1 8PSK, 2 16APSK, 3 32APSK) and the
+       top 16 bits of the frequency integrator (31:16, signed).
+   * - 0x0C
+     - ``EVENTS``
+     - R, clear on read
+     - Bursts with a late message (7:0) and bursts in which a message
+       overwrote a pending one (15:8), each saturating at 255.
+   * - 0x10
+     - ``MER_COUNT``
+     - R, clear on read
+     - Symbols counted in the MER sum since the last read (15:0),
+       saturating at 65535.
+   * - 0x14 to 0x1C
+     - 
+     - 
+     - reserved, read 0
+
+All registers reset to 0. A context is therefore disabled after
+``reg_rst_n``, and its samples are dropped until you set ``enable``.
+
+A MER window of a context runs from one read of its ``MER_COUNT`` to the
+next. The read returns the window's symbol count, moves the window's error
+sum into ``MER_SUM`` and starts a new window, so read ``MER_COUNT`` and then
+``MER_SUM`` without reading another context's ``MER_COUNT`` in between. The
+error sum saturates at 0xFFFFFFFF and is in the units of the engine's burst
+status (squared error magnitude, LSB as in the reference model).
+
+The statistics are updated once for each burst, after its last symbol has
+been counted. A burst whose status arrives in the cycle in which you read
+``EVENTS`` or ``MER_COUNT`` belongs to the new window. BIST does not clear
+the statistics.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock, except ``trst_n``, which resets the TAP's
+flops directly. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - ``rst_n``
+     - 8 ``clk`` cycles, with ``clk`` running
+     - Every core flop resets asynchronously, and the length leaves a margin
+       of several cycles over the two-flop synchronizers of the top and the
+       engines, which must both see the reset.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles and 8 ``clk`` cycles, with both running
+     - The ``clk`` side of a handshake in flight returns to idle within
+       4 ``clk`` cycles and must do so before the port leaves reset.
+   * - ``trst_n``
+     - 1 ``tck`` period, ``tms`` = 1 while ``trst_n`` rises
+     - There is no synchronizer, so ``tms`` = 1 keeps the TAP in
+       Test-Logic-Reset at the first edges after release.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the engines, the lane queues, the symbol queues, the
+       delivered-symbol counts, the drop counters and the statistics. Every
+       context reacquires. Ends a BIST run. ``smpN_ready``, ``frm_ready`` and
+       ``symN_valid`` are 0 during the reset. ``smpN_ready`` and ``frm_ready``
+       rise at the third or fourth rising edge of ``clk`` after ``rst_n``
+       rises, and a transfer in the first cycle in which they are 1 is
+       taken. The configuration
+       registers keep their values.
+   * - ``reg_rst_n``
+     - Clears the register port and the configuration registers, so every
+       context is disabled. Ends a BIST run. An access in progress is
+       abandoned, and ``reg_ack`` is 0 during the reset even if it had
+       already risen. If ``reg_req`` is still 1 when the reset ends, the
+       request is made again as a new one.
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends a
+       BIST run.
+
+A register request whose access has not been made when ``rst_n`` falls
+stays pending. ``reg_ack`` stays 0 until the core has left reset and made the
+access, and then rises within six ``reg_clk`` cycles. An access made just
+before ``rst_n`` fell may still be acknowledged in the first two ``reg_clk``
+cycles of the reset. Either way ``reg_ack`` rises exactly once for the
+request, and a configuration write takes effect, because ``rst_n`` does not
+clear the configuration. A read of a register that ``rst_n`` clears returns
+either its value before the reset or its reset value.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with the 16-state controller and a 4-bit
+instruction register. It is reset by ``trst_n`` or by five rising edges of
+``tck`` with ``tms`` = 1. Capture-IR loads 0001. Shift registers shift from
+``tdi`` toward ``tdo``, least significant bit first.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - Instruction
+     - Code
+     - Data register
+     - Use
+   * - ``IDCODE``
+     - 0001
+     - 32 bits
+     - captures 0x1D4C0C75, selected in Test-Logic-Reset
+   * - ``RUNBIST``
+     - 0111
+     - 5 bits
+     - runs the memory BIST while the TAP is in Run-Test/Idle and captures
+       the result
+   * - ``BYPASS``
+     - 1111
+     - 1 bit
+     - captures 0, also selected by every unlisted code
+
+.. list-table:: RUNBIST result register
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bit
+     - Meaning
+   * - 0
+     - done: the last run completed
+   * - 4:1
+     - fail of engine 3 to 0 (bit ``e + 1`` for engine ``e``), valid when
+       bit 0 is 1
+
+To run BIST, load ``RUNBIST`` and go to Run-Test/Idle. The run starts each
+time the TAP enters Run-Test/Idle with ``RUNBIST`` loaded, and stays in
+progress while the TAP stays there:
+
+1. The sample lanes close. Samples in the top's queues, and any accepted in
+   the cycle in which the lanes close, are discarded without being counted.
+   Messages are accepted and discarded.
+2. Each engine finishes its burst and empties its symbol buffer onto the
+   symbol lanes. You must keep taking symbols, or the drain does not finish.
+3. March C- runs on all 16 macros.
+4. The lanes open again, the delivered-symbol counts restart from zero and
+   every context reacquires.
+
+Stay in Run-Test/Idle for at least 1,024 ``tck`` cycles (51.2 us), or poll
+``BIST_STATUS`` until bit 16 is 1. Then go through Select-DR-Scan to
+Capture-DR and shift out the five result bits. Leaving Run-Test/Idle earlier
+cuts the run short, and done stays 0. A run cut short during the drain still
+lets every engine finish its drain before the lanes open again. Returning to Run-Test/Idle with
+``RUNBIST`` still loaded starts a new run, so leave through Update-DR,
+Select-DR-Scan and Select-IR-Scan and load another instruction. A run is also
+ended cleanly by any of the three resets.
+
+``tdo`` and ``tdo_en`` change only after the falling edge of ``tck`` and are
+valid no later than 25 ns after it, so you sample them on the next rising
+edge. Drive ``tms`` and ``tdi`` on the falling edge, as the standard does.
+
+.. code-block:: text
+
+                  fall          rise          fall          rise
+                   |             |             |             |
+   tck      _______               _____________               ____
+                   |_____________|             |_____________|
+
+   tms, tdi  ------X======= A ===========------X======= B =======
+                                 ^ A sampled                 ^ B sampled
+
+   tdo       ------X=========== bit n =========X======= bit n+1 ===
+                   |<-- 25 ns -->|             |
+                   valid at most 25 ns after the falling edge,
+                   sampled by the board at the next rising edge
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - A frame-start message and a symbol of the same context in one cycle
+     - The message is tagged with the count before that symbol.
+   * - A register write to a context that an engine is serving
+     - The running burst keeps its configuration. The write takes effect at
+       the first burst whose configuration is read after it.
+   * - A configuration request from each of several engines in one cycle
+     - Each engine has its own answer path, so all are served at once.
+   * - Two or more lanes with samples for one engine
+     - The engine takes one sample a cycle in round-robin order over the
+       lanes. The order between lanes is free, and within a lane it is kept.
+   * - Two engines with symbols for one symbol lane
+     - The lane alternates between them, one symbol a cycle.
+   * - A status update and a read of ``EVENTS`` or ``MER_COUNT`` of the same
+       context in one cycle
+     - The read returns the counts before the update, and the update starts
+       the new window.
+   * - ``RUNBIST`` during traffic
+     - Handled as in TAP above. Symbols already made are delivered and not
+       counted for tags.
+   * - ``rst_n`` during a transfer
+     - Items in the top's queues and the engines are lost. A pending
+       register request completes after the reset.
+   * - ``reg_rst_n`` during a register access
+     - The access is abandoned and ``reg_ack`` is 0. A request still held
+       when the reset ends is made again.
+   * - ``trst_n`` or any other reset during BIST
+     - The run ends cleanly, done stays 0 and every context reacquires.
