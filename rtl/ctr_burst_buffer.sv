@@ -215,7 +215,7 @@ module ctr_burst_buffer
   assign sample_data = read_tag_pipe[1][0] ? word_data[31:16] : word_data[15:0];
 
   // queue samples for presentation
-  assign head_entry = queue[queue_head];
+  assign head_entry = (queue_head < 3'(QUEUE_DEPTH)) ? queue[queue_head] : '0;
   assign push = read_pending[1];
   assign pop = (queue_count != 3'd0) && !hold && (!head_entry[ENTRY_W-1] || first_allow);
   assign first_waiting = (queue_count != 3'd0) && head_entry[ENTRY_W-1];

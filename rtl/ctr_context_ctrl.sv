@@ -242,9 +242,13 @@ module ctr_context_ctrl
     end
   end
 
+  // Write each beat at a constant offset. Synthesis turns a part select at 8*cfg_count
+  // into a shift by a negative amount, which the simulator reads as out of range.
   always_ff @(posedge clk) begin
-    if (cfg_valid && cfg_wait) begin
-      cfg_word[8*cfg_count +: 8] <= cfg_data;
+    for (int beat = 0; beat < CFG_BEATS_ENGINE; beat++) begin
+      if (cfg_valid && cfg_wait && cfg_count == 3'(beat)) begin
+        cfg_word[8*beat +: 8] <= cfg_data;
+      end
     end
   end
 

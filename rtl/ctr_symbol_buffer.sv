@@ -105,7 +105,7 @@ module ctr_symbol_buffer
   end
 
   // queue entries for the pins
-  assign head_entry = queue[queue_head];
+  assign head_entry = (queue_head < 3'(QUEUE_DEPTH)) ? queue[queue_head] : '0;
   assign push = read_pending[1];
   assign pop = (queue_count != 3'd0) && sym_ready;
   assign empty = (stored == 9'd0) && (in_flight == 3'd0) && (queue_count == 3'd0) && !write_en && !sym_valid;
