@@ -1,0 +1,106 @@
+# Davos-CTR build
+
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+
+BUILD_DIR ?= $(CURDIR)/build
+PLATFORM_NAME := ihp-sg13g2
+
+# targets of the top-level flow and of CI
+-include $(wildcard flow/*/targets.mk)
+
+# continuous integration: each part adds its targets to CI_TARGETS
+.PHONY: ci
+ci:
+	test -n "$(strip $(CI_TARGETS))" || { echo "no CI targets are defined"; exit 1; }
+	for target in $(CI_TARGETS); do $(MAKE) $$target || exit 1; done
+
+# ctr_engine partition
+ENGINE_WORK ?= $(BUILD_DIR)/ctr_engine
+ENGINE_CONFIG := $(CURDIR)/flow/ctr_engine/config.mk
+ENGINE_RESULTS = $(ENGINE_WORK)/results/$(PLATFORM_NAME)/ctr_engine/base
+ENGINE_REPORTS = $(ENGINE_WORK)/reports/$(PLATFORM_NAME)/ctr_engine/base
+ENGINE_LOGS = $(ENGINE_WORK)/logs/$(PLATFORM_NAME)/ctr_engine/base
+ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA_MAKEFILE) \
+    DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) $(FLOW_TOOLS) \
+    -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: ctr_engine-synth ctr_engine-floorplan ctr_engine-place ctr_engine-cts ctr_engine-route \
+    ctr_engine-finish ctr_engine-views ctr_engine-check ctr_engine-ir ctr_engine-def ctr_engine-picture \
+    ctr_engine-early ci-engine ctr_engine-clean
+
+# Synthesis always runs again, and the stages after it follow.
+ctr_engine-synth:
+	$(ENGINE_FLOW) do-synthesis
+
+$(ENGINE_RESULTS)/1_2_yosys.v:
+	$(ENGINE_FLOW) do-synthesis
+
+ctr_engine-floorplan: $(ENGINE_RESULTS)/1_2_yosys.v
+	$(ENGINE_FLOW) floorplan
+
+ctr_engine-place: $(ENGINE_RESULTS)/1_2_yosys.v
+	$(ENGINE_FLOW) place
+
+ctr_engine-cts: $(ENGINE_RESULTS)/1_2_yosys.v
+	$(ENGINE_FLOW) cts
+
+ctr_engine-route: $(ENGINE_RESULTS)/1_2_yosys.v
+	$(ENGINE_FLOW) route
+
+ctr_engine-finish: $(ENGINE_RESULTS)/1_2_yosys.v
+	$(ENGINE_FLOW) finish
+
+# views for the top: abstract, Liberty at each corner, netlist, parasitics and constraints
+ctr_engine-views: ctr_engine-finish
+	mkdir -p $(ENGINE_WORK)/views
+	grep -v set_driving_cell constraints/ctr_engine/ctr_engine.sdc > $(ENGINE_WORK)/views/ctr_engine.views.sdc
+	for corner in slow typ fast; do \
+	    ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_VIEWS=$(ENGINE_WORK)/views ENGINE_CORNER=$$corner \
+	    ENGINE_VIEW_SDC=$(ENGINE_WORK)/views/ctr_engine.views.sdc \
+	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(CURDIR)/flow/ctr_engine/views.tcl RUN_LOG_SUFFIX=_$$corner || exit 1; \
+	done
+
+# static supply drop of the final layout at the typical corner
+ctr_engine-ir:
+	ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_VIEWS=$(ENGINE_WORK)/views ENGINE_VIEW_SDC=$(ENGINE_WORK)/views/ctr_engine.views.sdc \
+	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(CURDIR)/flow/ctr_engine/ir.tcl
+
+# checks of the placed engine against its floorplan and scan targets, then its constraints in each mode
+ENGINE_CHECKED ?= $(ENGINE_RESULTS)/3_place.odb
+ctr_engine-check:
+	ENGINE_ODB=$(ENGINE_CHECKED) ENGINE_CHECK_LAYOUT=1 SIGNOFF_MODE=func \
+	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_SUFFIX=_func
+	for mode in shift bist; do \
+	    ENGINE_ODB=$(ENGINE_CHECKED) ENGINE_CHECK_LAYOUT=0 SIGNOFF_MODE=$$mode \
+	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_SUFFIX=_$$mode || exit 1; \
+	done
+
+# layouts as DEF for sign-off, which reads no database of the router's
+ctr_engine-def:
+	ODB_FILE=$(ENGINE_RESULTS)/3_place.odb DEF_FILE=$(ENGINE_WORK)/placed.def \
+	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_placed
+	test ! -f $(ENGINE_RESULTS)/6_final.odb || ODB_FILE=$(ENGINE_RESULTS)/6_final.odb DEF_FILE=$(ENGINE_WORK)/final.def \
+	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_final
+
+# pictures of the placed and the final engine
+ctr_engine-picture: ctr_engine-def
+	for stage in placed final; do \
+	    test ! -f $(ENGINE_WORK)/$$stage.def || QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_WORK)/$$stage.def \
+	    PICTURE_FILE=$(ENGINE_WORK)/$$stage.png PICTURE_RESOLUTION=1.5 \
+	    $(ENGINE_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_$$stage || exit 1; \
+	done
+
+# constraints and taps of the placed engine, held to the locked limits
+ctr_engine-early: ctr_engine-def
+	signoff run signoff/ctr_engine.toml --early $(ENGINE_WORK)/placed.def
+
+# synthesis and placement of the engine, failing on the checks
+ci-engine:
+	$(MAKE) ctr_engine-synth
+	$(MAKE) ctr_engine-place
+	$(MAKE) ctr_engine-check
+
+ctr_engine-clean:
+	rm -rf $(ENGINE_WORK)

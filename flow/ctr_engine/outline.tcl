@@ -1,0 +1,45 @@
+# ctr_engine outline
+
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {ceil($::env(ENGINE_CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(ENGINE_CORE_MARGIN) / $row_height) * $row_height}]
+set width [expr {ceil($::env(ENGINE_CORE_WIDTH) / $site_width) * $site_width}]
+
+# sum the macros by master
+set macro_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+
+# size the height from the cell area, or take the first estimate
+if {$::env(ENGINE_CELL_AREA) ne ""} {
+    # Decap and spares count as cells, on top of the growth from scan, tree and repair.
+    set extra [expr {1 + $::env(ENGINE_DECAP_SHARE) + $::env(ENGINE_SPARE_SHARE)}]
+    set cells [expr {$::env(ENGINE_CELL_AREA) * $::env(ENGINE_GROWTH) * $extra}]
+    set height [expr {($cells + $macro_area) / $::env(ENGINE_UTILIZATION) / $width}]
+} else {
+    set cells [expr {$::env(ENGINE_UTILIZATION) * $width * $::env(ENGINE_CORE_HEIGHT) - $macro_area}]
+    set height $::env(ENGINE_CORE_HEIGHT)
+}
+set height [expr {ceil($height / $row_height) * $row_height}]
+
+set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set die [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
+set ::env(CORE_AREA) [lmap value $core {format %.2f $value}]
+set ::env(DIE_AREA) [lmap value $die {format %.2f $value}]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+# report the outline
+set report [open $::env(REPORTS_DIR)/outline.txt w]
+puts $report "core_area_um $::env(CORE_AREA)"
+puts $report "die_area_um $::env(DIE_AREA)"
+puts $report "macro_area_um2 [format %.0f $macro_area]"
+puts $report "cell_budget_um2 [format %.0f $cells]"
+puts $report "target_utilization $::env(ENGINE_UTILIZATION)"
+close $report
+puts "Outline: core $::env(CORE_AREA), die $::env(DIE_AREA), macros [format %.0f $macro_area] um2"

@@ -1,0 +1,7 @@
+# ctr_engine decap
+
+source $::env(ENGINE_FLOW_SCRIPTS)/decap.tcl
+
+# add decap ahead of detailed routing, where the kit's rule M1.b stays clean
+insert_decap_share $::env(ENGINE_DECAP_SHARE) 0.05 {sg13g2_decap_8 sg13g2_decap_4} $::env(REPORTS_DIR)/decap.txt
+global_connect

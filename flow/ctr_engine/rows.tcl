@@ -1,0 +1,5 @@
+# ctr_engine rows
+
+# Cut the rows around the macros with the placement halo, since the kit has no end caps or taps.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 10
