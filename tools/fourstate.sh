@@ -1,0 +1,137 @@
+#!/usr/bin/env bash
+# Four-state reset check
+set -euo pipefail
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+mkdir -p "${1:?scratch folder}"
+work=$(realpath "$1")
+netlist=${2:-}
+threads=4
+cd "$repo"
+
+# read the minimum reset lengths
+# The interface document gives them in its table of minimum reset lengths. Without it the check falls back to
+# 16 clk cycles, 4 reg_clk cycles and one tck period.
+read -r rst_cycles reg_rst_cycles reg_rst_core_cycles trst_periods source < <(python3 - doc/interface.rst <<'EOF'
+import re, sys
+try:
+    text = open(sys.argv[1]).read()
+except OSError:
+    text = ""
+text = text[text.find("Minimum reset lengths"):] if "Minimum reset lengths" in text else ""
+def low_time(port):
+    match = re.search(r"\*\s+-\s+``" + port + r"``\s*\n\s+-\s+([^\n]*)", text)
+    return match.group(1) if match else ""
+core = re.search(r"(\d+)\s+``clk``\s+cycles", low_time("rst_n"))
+port = low_time("reg_rst_n")
+port_reg = re.search(r"(\d+)\s+``reg_clk``\s+cycles", port)
+port_core = re.search(r"(\d+)\s+``clk``\s+cycles", port)
+tap = re.search(r"(\d+)\s+``tck``\s+period", low_time("trst_n"))
+if core and port_reg and tap:
+    print(core.group(1), port_reg.group(1), port_core.group(1) if port_core else 0, tap.group(1), "document")
+else:
+    print(16, 4, 0, 1, "default")
+EOF
+)
+if [ "$source" = document ]; then
+    echo "fourstate: reset lengths from the interface document"
+else
+    echo "fourstate: no reset lengths in doc/interface.rst, using the defaults"
+fi
+echo "fourstate: rst_n $rst_cycles clk, reg_rst_n $reg_rst_cycles reg_clk and $reg_rst_core_cycles clk, trst_n $trst_periods tck"
+plusargs=(+rst_cycles=$rst_cycles +reg_rst_cycles=$reg_rst_cycles +reg_rst_core_cycles=$reg_rst_core_cycles
+          +trst_periods=$trst_periods)
+
+# kit models
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+mapfile -t macros < <(python3 -c "import json,sys; [print(m) for m in json.load(open(sys.argv[1]))['macros']]" design.json)
+memories=("$kit"/sg13g2_sram/verilog/*_core_behavioral_bm_bist*.v)
+for macro in "${macros[@]}"; do
+    memories+=("$kit/sg13g2_sram/verilog/$macro.v")
+done
+
+# sources of the top, with or without the engine's RTL
+mapfile -t top_files < <(python3 -c "import json,sys; [print(f) for f in json.load(open(sys.argv[1]))['files']]" design.json)
+mapfile -t engine_files < <(python3 -c "import json,sys; [print(f) for f in json.load(open(sys.argv[1]))['files']]" designs/ctr_engine.json)
+common=(rtl/ctr_pkg.sv rtl/ctr_sync.sv rtl/ctr_clock_gate.sv)
+
+write_list() {
+    local list=$1 bench=$2 engine=$3
+    {
+        echo "--timescale 1ns/1ps"
+        echo "+define+FUNCTIONAL"
+        echo "-nospecify"
+        printf '%s\n' "${cells[@]}" "${memories[@]}"
+        for file in "${top_files[@]}"; do
+            if [ "$engine" = rtl ] || [[ " ${common[*]} " == *" $file "* ]] || [[ " ${engine_files[*]} " != *" $file "* ]]; then
+                echo "$repo/$file"
+            fi
+        done
+        [ "$engine" = rtl ] || echo "$engine"
+        echo "$bench"
+    } > "$list"
+}
+
+# run one configuration, passing on the bench's PASS line and exit 0
+simulate() {
+    local name=$1 list=$2
+    local log=$work/$name.log
+    local status=0
+    echo "fourstate: $name"
+    poppy sim -f "$list" --top tb --seed 1 --threads $threads --build-threads $threads "${plusargs[@]}" \
+        > "$log" 2>&1 || status=$?
+    grep -E '^(fourstate|X at|PASS|FAIL)|Error|error' "$log" | head -40 | sed 's/^/    /'
+    if [ $status -eq 0 ] && grep -q '^PASS fourstate' "$log"; then
+        return 0
+    fi
+    echo "fourstate: $name ended with exit $status (log $log)"
+    return 1
+}
+
+failed=0
+
+# check that the bench sees an x-driven input
+# A scratch copy of the bench drives sym0_ready and sym1_ready to x during traffic and must report an
+# unknown output, so that a bench which cannot see one never passes. In the RTL an x on smp0_valid,
+# frm_valid, smp0_ctx or reg_req reaches no control output, because the units test them in if statements,
+# which take x as false.
+python3 - tests/fourstate/fourstate_tb.sv "$work/fourstate_tb_xinput.sv" <<'EOF'
+import sys
+source, target = sys.argv[1:]
+text = open(source).read()
+text = text.replace("sym_ready <= ($urandom % 8 == 0) ? 2'b00 : 2'b11;", "sym_ready <= 2'bxx;")
+open(target, "w").write(text)
+EOF
+if cmp -s tests/fourstate/fourstate_tb.sv "$work/fourstate_tb_xinput.sv"; then
+    echo "fourstate: FAIL, the x-driven copy of the bench could not be made"
+    failed=1
+else
+    write_list "$work/xinput.f" "$work/fourstate_tb_xinput.sv" rtl
+    if simulate xinput "$work/xinput.f" > "$work/xinput.summary" || ! grep -q '^X at' "$work/xinput.log"; then
+        cat "$work/xinput.summary"
+        echo "fourstate: FAIL, the bench did not report an unknown output with symN_ready driven to x"
+        failed=1
+    else
+        sed -n '1p;/X at/{p;q}' "$work/xinput.summary"
+        echo "fourstate: the bench fails with symN_ready driven to x, as it must"
+    fi
+fi
+
+# check the RTL
+write_list "$work/rtl.f" "$repo/tests/fourstate/fourstate_tb.sv" rtl
+simulate rtl "$work/rtl.f" || failed=1
+
+# check the synthesized engines inside the RTL top
+if [ -n "$netlist" ] && [ -f "$netlist" ]; then
+    write_list "$work/netlist.f" "$repo/tests/fourstate/fourstate_tb.sv" "$(realpath "$netlist")"
+    simulate netlist "$work/netlist.f" || failed=1
+else
+    echo "fourstate: no synthesized engine netlist${netlist:+ at $netlist}, gate-level run left out"
+fi
+
+if [ $failed -ne 0 ]; then
+    echo "fourstate: FAIL"
+    exit 1
+fi
+echo "fourstate: PASS"
