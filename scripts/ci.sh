@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# CI sequence
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# keep tool state out of the caller's home
+if [ -z "${HOME:-}" ] || [ ! -d "$HOME" ] || [ ! -w "$HOME" ]; then
+    export HOME=$(mktemp -d)
+fi
+
+# A fresh clone has no build link, so build is then a plain folder.
+mkdir -p build/ci/logs
+logs=build/ci/logs
+threads=4
+passed=0
+failed=0
+summary=()
+start_all=$SECONDS
+
+# run one step, log it whole and show its end
+step() {
+    local name=$1
+    shift
+    local log=$logs/$name.log
+    local began=$SECONDS
+    local status=0
+    echo
+    echo "=== $name: started $(date -u +%H:%M:%S)"
+    "$@" > "$log" 2>&1 || status=$?
+    local wall=$((SECONDS - began))
+    tail -n 25 "$log" | sed 's/^/    /'
+    if [ $status -eq 0 ]; then
+        passed=$((passed + 1))
+        summary+=("PASS  $name  ${wall} s")
+        echo "=== $name: PASS in ${wall} s"
+    else
+        failed=$((failed + 1))
+        summary+=("FAIL  $name  ${wall} s")
+        echo "=== $name: FAIL (exit $status) in ${wall} s, log $log"
+    fi
+}
+
+# pass a sign-off run only on a partial or open verdict with exit 0
+signoff_run() {
+    local config=$1
+    shift
+    if [ ! -f "$config" ]; then
+        echo "missing: $config, the sign-off configuration of this design"
+        return 1
+    fi
+    local output
+    output=$(mktemp)
+    local status=0
+    signoff run "$config" "$@" > "$output" 2>&1 || status=$?
+    cat "$output"
+    local verdict
+    verdict=$(grep -o '^SIGNOFF [A-Z]*' "$output" | tail -n 1)
+    rm -f "$output"
+    if [ $status -ne 0 ]; then
+        echo "sign-off exit $status"
+        return 1
+    fi
+    case $verdict in
+        "SIGNOFF PARTIAL" | "SIGNOFF OPEN") return 0 ;;
+        *) echo "verdict '$verdict' is neither SIGNOFF PARTIAL nor SIGNOFF OPEN"; return 1 ;;
+    esac
+}
+
+# synthesize the top, which needs the engine's views
+top_netlist() {
+    if ! grep -q '^davos_ctr-synth:' flow/davos_ctr/targets.mk 2>/dev/null; then
+        echo "missing: make target davos_ctr-synth in flow/davos_ctr/targets.mk"
+        return 1
+    fi
+    make --no-print-directory ctr_engine-views || { echo "the engine's views could not be built"; return 1; }
+    make --no-print-directory davos_ctr-synth || return 1
+    local netlist
+    netlist=$(make --no-print-directory -s ci-top-netlist)
+    if [ ! -f "$netlist" ]; then
+        echo "missing: the top's synthesized netlist $netlist"
+        return 1
+    fi
+    echo "top netlist: $netlist"
+}
+
+# sign off the top early on its synthesized netlist
+top_early() {
+    local netlist
+    netlist=$(make --no-print-directory -s ci-top-netlist)
+    if [ ! -f "$netlist" ]; then
+        echo "missing: the top's synthesized netlist $netlist"
+        return 1
+    fi
+    signoff_run signoff/davos_ctr.toml --early "${netlist#$PWD/}" --out build/ci/davos_ctr-early
+}
+
+# function checks of both levels
+step ctr_engine-function signoff_run signoff/ctr_engine.toml \
+    --only lock,design,bench,mutants --out build/ci/ctr_engine-function -j $threads
+step davos_ctr-function signoff_run signoff/davos_ctr.toml \
+    --only lock,design,bench,mutants --out build/ci/davos_ctr-function -j $threads
+
+# synthesis and placement of the engine
+step ctr_engine-flow make --no-print-directory ci-engine
+
+# equivalence of the engine's last netlist
+step ctr_engine-equivalence make --no-print-directory eqcheck-engine
+
+# early sign-off of the placed engine and the synthesized top
+step ctr_engine-def make --no-print-directory ctr_engine-def
+step ctr_engine-early signoff_run signoff/ctr_engine.toml \
+    --early build/ctr_engine/placed.def --out build/ci/ctr_engine-early
+step davos_ctr-synth top_netlist
+step davos_ctr-early top_early
+
+# four-state reset check
+step fourstate make --no-print-directory fourstate
+
+echo
+echo "=== summary, $((SECONDS - start_all)) s in all"
+printf '    %s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
