@@ -52,7 +52,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=switch",
+      "+test=alternate",
+      "+test=rate_offset",
+      "+test=vcm",
+      "+test=scramble",
+      "+test=stall +seed=2",
+      "+test=reset +seed=3",
+      "+test=bist +seed=4",
+      "+test=missed",
+      "+test=messages"
     ]
   },
   "spec": "doc/plan.rst",

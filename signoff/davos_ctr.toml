@@ -1,0 +1,111 @@
+# davos_ctr sign-off configuration
+include = "signoff/davos_ctr.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/base/1_2_yosys.v"
+def = "build/davos_ctr/final.def"
+gds = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/davos_ctr/func.sdc"]
+vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/davos_ctr/shift.sdc"]
+vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/davos_ctr/bist.sdc"]
+vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+# the hardened partition, from its own run
+[[macro]]
+name = "ctr_engine"
+lef = "build/ctr_engine/views/ctr_engine.lef"
+gds = "build/ctr_engine/views/ctr_engine.gds"
+lib = { slow = "build/ctr_engine/views/ctr_engine_slow.lib", typical = "build/ctr_engine/views/ctr_engine_typ.lib", fast = "build/ctr_engine/views/ctr_engine_fast.lib" }
+report = "build/signoff/ctr_engine/report.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ports the specification leaves open, at the budgets the constraints give them
+[[timing.port]]
+name = "sym*_ready"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp*_ready"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.9]
+load_ff = 10
+
+[[timing.port]]
+name = "frm_ready"
+modes = ["func", "bist"]
+output_ns = [0.0, 3.3]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "frm_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "sym*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
