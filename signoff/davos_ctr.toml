@@ -64,14 +64,14 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
-input_pct = [0.0, 25.0]
+input_pct = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

@@ -1,0 +1,18 @@
+# Davos-CTR top, memory BIST
+
+set clk_period 7.2727
+set reg_clk_period 37.037
+set tck_period 50.0
+set test_share 0.1
+
+# The flow reads a copy of this file elsewhere, so it names the folder of the other two.
+set sdc_dir [file dirname [info script]]
+if {![file exists [file join $sdc_dir clocks.sdc]]} {
+  set sdc_dir $::env(TOP_SDC_DIR)
+}
+source [file join $sdc_dir clocks.sdc]
+
+# Hold every engine's BIST enable, so that only the collar's paths to the macros are timed.
+set_case_analysis 1 [get_pins u_engine*/bist_en]
+
+source [file join $sdc_dir interfaces.sdc]

@@ -1,0 +1,71 @@
+# davos_ctr flow settings
+
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+export TOP_FLOW_SCRIPTS = $(REPO_DIR)/flow/scripts
+
+export DESIGN_NAME = davos_ctr
+export DESIGN_NICKNAME = davos_ctr
+export PLATFORM = ihp-sg13g2
+
+# sources
+# The engine's own units are left out: ctr_engine is a hardened block, taken from its views.
+TOP_UNITS = ctr_pkg ctr_sync ctr_clock_gate ctr_lane_dispatch ctr_frame_dispatch ctr_symbol_arbiter \
+            ctr_reg_port ctr_regfile ctr_stats ctr_mbist ctr_tap davos_ctr
+export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(REPO_DIR)/rtl/$(unit).sv)
+export TOP_SDC_DIR = $(REPO_DIR)/constraints/davos_ctr
+export SDC_FILE = $(TOP_SDC_DIR)/func.sdc
+export TOP_SDC = $(SDC_FILE)
+
+# engine views, from the partition's flow
+ENGINE_VIEWS ?= $(REPO_DIR)/build/ctr_engine/views
+export ENGINE_LEF ?= $(ENGINE_VIEWS)/ctr_engine.lef
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_SLOW_LIBS = $(ENGINE_VIEWS)/ctr_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(ENGINE_VIEWS)/ctr_engine_fast.lib
+export ADDITIONAL_TYP_LIBS = $(ENGINE_VIEWS)/ctr_engine_typ.lib
+export ADDITIONAL_GDS = $(wildcard $(ENGINE_VIEWS)/ctr_engine.gds)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# threads
+export NUM_CORES = 4
+
+# floorplan
+# The die is an L around the channelizer's notch, sized from the engine's outline (outline.tcl).
+export DIE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF) die)
+export CORE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF) core)
+export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
+
+# supply grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+# The top routes on every layer through TopMetal2, so that the far engines' nets pass over the near engines.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
+export TOP_DECAP_SHARE ?= 0.055
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

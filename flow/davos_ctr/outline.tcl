@@ -1,0 +1,73 @@
+# Top outline from the engine's size
+
+# Sizes in um. The die is an L: a west arm holds engines 0 and 1, a south arm engines 2 and 3, and the top's
+# logic fills the elbow at the southwest corner. The channelizer takes the northeast notch.
+# The die is drawn as the L itself, a polygon, rather than as a rectangle with a blockage over the notch. Rows,
+# straps and routing then stop at the notch by themselves, and the notch's outer edges cannot take a pin.
+set margin_x 7.68
+set margin_y 7.56
+set strip_width 40.0
+set channel_width 40.0
+set row_height 3.78
+set site_width 0.48
+
+# read the engine's size from its LEF when run on its own, else from the loaded design
+set standalone [expr {[info exists ::argv0] && [file tail $::argv0] eq "outline.tcl"}]
+if {$standalone} {
+  lassign $::argv lef_file what
+  set lef [open $lef_file]
+  set text [read $lef]
+  close $lef
+  if {![regexp {MACRO\s+ctr_engine\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> engine_width engine_height]} {
+    error "outline.tcl: no size of ctr_engine in $lef_file"
+  }
+} else {
+  set engine_master [[ord::get_db] findMaster ctr_engine]
+  set engine_width [format %.3f [expr {[$engine_master getWidth] / 1000.0}]]
+  set engine_height [format %.3f [expr {[$engine_master getHeight] / 1000.0}]]
+}
+
+# Margins are rounded up to sites and rows, channels down, so that no channel or strip grows past its width.
+proc snap_up {value step} {
+  return [format %.3f [expr {ceil($value / $step - 1e-9) * $step}]]
+}
+
+proc snap_down {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-9) * $step}]]
+}
+
+# west arm: engines against the west edge, strip on the notch side
+set notch_x [format %.3f [expr {$margin_x + $engine_width + $strip_width}]]
+
+# south arm: engines against the south edge, strip on the notch side
+set notch_y [format %.3f [expr {$margin_y + $engine_height + $strip_width}]]
+
+# engine corners: 0 and 1 up the west arm, 2 and 3 along the south arm
+set engine_x(0) $margin_x
+set engine_y(0) [snap_down [expr {$notch_y + $channel_width}] $row_height]
+set engine_x(1) $margin_x
+set engine_y(1) [snap_down [expr {$engine_y(0) + $engine_height + $channel_width}] $row_height]
+set engine_x(2) [snap_down [expr {$notch_x + $channel_width}] $site_width]
+set engine_y(2) $margin_y
+set engine_x(3) [snap_down [expr {$engine_x(2) + $engine_width + $channel_width}] $site_width]
+set engine_y(3) $margin_y
+
+# die and core, counterclockwise from the origin
+# The core's far edges are rounded up to whole sites and rows, so that the far engines lie inside it.
+set die_width [format %.3f [expr {[snap_up [expr {$engine_x(3) + $engine_width}] $site_width] + $margin_x}]]
+set die_height [format %.3f [expr {[snap_up [expr {$engine_y(1) + $engine_height}] $row_height] + $margin_y}]]
+set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_polygon {}
+foreach {x y} $die_polygon {
+  lappend core_polygon [format %.3f [expr {$x == 0 ? $margin_x : $x - $margin_x}]]
+  lappend core_polygon [format %.3f [expr {$y == 0 ? $margin_y : $y - $margin_y}]]
+}
+
+# print for make
+if {$standalone} {
+  switch $what {
+    die { puts [join $die_polygon] }
+    core { puts [join $core_polygon] }
+    default { error "outline.tcl: ask for die or core" }
+  }
+}

@@ -1,0 +1,93 @@
+# Top scan chains and spares
+
+source $::env(TOP_FLOW_SCRIPTS)/scan.tcl
+source $::env(TOP_FLOW_SCRIPTS)/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Stitch the top's flops by place into chains 16 to 18 on the core clock and 19 on the register clock, a
+# serpentine over bands of rows. The engines' chains 0 to 15 are wired in the netlist.
+proc stitch_domain {clock chains report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {16 * 3.78 * $dbu}]
+  set flops {}
+  foreach register [get_cells [all_registers -clock $clock -edge_triggered]] {
+    set inst [$block findInst [get_full_name $register]]
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+  set count [llength $flops]
+  set index 0
+  foreach chain $chains {
+    set members [lrange $flops [expr {$index * $count / [llength $chains]}] [expr {($index + 1) * $count / [llength $chains] - 1}]]
+    incr index
+
+    # Keep a synchronizer's first stage off the end of a chain.
+    while {[string match *sync.meta* [[lindex $members end] getName]]} {
+      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    }
+
+    # join scan_in, each Q and scan_out
+    set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+    set length 0
+    set place {}
+    foreach inst $members {
+      [$inst findITerm SCD] connect $previous
+      set previous [scan_q_net $block $inst]
+      set here [$inst getLocation]
+      if {$place ne ""} {
+        set length [expr {$length + abs([lindex $here 0] - [lindex $place 0]) + abs([lindex $here 1] - [lindex $place 1])}]
+      }
+      set place $here
+    }
+    scan_drive_port $block scan_out\[$chain\] $previous [[lindex $members end] getLocation]
+    puts $report [format "%-6d %-8s %-8d %-10.0f %s / %s" $chain $clock [llength $members] [expr {$length / double($dbu)}] \
+      [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+  return $count
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-8s %-8s %-10s %s" chain clock flops length_um "first / last"]
+set core_flops [stitch_domain clk {16 17 18} $report]
+set register_flops [stitch_domain reg_clk {19} $report]
+close $report
+puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-port flops in chain 19"
+
+# Put spare groups only where there are rows: the elbow with the channel beside engine 2, the west strip and
+# the channel between engines 2 and 3. Groups stand at most 200 um apart, so that every row has one within 100 um.
+source $::env(TOP_FLOW_DIR)/outline.tcl
+set regions [list \
+  [list $margin_x $margin_y $engine_x(2) [expr {$notch_y - $margin_y}]] \
+  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}]] \
+  [list [expr {$engine_x(2) + $engine_width}] $margin_y $engine_x(3) [expr {$notch_y - $margin_y}]]]
+set masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}
+set clock [[$block findBTerm clk] getNet]
+set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
+puts $report [format "%-6s %-10s %-10s %s" group x_um y_um cells]
+set group 0
+foreach region $regions {
+  lassign $region left bottom right top
+  set columns [expr {max(1, int(ceil(($right - $left) / 200.0)))}]
+  set lines [expr {max(1, int(ceil(($top - $bottom) / 200.0)))}]
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {round(($left + ($column + 0.5) * ($right - $left) / $columns) * $dbu)}]
+      set y [expr {round(($bottom + ($line + 0.5) * ($top - $bottom) / $lines) * $dbu)}]
+      lassign [nearest_row $block $x $y] x y
+      set names [spare_group $block [ord::get_db] $group $masters $x $y {sg13g2_tielo L_LO} {sg13g2_tiehi L_HI} $clock]
+      puts $report [format "%-6d %-10.1f %-10.1f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $names]
+      incr group
+    }
+  }
+}
+close $report
+puts "Spares: $group groups of [llength $masters] cells with their ties"
+
+# Keep the spare gates from repair, but leave the spare flops free, since the tree builder stops on a kept flop.
+set_dont_touch [get_cells -filter "ref_name != sg13g2_sdfrbp_1" spare_*]
+global_connect
