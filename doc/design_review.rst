@@ -1,0 +1,210 @@
+Davos-CTR design review
+=======================
+
+The architecture plan was reviewed before design work began, with only the
+requirements and the plan in hand. Each finding below was shown with a
+concrete failing case and is fixed in the Davos-CTR specification, which the
+RTL follows. A second review of the revised plan found six more cases (S1 to
+S6).
+
+The last column names the testbench run that covers a finding by its
+plusargs, with the bench in front (``engine`` for ``ctr_engine_tb``, ``top``
+for ``davos_ctr_tb``), or the flow or sign-off run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one state swap at the Farrow input, the old context's last
+       carrier updates land after the swap, in the new context's
+       integrators. Waiting for them instead costs 17 idle cycles a switch,
+       over the limit of 16.
+     - serious
+     - Each loop swaps when the new context's first sample reaches it, the
+       timing loop at the Farrow input and the carrier group at the
+       derotator input. A switch has exactly 12 idle cycles.
+     - engine ``+test=switch`` (back-to-back switches, bursts ending in a
+       pilot block), engine and top ``+test=workload``
+       (``switch_idle_cycles``), RTL assertions that every loop update
+       belongs to the loop's context
+   * - R2
+     - On a schedule of A, B, A the single-port loop-state macro can be read
+       for A's prefetch before A's write-back, so A restarts from its state
+       of two bursts earlier.
+     - serious
+     - Write-back always precedes prefetch, and a context still held in the
+       shadow registers is loaded from them.
+     - engine ``+test=alternate`` (two contexts alternating at full rate)
+   * - R3
+     - With one interpolant per input sample the timing NCO cannot follow a
+       symbol-rate offset. Strobe and midpoint swap at each wrap and frame
+       and pilot positions are lost.
+     - serious
+     - The NCO asks for zero, one or two interpolants per sample. A second
+       one holds the burst read for a cycle. A burst gives 63 to 65 symbols
+       and starts only with 65 free symbol-buffer entries.
+     - engine ``+test=rate_offset``
+   * - R4
+     - RUNBIST entered during traffic raises ``BIST_EN`` while the macros are
+       being written, loses accepted samples, sends March data out as symbols
+       and clears every saved context.
+     - serious
+     - The bank drains first, ``MEN`` and ``BIST_MEN`` are low around every
+       ``BIST_EN`` change, clock gates are open during BIST, and every
+       context reacquires afterwards with the delivered-symbol counts
+       cleared. ``func`` holds no BIST enable, so its transitions are timed.
+     - engine ``+test=bist``, top ``+test=bist`` (entry in mid-traffic), top
+       ``+test=bist_reset`` (a reset of each domain during BIST), RTL
+       assertions on the idle cycles
+   * - R5
+     - With ``scan_en`` and ``test_mode`` registered at the engine's pins the
+       engine shifts a cycle late and shifts its own ``scan_en`` register. A
+       0 in a reset synchronizer clears a domain during shift.
+     - serious
+     - Clock, resets and scan controls are not registered at the pins,
+       ``scan_en`` has a buffer tree, and test mode bypasses every reset
+       synchronizer.
+     - scan shift simulation through every chain at both levels, chain walk
+       of the floorplan check in CI, sign-off timing in ``shift`` mode
+   * - R6
+     - The pilot estimate sums scrambled pilots. The sum's phase is random,
+       so the ambiguity correction turns the loop by a wrong multiple of 90
+       degrees about three times in four.
+     - serious
+     - ``ctr_pl_descrambler`` gives each context its Gold sequence, saved
+       with its state, and the top holds each context's scrambling start
+       state.
+     - engine ``+test=scramble`` (scrambling code other than 0, pilots on)
+   * - R7
+     - ``tdo`` changes on the falling edge of ``tck``, and an output delay of
+       half the period counted from the rising edge leaves no time for the
+       clock to output.
+     - serious
+     - The output delay of ``tdo`` and ``tdo_en`` is given against the
+       falling edge, keeping 50% of the period, and the specification
+       states the time to valid ``tdo``.
+     - sign-off timing of the top in all three modes, the top bench's check
+       that ``tdo`` moves only after a falling edge, top ``+test=tap``
+   * - R8
+     - The far engines' nets cannot pass the near engines. A stock abstract
+       blocks every layer it uses, TopMetal1 included, and a 40 um strip has
+       about 178 tracks against 200 to 300 nets.
+     - serious
+     - The engine has narrow TopMetal1 straps at a wide pitch and an
+       abstract that blocks only its shapes. Its interface is about 119
+       pins. Far nets run on TopMetal1 in the west arm and TopMetal2 in the
+       south arm.
+     - top global route with no overflow in the flow run, routed top
+   * - R9
+     - Utilization was counted without the macros, while the tools count
+       cells and macros over the core. The planned outline read 68%.
+     - serious
+     - Utilization is counted as the tools count it, 52% for the engine,
+       which gives a core of about 1,540 by 850 um and a die of about 4,800
+       by 2,700 um.
+     - floorplan check in CI (utilization counted with the macros),
+       utilization in every engine run record
+   * - R10
+     - On a VCM or ACM stream the frame-start message arrives after up to 63
+       data symbols of the new frame have been sliced with the previous
+       frame's constellation.
+     - serious
+     - The frame tracker predicts each header, and the context coasts from
+       there until the frame's message is applied. Before its first message
+       a context slices as QPSK.
+     - engine ``+test=vcm``
+   * - R11
+     - At ``CONTEXTS`` = 3 the loop-state macro has no layout (64 words over
+       three contexts).
+     - minor
+     - 16 words a context at every setting.
+     - engine runs at ``CONTEXTS`` 2 and 3 before the setting is fixed
+   * - R12
+     - After ``rst_n`` a context's first prefetch reads unwritten words.
+       After a core reset alone a context resumes its old state while the
+       top's counts restart.
+     - minor
+     - A fresh flag per context, set by ``rst_n`` and after BIST, loads
+       reset values.
+     - engine ``+test=reset``, top ``+test=reset_core``, the four-state
+       check of the top after the minimum resets (``make fourstate``, in CI)
+   * - R13
+     - The engine units add to about 19,500 cells against 18,000, with few
+       flops allowed for the shadow state, pin registers and two loops.
+     - minor
+     - The engine outline is sized from the first synthesis's area, grown
+       for scan, tie cells, clock tree and repair (25% on the first layout)
+       and for decap and spares.
+     - cell count and area of the first synthesis, in the specification's
+       budget tables
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - RUNBIST closes ``frm_ready`` while symbols are still buffered. The
+       header decoder holds the symbol lanes until it can send its message,
+       so the symbol buffers never empty and the drain never ends.
+     - serious
+     - Frame-start messages are accepted and discarded during the drain and
+       the run. ``frm_ready`` never depends on symbols moving.
+     - top ``+test=bist`` (started just before a frame-start message is
+       due, with the symbol lanes stalled at random)
+   * - S2
+     - One missed PLHEADER leaves a context coasting for good, with its
+       carrier loop switched off.
+     - serious
+     - A context that has coasted for 1,024 symbols without a message
+       returns to its unlocked state (QPSK decisions, no prediction).
+     - engine ``+test=missed``
+   * - S3
+     - One engine that stops accepting blocks a whole sample lane, and
+       samples of one context split over two lanes can arrive out of order.
+     - serious
+     - Each lane has a short queue for each engine. All samples of a context
+       must use one lane, a rule on the sender.
+     - top ``+test=irregular`` (contexts on random lanes, random stalls),
+       top ``+test=workload``
+   * - S4
+     - A release synchronizer on ``trst_n`` makes the TAP ignore its first
+       ``tck`` edges after reset.
+     - serious
+     - The TAP's flops reset straight from ``trst_n``. ``tms`` must be 1
+       while ``trst_n`` rises.
+     - top ``+test=tap``
+   * - S5
+     - TopMetal1 fill in the engine collides with the top's nets that run
+       over it.
+     - serious
+     - A TopMetal1 corridor through the engine is kept free of straps and
+       fill, density is met outside it, and every TopMetal1 shape is in the
+       abstract.
+     - floorplan check in CI (corridor free of straps), DRC on the merged
+       top GDS, top routing
+   * - S6
+     - After BIST the context served last keeps its old live or shadow
+       state while the top clears its counts, so its frame positions are
+       wrong.
+     - serious
+     - Fresh flags override live, shadow and macro state, and the live and
+       shadow context tags are invalidated at the end of BIST.
+     - engine ``+test=bist`` and top ``+test=bist`` (output after BIST
+       compared with a fresh model)

@@ -1,0 +1,903 @@
+Davos-CTR specification
+=======================
+
+Davos-CTR is the carrier and timing recovery bank of a full-band DVB-S2
+satellite set-top demodulator. It takes complex baseband samples from the
+channelizer at two samples a symbol, recovers symbol timing and carrier phase
+for up to 16 transponders, and hands derotated symbols with frame and pilot
+flags to the header decoder. The header decoder answers with one frame-start
+message per frame, which gives the frame's modulation and, through its tag,
+where the frame started. The bank is built in IHP SG13G2 for a core clock of
+137.5 MHz.
+
+The ports, registers, handshakes and reset lengths are specified in the
+Davos-CTR interface.
+
+Structure
+---------
+
+The top level ``davos_ctr`` contains four copies (``u_engine0`` to
+``u_engine3``) of one hardened partition, ``ctr_engine``, and the shared units
+around them. Each engine time-shares one datapath between ``CONTEXTS``
+contexts. A context is the complete loop state of one transponder.
+``CONTEXTS`` is set in ``ctr_pkg`` (planned 4, accepted 2 to 4 after the first
+synthesis), and the engine is never instantiated with a parameter override.
+The bank serves ``4 * CONTEXTS`` transponders, 16 at the planned setting, and
+the rate of each engine does not depend on ``CONTEXTS``.
+
+Contexts are numbered 0 to ``4 * CONTEXTS - 1`` at the top. Context ``g``
+belongs to engine ``g mod 4`` as its local context ``g div 4``, so engine 0
+serves contexts 0, 4, 8 and 12. A sample or message for a context number
+outside that range is dropped at the top and counted.
+
+Samples flow from the four sample lanes through ``ctr_lane_dispatch`` to the
+engine that owns the context. Each lane has a queue of four samples for each
+engine, so samples for one engine pass those waiting for another, and a lane
+stops accepting only when one of its queues is full. Each engine takes from
+its four queues round robin. The sender must put all samples of one context
+on one lane, which keeps them in order. Samples of a disabled context are
+dropped and counted.
+
+Engines 0 and 1 deliver to symbol lane 0 and engines 2 and 3 to symbol lane
+1, through ``ctr_symbol_arbiter`` (round robin, no bubbles).
+``ctr_frame_dispatch`` counts the symbols delivered for each context and tags
+each frame-start message with that count before it passes the message to the
+owning engine.
+
+.. list-table:: Top-level units
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Unit
+     - Job
+     - Estimate, cells
+   * - ``ctr_lane_dispatch``
+     - routes samples by context, one queue per engine in each lane
+     - 1,800
+   * - ``ctr_frame_dispatch``
+     - delivered-symbol counters, tags and routes frame-start messages
+     - 1,000
+   * - ``ctr_symbol_arbiter``
+     - merges two engines onto each symbol lane, in order for each context
+     - 900
+   * - ``ctr_reg_port``, ``ctr_regfile``
+     - register port in ``reg_clk``, handshake into ``clk``, per-context and
+       global registers in ``clk``
+     - 4,900
+   * - ``ctr_stats``
+     - per-context lock and MER statistics from the engines' status
+     - 2,500
+   * - ``ctr_mbist``
+     - March C- on all 16 macros through the engines' BIST ports
+     - 800
+   * - ``ctr_tap``
+     - IEEE 1149.1 TAP with BYPASS, IDCODE and RUNBIST
+     - 400
+
+Engine
+------
+
+Each engine contains the units below. SRAMs, clock gates and synchronizers are
+used only through their wrappers (``ctr_sram_2p``, ``ctr_sram_1p``,
+``ctr_clock_gate``, ``ctr_sync``).
+
+.. list-table:: Engine units
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Unit
+     - Job
+     - Estimate, cells
+   * - ``ctr_burst_buffer``
+     - writes samples by half-word bit mask into two 2P 256x32 macros, reads
+       bursts
+     - 800
+   * - ``ctr_farrow``
+     - cubic Lagrange Farrow interpolator, I and Q
+     - 4,000
+   * - ``ctr_gardner``, ``ctr_timing_loop``
+     - Gardner detector at two samples a symbol, PI filter, fractional-interval
+       NCO
+     - 1,800
+   * - ``ctr_derotator``, ``ctr_sincos``
+     - complex multiply by the NCO phase from a quarter-wave table in logic
+     - 2,800
+   * - ``ctr_slicer``
+     - QPSK, 8PSK, 16APSK and 32APSK decisions (ring by magnitude, then
+       sector)
+     - 2,500
+   * - ``ctr_phase_detector``, ``ctr_carrier_loop``
+     - cross product, PI filter with frequency integrator, phase NCO
+     - 1,800
+   * - ``ctr_pl_descrambler``
+     - per-context PL scrambling sequence for the pilots
+     - 300
+   * - ``ctr_pilot_estimate``
+     - phase of each 36-symbol pilot block, ambiguity correction
+     - 1,000
+   * - ``ctr_frame_tracker``
+     - frame position, modulation, pilot positions, ``sof`` and ``pilot``
+       flags, pending frame-start messages
+     - 600
+   * - ``ctr_engine_stats``
+     - lock detector and MER sums, status of each burst
+     - 1,200
+   * - ``ctr_context_ctrl``
+     - burst scheduler, loop-state swap through shadow registers and the 1P
+       macro
+     - 1,800
+   * - ``ctr_symbol_buffer``
+     - output symbols in a 2P 256x32 macro
+     - 300
+   * - ``ctr_engine_bist``
+     - BIST collar for the four macros, fail flag per macro
+     - 600
+
+The estimates add up to about 19,500 cells against the budget of 18,000. The
+first synthesis gives the real figure (see `Budgets`_).
+
+``ctr_timing_path`` groups the Farrow, Gardner detector and timing loop, and
+``ctr_carrier_path`` groups the derotator and every unit after it up to the
+symbol buffer. Every pipeline stage holds at most one multiply-add (a 12x12
+multiply and an add), which is what fits in 7.27 ns at the slow corner. The
+Farrow, the 32APSK slicer and the cross product hold the critical
+multiply-adds.
+
+One sample enters the Farrow in each cycle of a burst. For each input sample
+the timing NCO asks for zero, one or two interpolants, which alternate between
+midpoint and strobe. When it asks for two, the timing path raises ``hold`` and
+the burst read leaves a one-cycle bubble. For symbol-rate offsets below 1/128
+(about 7,800 ppm) the fractional interval wraps at most once in a burst, so a
+burst of 128 samples gives 63 to 65 symbols in at most 129 cycles. A burst
+starts only when the symbol buffer has 65 free entries that no burst in
+progress has reserved, so the carrier path is never stalled.
+
+Bursts and switches
+-------------------
+
+Samples of a local context fill that context's two burst slots of 128
+samples in turn. Each slot is 64 words of two samples. The two burst-buffer
+macros hold 512 words at address ``{ctx, slot, word[5:0]}``, and address bit 8
+selects the macro. A burst of context ``c`` may start when a slot of ``c`` is
+full and the symbol buffer has room as above. Ready contexts are served round
+robin.
+
+Between the last sample of one burst and the first sample of the next there
+are exactly 12 idle cycles whenever the next burst is ready. If the last
+sample enters the Farrow in cycle ``t``, the next first sample enters in cycle
+``t + 13``. Twelve cycles is the latency limit of both loops, so each loop,
+even at its limit, has finished the last update of the old context before its
+state is saved. With the RTL's loops (10 and 11 cycles, see
+`Loop latencies`_) the timing is:
+
+* The timing state is swapped at ``t + 13``, when the first new sample is at
+  the Farrow input (``t_swap``). The timing loop's last update is in use from
+  ``t + 10``.
+* The last old symbol reaches the derotator at ``t + 5`` (``FARROW_LATENCY``)
+  and its carrier update is in use from ``t + 16``. The carrier state is
+  swapped at ``t + 18``, when the first new symbol reaches the derotator
+  (``c_swap``, exactly ``FARROW_LATENCY`` cycles after ``t_swap``).
+
+The carrier group swaps the state of its loop, descrambler, pilot estimate,
+frame tracker and statistics together. With both loops at their limit, a
+single swap point at the Farrow input would need 12 + 5 = 17 idle cycles, one
+more than the limit of 16.
+
+Every switch drains the loops, also when a context follows itself (A then A).
+A context's output then depends only on its own samples and never on the
+schedule, and the reference model runs one context at a time.
+
+.. list-table:: Burst period and throughput at 137.5 MHz, 64 symbols a burst
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - Cycles a burst
+     - Per engine, Msym/s
+     - Bank, Msym/s
+   * - 128 samples and 12 idle cycles
+     - 140
+     - 62.86
+     - 251.4
+   * - with one hold bubble
+     - 141
+     - 62.41
+     - 249.6
+   * - budget
+     - 142
+     - 61.97
+     - 247.9
+   * - limit of 16 idle cycles a switch
+     - 144
+     - 61.11
+     - 244.4
+
+The budget of 142 cycles keeps one cycle in hand over the worst case. It
+covers 60 Msym/s an engine with 3% to spare, which is 16 transponders at
+15 Msym/s at ``CONTEXTS`` = 4, or 8 at 30 Msym/s at ``CONTEXTS`` = 2.
+The testbench's workload run (``+test=workload``) prints
+``FIGURE symbol_rate_msps`` and ``FIGURE switch_idle_cycles``.
+
+Loop latencies
+--------------
+
+Loop stability at the acquisition bandwidth limits each loop to 12 cycles.
+The timing loop runs from the Farrow input to the corrected fractional
+interval, the carrier loop from the derotator input to the corrected phase at
+the sine-cosine table. Both latencies are asserted in the RTL.
+
+.. list-table:: Timing loop, 10 cycles (sample at the Farrow input in cycle t)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Stage
+   * - t
+     - ``mu`` from the NCO position, Lagrange coefficients
+   * - t+1 to t+3
+     - three Horner steps, one multiply-add each
+   * - t+4
+     - scale, round and saturate the interpolant
+   * - t+5
+     - Gardner strobe difference (the strobe is at the derotator input)
+   * - t+6
+     - products with the midpoint, I and Q
+   * - t+7
+     - sum of the I and Q products (timing error)
+   * - t+8
+     - proportional term and integrator
+   * - t+9
+     - interpolant spacing from both terms
+   * - t+10
+     - NCO steps with the corrected spacing
+
+.. list-table:: Carrier loop, 11 cycles (strobe at the derotator input in cycle t)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Stage
+   * - t
+     - strobe registered
+   * - t+1
+     - phase to the sine-cosine table, frame tracker and descrambler step
+   * - t+2
+     - four products
+   * - t+3
+     - add, round and saturate (symbol to the symbol buffer and the slicer)
+   * - t+4 to t+6
+     - slicer: magnitude and squared radius, ring and sector boundaries,
+       decision
+   * - t+7
+     - cross products and miss distance
+   * - t+8
+     - phase error ``Im(y * conj(d))``, zero while coasting
+   * - t+9
+     - proportional term and integrator
+   * - t+10
+     - phase NCO update, with the pilot rotation and frequency integrator
+   * - t+11
+     - table reads the corrected phase
+
+Loop state
+----------
+
+Every context owns 16 words of 64 bits in the loop-state macro at address
+``{ctx[1:0], word[3:0]}``, at every value of ``CONTEXTS``, so the 1P 64x64
+macro holds four contexts exactly. Words 0 to 3 are reserved for the timing
+state (``TSTATE_W`` = 256 bits) and words 4 to 15 for the carrier state
+(``CSTATE_W`` = 768 bits). The state in use is smaller, and only the words
+that hold it are saved. The bits above them are asserted to be zero at every
+swap.
+
+.. list-table:: Saved loop state of one context
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Macro words
+     - Bits used
+     - Contents
+   * - 0 to 2
+     - 165 of 192
+     - timing NCO position, loop filter (two registers), next interpolant
+       type, Farrow history (three I and Q samples), Gardner strobe and
+       midpoint
+   * - 4 to 7
+     - 253 of 256
+     - carrier phase, frequency and integrator (96), frame tracker (81),
+       descrambler registers (37), pilot sum (32), lock detector (7)
+
+At a swap the unit loads ``state_in`` into its live registers, and the
+context controller captures ``state_out`` (the value before the swap) into
+its seven shadow words in the same cycle. During each burst the controller
+first writes the shadow words back to the macro (7 cycles) and then
+prefetches the next context into them (7 cycles and two of read latency).
+The 16 cycles fit in any burst. Write-back comes first so that a schedule of
+A, B, A never reads A's words before they are written. Two cases skip the
+macro:
+
+* When the next context is the one held in the shadow registers (A, B, A), it
+  is loaded from the shadow registers, and its write-back and prefetch are
+  skipped.
+* When the next context is the one just served (A, A), the live registers are
+  kept (``state_in`` = ``state_out``).
+
+Each local context has a fresh flag in flops. It is set by ``rst_n`` and at
+the end of BIST, and cleared at the context's first swap. While it is set,
+zeros are shifted into the shadow words instead of the prefetch, and the swap
+loads zeros, whatever the source (live, shadow or macro). At the end of
+BIST the live and shadow context tags are also invalidated, so no later swap
+takes state from them. Every context therefore restarts acquisition
+after a core reset or BIST, in step with the top, whose delivered-symbol
+counts restart from zero at the same time.
+
+The configuration of the next context is requested (``cfg_req``) when the
+context is chosen, and each group applies it with the state at its swap.
+
+Frames and frame-start messages
+-------------------------------
+
+The frame tracker of each context counts every output symbol of the context
+(its symbol index, modulo 4096) and predicts the start of the next PLHEADER
+from the length of the current frame. A frame of ``S`` slots with ``P`` pilot
+blocks is ``90 + 90*S + 36*P`` symbols long, with ``P = floor((S-1)/16)`` when
+pilots are on (DVB-S2 standard, section 5.5). Pilot block ``k`` (``k = 1..P``)
+starts ``90 + 1440*k + 36*(k-1)`` symbols after the frame start. Pilot
+symbols are sliced as QPSK.
+
+.. list-table:: Frame lengths in symbols, pilots off and on
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Modulation
+     - Normal frame
+     - Short frame
+   * - QPSK
+     - 32,490 and 33,282
+     - 8,190 and 8,370
+   * - 8PSK
+     - 21,690 and 22,194
+     - 5,490 and 5,598
+   * - 16APSK
+     - 16,290 and 16,686
+     - 4,140 and 4,212
+   * - 32APSK
+     - 13,050 and 13,338
+     - 3,330 and 3,402
+
+The header decoder sends the message of a frame once it has decoded that
+frame's PLHEADER, and before it accepts the next symbol of the same context.
+The top tags the message with its count of that context's delivered symbols
+(12 bits, modulo 4096), so the tag ``T`` is the index of the first symbol
+after the header. A message accepted in the same cycle as a symbol of the
+same context is tagged with the count before that symbol. The engine's symbol
+index and the top's count both restart from zero after a core reset and after
+BIST, so they number the same symbols.
+
+The engine holds one message pending per context. A second message
+overwrites the first and sets the overwrite flag of the burst status. A
+message with ``frm_lock`` = 0 or a dummy or reserved MODCOD is dropped. The
+pending message is applied at the context's symbol index ``T + 512`` (modulo
+4096). A message whose index has already passed when its context's next burst
+starts is late. It is applied at the first symbol of that burst and sets the
+late flag of the burst status. Applying a message sets the frame start
+``S = T - 90`` and the modulation.
+
+The application point is fixed by the tag, not by the arrival time, so the
+output does not depend on latency. It must lie ahead of the engine when the
+message arrives. The engine can run ahead of the top's count by at most the
+symbols between its frame tracker and the symbol lanes:
+
+* 256 entries of the symbol buffer macro and 6 in its read queue,
+* the engine's and the top's pin registers, 16 entries in the symbol
+  arbiter's queue for the engine, and the lane register.
+
+That is fewer than 300 symbols, which leaves more than 200 symbols of margin
+to ``T + 512`` and covers the few cycles of the message path. A message is
+therefore late only when the sender breaks the ordering rule above. Because
+a late message cannot restart the descrambler in mid-frame, the pilot
+estimate skips the rest of that frame.
+
+From a predicted header start ``S'`` until the message of that frame is
+applied, the context coasts. The phase detector gives zero error, so the
+carrier loop runs on its frequency integrator, and the MER sums take no
+symbols. An on-time message is applied at ``S' + 602``. If no message is
+applied within 1,024 symbols of ``S'``, the context returns to its state
+before its first message: QPSK decisions, no prediction and no ``sof`` or
+``pilot`` flags. One missed PLHEADER therefore cannot switch off a context's
+carrier loop for good. Because the first pilot block starts at
+``S' + 1530``, every coast ends before any pilot block of an unconfirmed
+frame.
+
+Descrambler and pilot estimate
+------------------------------
+
+DVB-S2 scrambles every symbol after the PLHEADER, pilots included (DVB-S2
+standard, section 5.5.4). Each context has its own Gold sequence, with the
+x register started from the context's ``scramble_x_start`` configuration and
+the y register all ones. Index 0 is the first symbol after the header
+(``S + 90``). An on-time message is applied at index 512 of its frame, where
+the descrambler loads both registers as they stand 512 steps after the
+start, so the sequence is right from a context's first frame on. At each
+predicted header it restarts from the start values.
+
+The descrambler serves only the pilot estimate. Data symbols leave the bank
+still scrambled, and the slicer needs no descrambling, because the scrambling
+rotates by multiples of 90 degrees and every DVB-S2 constellation maps onto
+itself under that rotation.
+
+The pilot estimate sums the 36 descrambled symbols of a pilot block and
+compares the phase of the sum with the pilots' nominal 45 degrees. At the end
+of the block it rotates the phase NCO by the multiple of the ambiguity step
+(90 degrees, or 45 degrees for 8PSK) nearest to that error, which removes the
+ambiguity that the decision-directed loop leaves.
+
+Memories
+--------
+
+.. list-table:: Macros in each engine (16 in the bank)
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Macro
+     - Count
+     - Use
+     - Placement
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 2
+     - burst buffer, port A writes, port B reads
+     - north edge, pins facing south
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1
+     - symbol buffer, port A writes, port B reads
+     - south edge, mirrored, pins facing north
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - loop state, 16 words a context
+     - south edge, mirrored, pins facing north
+
+The macros read in 5.15 to 5.57 ns (2P) and 5.04 to 5.46 ns (1P) at the slow
+corner (1.08 V, 125 C) over their Liberty tables, about 5.3 ns at a light
+load. Of the 7.27 ns period, 0.22 ns goes to uncertainty and about 0.27 ns to
+a 5% derate of the access, which leaves about 1.3 ns after the setup of the
+capturing flop. Read data therefore goes straight into a flop placed at the
+macro's pins, with no logic or mux in front of it. ``A_DLY`` and ``B_DLY``
+are tied to 1 as the datasheet requires.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Frequency
+     - Period
+     - Domain
+   * - ``clk``
+     - 137.5 MHz
+     - 7.2727 ns
+     - engines, dispatch, register file, statistics, BIST
+   * - ``reg_clk``
+     - 27 MHz
+     - 37.037 ns
+     - register port front end
+   * - ``tck``
+     - 20 MHz
+     - 50 ns
+     - TAP
+
+The three clocks are asynchronous to each other. There are no divided or
+generated clocks. The crossings are the register-port handshake (``reg_clk``
+to ``clk`` and back), the RUNBIST start and the BIST result (``tck`` to
+``clk`` and back), and the resets. Each goes through ``ctr_sync`` or is held
+data qualified by a synchronized handshake, and each has a ``set_max_delay``
+bound.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``ctr_clock_gate``) stop the engine
+datapath between bursts. At the top they clock each configuration and
+statistics bank, and each entry of the lane and symbol queues, only when it
+is written. ``scan_en`` opens every gate, and the engine's datapath gate is
+held open while BIST runs. The table of pending frame-start messages runs on the
+ungated clock, because messages arrive while the datapath is stopped.
+
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck`` as IEEE 1149.1
+requires, and the board samples them on the next rising edge. Their output
+delay is therefore given against the falling edge, and they are valid at most
+25 ns (half the period) after it. Counted from the rising edge, the same 50%
+budget would leave no time for the clock to output.
+
+Resets
+------
+
+Each clock domain has its own active-low reset (``rst_n``, ``reg_rst_n``,
+``trst_n``). A reset is asserted asynchronously and released through a
+two-flop synchronizer in the domain that it resets, and each engine
+synchronizes ``rst_n`` itself. The per-context configuration registers sit in
+``clk`` but belong to the register port, so ``reg_rst_n`` reaches them
+through a synchronizer of its own in ``clk``. The TAP is the exception. Its
+flops reset straight from ``trst_n``, because a release synchronizer would
+make the TAP miss its first ``tck`` edges, and ``tms`` must be 1 while
+``trst_n`` rises. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Reset
+     - Effect
+     - Minimum low time
+   * - ``rst_n``
+     - Clears the engines, the lane and symbol queues, the delivered-symbol
+       counts, the drop counters and the statistics. Sets every fresh flag
+       and drops every pending message, so every context reacquires. Ends a
+       BIST run. The sample lanes, ``frm_ready`` and the symbol lanes are
+       idle during the reset. A pending register request completes after
+       it. The configuration registers keep their values.
+     - 8 ``clk`` cycles, with ``clk`` running
+   * - ``reg_rst_n``
+     - Clears the register port and the configuration registers, so every
+       context is disabled. Ends a BIST run. An access in progress is
+       abandoned and ``reg_ack`` is 0 during the reset.
+     - 4 ``reg_clk`` cycles and 8 ``clk`` cycles, with both running
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends a
+       BIST run.
+     - 1 ``tck`` period, ``tms`` = 1 while ``trst_n`` rises
+
+The lengths cover every synchronizer and pipeline that the reset must clear.
+``rst_n`` passes through its two-flop synchronizers and then clears every
+pipeline register. ``reg_rst_n`` is held long enough for the ``clk`` side of
+a handshake in flight to return to idle before the port leaves reset. After
+a BIST run ended by a reset of any domain, every context starts acquisition
+again as at the normal end of BIST. The Davos-CTR interface gives the cycle
+in which each port accepts again.
+
+Test
+----
+
+Every flop except the TAP's is on a scan chain. There are 20 chains: four in
+each engine (``scan_in[4e+3:4e]`` for engine ``e``) and four at the top
+(``scan_in[19:16]``). The chains are stitched in the layout, and
+``scan_out`` is tied low in the RTL. ``clk``, ``rst_n``, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the engine's
+pins, because a registered ``scan_en`` would start shifting a cycle late and
+be shifted itself. ``scan_en`` reaches the flops and the clock gates' test
+enables through a buffer tree. In test mode every reset synchronizer is
+bypassed, so the flops' resets come straight from the reset ports, and a 0
+shifted into a synchronizer cannot clear a domain. The TAP is not scanned,
+because it controls test and resets from ``trst_n`` alone.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - as above
+     - nothing, so every path is timed, the BIST enable transitions included
+   * - ``shift``
+     - ``clk`` and ``reg_clk`` at 25 MHz (40 ns), ``tck`` as above
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n``, ``reg_rst_n`` and
+       ``trst_n`` inactive
+   * - ``bist``
+     - as above
+     - the macros' BIST enables at 1 (the collar owns the macros)
+
+Memory BIST
+-----------
+
+RUNBIST takes the bank out of service while it runs. You load RUNBIST into
+the TAP's instruction register and go to Run-Test/Idle. BIST runs while the
+TAP stays there, and leaving Run-Test/Idle ends it. The start crosses into
+``clk`` and the following happens in order:
+
+1. The sample lanes stop accepting. The frame-start port keeps accepting, and
+   every message accepted during the drain and the run is discarded. The
+   delivered-symbol counts are held at zero, so symbols delivered during the
+   drain are not counted.
+   ``frm_ready`` never depends on symbols moving, because the header decoder
+   may hold the symbol lanes until it has sent a message, and the symbol
+   buffers could never empty otherwise.
+2. Each engine sees ``bist_req``, starts no new burst, finishes the current
+   one and empties its symbol buffer. It then raises ``bist_ready``.
+3. When all four engines are ready, the collar takes the macros
+   (``bist_en``). ``MEN`` and ``BIST_MEN`` are held low for one cycle before
+   and after each change of ``BIST_EN``, as the datasheet requires.
+4. March C- runs on all 16 macros in parallel, one element at a time. Its 10
+   operations a word take at least 2,560 cycles on the 256-word macros
+   (18.6 us). Each engine keeps a sticky fail flag per macro, cleared when
+   ``bist_en`` rises.
+5. The result (a done bit and one fail bit per engine) is captured in
+   Capture-DR. When the run ends, every fresh flag is set, the live and
+   shadow context tags are invalidated, pending messages are dropped, the
+   delivered-symbol counts restart from zero and the lanes open again. Every
+   context reacquires.
+
+Leaving Run-Test/Idle early cuts the run short. A run cut short during the
+drain still waits until every engine has drained, so that no engine sees
+``bist_req`` fall in the middle of a burst. ``rst_n`` ends the run at once,
+and ``reg_rst_n`` or ``trst_n`` end it as leaving Run-Test/Idle does.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The four macros line the north and south edges of the engine with their pins
+facing one logic band in the middle. The burst buffers sit at the two ends of
+the north edge. The symbol buffer (west) and the loop-state macro (east) sit
+on the south edge, mirrored. The macros block Metal1 to Metal4 and have all
+their pins on one edge, so the datapath routes in the band and around the
+macro rows. Every macro has a halo of 12 um.
+
+.. list-table:: Engine macros
+   :header-rows: 1
+   :widths: 20 30 18 10 22
+
+   * - Macro
+     - Size, um
+     - Area, um2
+     - Count
+     - Total, um2
+   * - 2P 256x32
+     - 702.83 x 136.97
+     - 96,266.6
+     - 3
+     - 288,799.9
+   * - 1P 64x64
+     - 784.48 x 64.36
+     - 50,489.1
+     - 1
+     - 50,489.1
+   * - total
+     -
+     -
+     - 4
+     - 339,289
+
+Utilization is counted as the tools count it: placed standard cells (decap
+and spares included, filler excluded) and macros, over the core area. The
+target is 52%. The core is 1,540 um wide, and its height follows from the
+standard-cell area ``A`` of synthesis. ``A`` grows by 25% on the way to the
+layout (scan flops 14%, tie cells of unreset registers 4%, clock tree and
+repair 7%) and by 6.5% for decap (5.5%) and spares (1%):
+
+``height = (1.25 * 1.065 * A + 339,289 um2) / (0.52 * 1,540 um)``
+
+.. list-table:: Engine core at 52% utilization
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Planned
+     - Measured
+   * - standard-cell area ``A`` of the first synthesis
+     - 256,400 um2
+     - **to be filled in by the integrator**
+   * - placed standard cells (``1.25 * 1.065 * A``)
+     - 341,391 um2 (19.0 um2 a cell over 18,000)
+     - follows from ``A``
+   * - macros
+     - 339,289 um2
+     - 339,289 um2
+   * - cells and macros
+     - 680,680 um2
+     - follows from ``A``
+   * - core area at 52%
+     - 1,309,000 um2
+     - follows from ``A``
+   * - core
+     - 1,540 x 850 um
+     - 1,540 um wide, height from ``A``
+
+The width follows from the macro rows. The south row needs 702.83 + 784.48 =
+1,487.3 um and the north row 1,405.7 um, which leaves 52.7 um between the
+south macros at 1,540 um. The logic band between the halos is
+850.5 - 2 x 136.97 - 2 x 12 = 552.6 um tall at the planned height (225 rows
+of 3.78 um). The engine's outline adds a margin of 7.68 um (east and west)
+and 7.56 um (north and south) to the core, 1,555.7 by 865.6 um.
+
+The engine's pins are on its west edge, centred in the logic band, at a pitch
+of at most 4.2 um, on Metal3 and Metal5 in turn. The interface has 107
+functional signals and 12 of clock, reset and test, 119 pins in all, which
+take 500 um of the 552.6 um band. Every input pin has an antenna diode. The
+engine routes signals on Metal2 to Metal5.
+
+Top
+~~~
+
+The die is an L, a rectangle less its northeast corner, which the channelizer
+takes. It is drawn as a polygon, so rows, straps and routing stop at the notch
+by themselves and no pin can land on the notch's outer edges. The top-level
+logic fills the elbow in the southwest corner. Engines 0 and 1 are stacked in
+the west arm, mirrored (``MY``) so their pins face east. Engines 2 and 3 sit
+in a row in the south arm, unmirrored, with their pins facing west. A routing
+strip of 40 um runs along each arm on the notch side, and every channel
+between engines, and between the elbow and its neighbours, is at most 40 um
+wide. Placement rows exist only in the elbow, in the west strip beside the
+pins of engines 0 and 1, and in the channels beside the pins of engines 2
+and 3. The strip and those channels are held to 30% density, for buffers and
+diodes, so that their tracks stay free for the engines' nets.
+
+.. list-table:: Die from the engine outline of 1,555.7 x 865.6 um
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Direction
+     - Sum
+     - um
+   * - width
+     - margin 7.68 + engine + strip 40 + channel 40 + engine + channel 40 +
+       engine + margin 7.68
+     - 4,801.9
+   * - height
+     - margin 7.56 + engine + strip 40 + channel 40 + engine + channel 40 +
+       engine + margin 7.56
+     - 2,729.2
+
+In each direction the die is three engine outlines plus 135 um (two margins
+and three strips or channels). The channels are rounded down to whole sites
+and rows, which gives the die of 4,801.9 by 2,729.2 um at the planned engine
+size. The engine's width is fixed by its macro rows, so a taller engine from
+the first synthesis grows only the die's height, by three times the
+difference.
+
+The sample lanes enter on the notch's two inner edges next to the inner
+corner, lanes 0 and 1 on the west arm and lanes 2 and 3 on the south arm. The
+symbol lanes leave and the frame-start message enters on the south edge under
+the elbow. The register port, TAP, test ports, ``clk`` and ``rst_n`` are on
+the west edge, centred on the elbow.
+
+Nets to a far engine run over the near engine. In the west arm the nets of
+engine 1 run north over engine 0 on TopMetal1 (vertical, 3.28 um pitch), and
+in the south arm the nets of engine 3 run east over engine 2 on TopMetal2
+(horizontal, 4 um pitch). They drop into the strip or channel beside their
+engine's pins and carry antenna diodes at their loads.
+
+* The engine keeps a corridor from 40 to 560 um off its pin edge free of
+  TopMetal1 straps and fill. Mirrored in the west arm, it lies along the
+  strip. Its 520 um hold 158 TopMetal1 wires at the 3.28 um pitch, enough
+  for the 119 nets of engine 1 on their own.
+* A 40 um strip has about 178 vertical tracks (83 each on Metal2 and
+  Metal4, 12 on TopMetal1). Engine 0's own 119 nets leave 59 of them for
+  the nets of engine 1 as they reach the strip.
+* Over engine 2 the nets of engine 3 use the TopMetal2 band that the
+  engine keeps over its pin rows (495.6 um of pins, 10 um wider on each
+  side). Its 515.6 um hold 128 TopMetal2 tracks, less about 14 for the two
+  supply strap pairs that cross it at the planned height, about 114 in all.
+  The strip above the south arm has no placement rows and adds about 190
+  horizontal tracks (95 each on Metal3 and Metal5), so the 119 nets fit with
+  room to spare.
+
+TopMetal1 density in the engine is met outside the corridor. The engine
+also fills TopMetal2 itself, because the top cannot fill over it, and keeps
+two kinds of TopMetal2 corridor free for the top, 3.5 um clear of its fill:
+the signal band over its pin rows, and one pair of supply straps (10 um,
+4 um apart) every 200 um from 148 um above its lower edge. The top's
+TopMetal2 over an engine must lie in these corridors. The engine's abstract
+holds every shape that it draws on TopMetal1 and obstructs only those
+shapes, so the top's router sees the corridor as free.
+
+Power grid
+~~~~~~~~~~
+
+The engine's grid has Metal1 rails, a mesh of Metal4 straps (1 um at a
+25.2 um pitch) and Metal5 straps (2 um at a 50.4 um pitch), Metal5 straps
+(2 um at a 12 um pitch) over the macros to their Metal4 supply pins, and
+narrow TopMetal1 strap pairs (2.2 um at a 100.8 um pitch) on both sides of the
+corridor. The TopMetal1 straps are the engine's supply pins, and the mesh
+carries the current under the corridor, where there is no TopMetal1.
+
+The top's TopMetal2 consists of the strap pairs in the engines' TopMetal2
+corridors (VDD lowest), since the engines fill the rest of the layer. The
+pairs of engines 2 and 3 run across the elbow and the south arm, those of
+engines 0 and 1 across the west arm, and they drop onto each engine's
+TopMetal1 straps. The top's own TopMetal1 (10 um at a 100 um pitch) covers the
+elbow, and one pair of 4 um straps runs in the west strip and in each channel
+of the south arm. The top draws no TopMetal1 over an engine, which keeps the
+engines' straps and the corridor clear. The supply enters at six taps per rail
+on TopMetal2 from the chip's core ring, three on the north edge of the west
+arm and three on the south edge, at a sixth, a half and five sixths of the
+outermost strap.
+
+The static IR-drop limit is 2% at 1.25 times the power of the peak workload.
+The drop scales with the current, so this is 1.6% at the workload's own
+power. The drops of the two levels add, so the limit is shared out between
+them.
+
+.. list-table:: IR-drop budget at the peak workload's power, per rail, of 1.2 V
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share
+     - Drop
+   * - engine
+     - 0.5%
+     - 6.0 mV
+   * - top
+     - 1.1%
+     - 13.2 mV
+   * - total
+     - 1.6%
+     - 19.2 mV
+
+The peak workload runs every context at 32APSK with pilots and acquisition
+bandwidth, with every sample lane valid in every cycle. It is the
+testbench's workload run at both levels, and its activity sets the power.
+
+Budgets
+-------
+
+Every functional engine input and output is registered at the engine's pins,
+and the top registers its side, so every path between the levels runs flop
+to flop. The engine's constraints set the input and output delay of every
+port to 40% of the period (2.91 ns), measured from the engine's mean clock
+arrival. That is the top's share of each path, and the engine keeps the
+other 60% (4.36 ns) for its flop beside the pin.
+
+.. list-table:: Port budget check at the slow corner, 7.27 ns period
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Top side
+     - Engine side
+   * - share of the period
+     - 2.91 ns
+     - 4.36 ns
+   * - uncertainty
+     - 0.22 ns
+     - 0.22 ns
+   * - clock to output of a flop
+     - 0.45 ns
+     - 0.45 ns
+   * - buffer driving 1.8 mm of TopMetal (0.2 pF)
+     - 0.30 ns
+     -
+   * - pin to or from the flop beside it
+     -
+     - 0.10 ns
+   * - setup of a flop
+     - 0.15 ns
+     - 0.15 ns
+   * - 5% derate of the data path
+     - 0.05 ns
+     - 0.04 ns
+   * - margin, before clock skew at the port registers
+     - 1.74 ns
+     - 3.40 ns
+
+Each side carries both a clock to output and a setup, which covers either
+direction. The longest top-level run is about 1.8 mm, from the elbow to the
+pins of engine 1 or engine 3. A TopMetal1 run of that length has about 23 ohm
+and 0.2 pF, so its RC delay is a few picoseconds and one strong buffer drives
+it. The margins leave room for the skew between the top's clock tree and the
+engines' trees, which is checked at the port registers.
+
+.. list-table:: Cell budgets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Planned
+     - Measured
+   * - engine
+     - 18,000
+     - **to be filled in by the integrator**
+   * - top
+     - 13,000
+     - **to be filled in by the integrator**
+   * - bank (4 x engine + top)
+     - 85,000
+     - **to be filled in by the integrator**
+
+Decap cells take at least 5% of the placed standard-cell area and spare
+cells about 1% of instances at each level, with no row more than 100 um from
+a spare group. ``CONTEXTS`` is fixed from the first synthesis's cell count.
