@@ -11,6 +11,7 @@ module ctr_mbist
   input  logic                                 rst_n,
   input  logic                                 run,
   input  logic                                 abort,
+  input  logic                                 lanes_idle,
 
   // engine BIST ports
   output logic                                 bist_req,
@@ -93,16 +94,19 @@ module ctr_mbist
         end
 
         // A run cut short here still waits for every engine to drain, so that no engine
-        // sees bist_req fall in the middle of a burst.
+        // sees bist_req fall in the middle of a burst. The drain also waits for the symbol
+        // lanes to empty, because hold clears the delivered-symbol counts and a symbol of
+        // the old run taken after hold falls would be counted.
         DRAIN: begin
-          if (stop && &ready_pin) begin
-            state <= RELEASE;
+          if (&ready_pin && lanes_idle) begin
+            if (stop) begin
+              state <= RELEASE;
+            end else begin
+              bist_en <= 1'b1;
+              element <= '0;
+              state <= ENABLE;
+            end
             timer <= 4'(SETTLE_CYCLES);
-          end else if (&ready_pin) begin
-            bist_en <= 1'b1;
-            element <= '0;
-            timer <= 4'(SETTLE_CYCLES);
-            state <= ENABLE;
           end
         end
 

@@ -27,7 +27,10 @@ module ctr_symbol_arbiter
   output logic [LANES-1:0][SYMBOL_W-1:0]       lane_q,
   output logic [LANES-1:0][GCTX_W-1:0]         lane_ctx,
   output logic [LANES-1:0]                     lane_sof,
-  output logic [LANES-1:0]                     lane_pilot
+  output logic [LANES-1:0]                     lane_pilot,
+
+  // nothing held between the engine pins and the lanes
+  output logic                                 idle
 );
 
   localparam int ENTRY_W = 2 + LCTX_W + 2 * SYMBOL_W;
@@ -135,6 +138,14 @@ module ctr_symbol_arbiter
       for (int e = 0; e < ENGINES; e++)
         sym_ready[e] <= 32'(count_next[e]) <= DEPTH - SLACK;
     end
+  end
+
+  // report the path empty
+  always_comb begin
+    idle = (pin_valid == '0) && (lane_valid == '0);
+    for (int e = 0; e < ENGINES; e++)
+      if (count[e] != '0)
+        idle = 1'b0;
   end
 
   // lane output registers

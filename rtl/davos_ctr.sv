@@ -334,6 +334,7 @@ module davos_ctr
 
   // BIST control
   logic bist_hold;
+  logic symbol_lanes_idle;
   logic bist_done;
   logic [4*ENGINES-1:0] bist_fail;
   logic tap_bist_run;
@@ -369,6 +370,7 @@ module davos_ctr
     .rst_n(core_rst_n),
     .run(bist_run),
     .abort(~port_running),
+    .lanes_idle(symbol_lanes_idle),
     .bist_req(bist_req),
     .bist_ready(eng_bist_ready),
     .bist_en(bist_en),
@@ -472,7 +474,8 @@ module davos_ctr
     .lane_q(lane_q),
     .lane_ctx(lane_ctx),
     .lane_sof(lane_sof),
-    .lane_pilot(lane_pilot)
+    .lane_pilot(lane_pilot),
+    .idle(symbol_lanes_idle)
   );
 
   assign lane_ready = {sym1_ready, sym0_ready};
