@@ -366,19 +366,18 @@ module ctr_carrier_path
   assign update_ctx = late_flags[UPDATE_STAGE][LCTX_W:1];
 
   // Hold the loop latency to the limit and keep every update in its own context
-  always @(posedge clk) begin
-    assert (LOOP_LATENCY <= CARRIER_LATENCY)
-      else $error("carrier loop latency %0d above limit", LOOP_LATENCY);
-    assert (USED_W <= CSTATE_SAVED_WORDS * STATE_WORD_W)
-      else $error("carrier state of %0d bits does not fit the saved words", USED_W);
-    assert (update_valid == input_history[UPDATE_STAGE-1])
-      else $error("carrier update out of step with its symbol");
-    assert (!update_valid || update_ctx == ctx)
-      else $error("carrier update from another context");
-    assert (!c_swap || (!input_valid && input_history == '0 && !update_valid))
-      else $error("carrier swap with updates in flight");
-    assert (!input_valid || input_ctx == ctx)
-      else $error("strobe context differs from the loop context");
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) LOOP_LATENCY <= CARRIER_LATENCY)
+    else $error("carrier loop latency %0d above limit", LOOP_LATENCY);
+  assert property (@(posedge clk) disable iff (!rst_n) USED_W <= CSTATE_SAVED_WORDS * STATE_WORD_W)
+    else $error("carrier state of %0d bits does not fit the saved words", USED_W);
+  assert property (@(posedge clk) disable iff (!rst_n) update_valid == input_history[UPDATE_STAGE-1])
+    else $error("carrier update out of step with its symbol");
+  assert property (@(posedge clk) disable iff (!rst_n) !update_valid || update_ctx == ctx)
+    else $error("carrier update from another context");
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !c_swap || (!input_valid && input_history == '0 && !update_valid))
+    else $error("carrier swap with updates in flight");
+  assert property (@(posedge clk) disable iff (!rst_n) !input_valid || input_ctx == ctx)
+    else $error("strobe context differs from the loop context");
 
 endmodule

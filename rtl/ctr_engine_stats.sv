@@ -126,9 +126,7 @@ module ctr_engine_stats
   assign busy = last || drain != 4'd0 || beat != 4'd0 || sts_valid;
 
   // A symbol after the drain has started would miss the status
-  always @(posedge clk) begin
-    assert (!in_valid || drain < 4'd11)
-      else $error("symbol reached the detector after the status drain");
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !in_valid || drain < 4'd11)
+    else $error("symbol reached the detector after the status drain");
 
 endmodule
