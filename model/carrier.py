@@ -285,11 +285,7 @@ class CarrierModel:
     """One context of the carrier path, state carried from burst to burst."""
 
     def __init__(self, cfg):
-        self.kp_shift = cfg.get("carrier_kp_shift", 0)
-        self.ki_shift = cfg.get("carrier_ki_shift", 0)
-        self.kf_shift = cfg.get("carrier_kf_shift", 0)
-        self.x_start = cfg.get("scramble_x_start", 0) & GOLD_MASK
-        self.lock_threshold = cfg.get("lock_threshold", 0) & 0xFF
+        self.configure(cfg)
 
         # loop
         self.phase = 0
@@ -324,6 +320,19 @@ class CarrierModel:
         self.pending = None
         self.overwrite = False
         self.last_status = 0
+
+    def configure(self, cfg):
+        """Set the gains, scrambling start and lock threshold of the next bursts.
+
+        The x-register start is read only where the descrambler restarts, at
+        an applied message or a header end, so the frame in progress keeps
+        its Gold sequence until the next header, as in the RTL.
+        """
+        self.kp_shift = cfg.get("carrier_kp_shift", 0)
+        self.ki_shift = cfg.get("carrier_ki_shift", 0)
+        self.kf_shift = cfg.get("carrier_kf_shift", 0)
+        self.x_start = cfg.get("scramble_x_start", 0) & GOLD_MASK
+        self.lock_threshold = cfg.get("lock_threshold", 0) & 0xFF
 
     def message(self, tag, modcod, short, pilots, lock):
         modulation = modulation_of(modcod)

@@ -21,6 +21,17 @@ class ContextModel:
         self.last_strobes = []
         self.last_status = 0
 
+    def configure(self, cfg):
+        """Take a new configuration, read as by the constructor, from the next burst on.
+
+        This is what writing the context's configuration registers does in
+        the RTL. The loop state, the frame tracker and a pending message are
+        kept.
+        """
+        self.cfg = dict(cfg)
+        self.timing.configure(cfg.get("timing_kp_shift", 0), cfg.get("timing_ki_shift", 0))
+        self.carrier.configure(cfg)
+
     def message(self, tag, modcod, short, pilots, lock):
         """Make a frame-start message pending for this context."""
         self.carrier.message(tag, modcod, short, pilots, lock)

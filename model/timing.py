@@ -97,13 +97,17 @@ class TimingModel:
     """
 
     def __init__(self, kp_shift, ki_shift):
-        self.kp_shift = kp_shift
-        self.ki_shift = ki_shift
+        self.configure(kp_shift, ki_shift)
         self.state = {name: 0 for name, _, _ in STATE_FIELDS}
         self.last_holds = []
         self.last_cycles = 0
         self.last_sample_cycle = 0
         self.last_updates = []
+
+    def configure(self, kp_shift, ki_shift):
+        """Set the loop gains used from the next burst on."""
+        self.kp_shift = kp_shift
+        self.ki_shift = ki_shift
 
     # State vector as held by the loop-state memory
     def pack_state(self):
