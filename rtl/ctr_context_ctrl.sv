@@ -148,10 +148,13 @@ module ctr_context_ctrl
     choice = last_chosen;
     choice_found = 1'b0;
     for (int step = 1; step <= CONTEXTS; step++) begin
-      logic [LCTX_W-1:0] candidate;
-      candidate = last_chosen + LCTX_W'(step);
-      if (!choice_found && slot_ready[candidate]) begin
-        choice = candidate;
+      logic [LCTX_W:0] candidate;
+      candidate = {1'b0, last_chosen} + (LCTX_W + 1)'(step);
+      if (candidate >= (LCTX_W + 1)'(CONTEXTS)) begin
+        candidate = candidate - (LCTX_W + 1)'(CONTEXTS);
+      end
+      if (!choice_found && slot_ready[candidate[LCTX_W-1:0]]) begin
+        choice = candidate[LCTX_W-1:0];
         choice_found = 1'b1;
       end
     end

@@ -3,7 +3,7 @@
 package ctr_pkg;
 
   // sizing
-  localparam int CONTEXTS = 4;
+  localparam int CONTEXTS = 2;
   localparam int ENGINES = 4;
   localparam int LCTX_W = 2;
   localparam int GCTX_W = 4;

@@ -157,8 +157,10 @@ module engine_smoke_tb;
     repeat (20000) @(posedge clk);
     $display("lane throughput %.3f samples a cycle", real'(accepted - start) / 20000.0);
     for (int g = 0; g < 16; g++)
-      if (symbols[g] == 0)
+      if (g < 4 * ctr_pkg::CONTEXTS && symbols[g] == 0)
         fail($sformatf("no symbols from context %0d", g));
+      else if (g >= 4 * ctr_pkg::CONTEXTS && symbols[g] != 0)
+        fail($sformatf("symbols from context %0d, which does not exist", g));
 
     // RUNBIST through the TAP during traffic, polled through the register port
     $display("step: RUNBIST");
@@ -182,8 +184,10 @@ module engine_smoke_tb;
       symbols[g] = 0;
     repeat (20000) @(posedge clk);
     for (int g = 0; g < 16; g++)
-      if (symbols[g] == 0)
+      if (g < 4 * ctr_pkg::CONTEXTS && symbols[g] == 0)
         fail($sformatf("no symbols from context %0d after BIST", g));
+      else if (g >= 4 * ctr_pkg::CONTEXTS && symbols[g] != 0)
+        fail($sformatf("symbols from context %0d after BIST, which does not exist", g));
 
     if (errors == 0)
       $display("PASS engine_smoke_tb");
