@@ -38,3 +38,23 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - 4 (density rules)
      - 456,470 (placed, sign-off)
+   * - T1 (run 7)
+     - davos_ctr
+     - f2616da
+     - global route
+     - +0.62 (after tree repair, placement parasitics)
+     - 0
+     - +0.20
+     - 2,176 (failed)
+     - not run
+     - 548,041 (placed)
+   * - T1 (run 8)
+     - davos_ctr
+     - f2616da
+     - global route, scratch abstract
+     - +0.41
+     - 0
+     - n/a
+     - 731
+     - not run
+     - 548,041 (placed)
