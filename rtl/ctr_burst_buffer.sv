@@ -46,11 +46,21 @@ module ctr_burst_buffer
   localparam int QUEUE_DEPTH = 6;
   localparam int ENTRY_W = 2 * SAMPLE_W + 2;
 
+  // With two contexts or fewer each context gets a macro of its own, so both macros work.
+  localparam bit MACRO_BY_LOW_BIT = CONTEXTS <= 2;
+
   // per-context slot bookkeeping
   logic [1:0] full_count [CONTEXTS];
   logic       write_slot [CONTEXTS];
   logic       read_slot [CONTEXTS];
   logic [6:0] write_count [CONTEXTS];
+
+  // context index kept inside the tables
+  logic [LCTX_W-1:0] write_ctx;
+  logic [LCTX_W-1:0] start_index;
+
+  assign write_ctx = (smp_ctx < LCTX_W'(CONTEXTS)) ? smp_ctx : '0;
+  assign start_index = (start_ctx < LCTX_W'(CONTEXTS)) ? start_ctx : '0;
 
   // write stage at the macro pins
   logic                  write_en;
@@ -123,15 +133,15 @@ module ctr_burst_buffer
       write_en <= 1'b0;
     end else begin
       write_en <= smp_valid;
-      write_macro <= smp_ctx[1];
-      write_addr <= {smp_ctx[0], write_slot[smp_ctx], write_count[smp_ctx][6:1]};
-      write_high <= write_count[smp_ctx][0];
+      write_macro <= MACRO_BY_LOW_BIT ? write_ctx[0] : write_ctx[1];
+      write_addr <= {MACRO_BY_LOW_BIT ? 1'b0 : write_ctx[0], write_slot[write_ctx], write_count[write_ctx][6:1]};
+      write_high <= write_count[write_ctx][0];
 
       // count the sample and close a filled slot
       if (smp_valid) begin
-        write_count[smp_ctx] <= write_count[smp_ctx] + 7'd1;
-        if (write_count[smp_ctx] == 7'(SLOT_SAMPLES - 1)) begin
-          write_slot[smp_ctx] <= !write_slot[smp_ctx];
+        write_count[write_ctx] <= write_count[write_ctx] + 7'd1;
+        if (write_count[write_ctx] == 7'(SLOT_SAMPLES - 1)) begin
+          write_slot[write_ctx] <= !write_slot[write_ctx];
         end
       end
 
@@ -154,7 +164,7 @@ module ctr_burst_buffer
   end
 
   // check that no sample lands in a full slot
-  assert property (@(posedge clk) disable iff (!rst_n) !smp_valid || clear || full_count[smp_ctx] != 2'd2)
+  assert property (@(posedge clk) disable iff (!rst_n) !smp_valid || clear || full_count[write_ctx] != 2'd2)
     else $error("sample accepted into a full burst slot");
 
   // read one sample a cycle while the queue has room
@@ -180,7 +190,7 @@ module ctr_burst_buffer
       if (start && !reader_active) begin
         reader_active <= 1'b1;
         reader_ctx <= start_ctx;
-        reader_slot <= read_slot[start_ctx];
+        reader_slot <= read_slot[start_index];
         reader_index <= '0;
       end else if (issue) begin
         reader_index <= reader_index + 7'd1;
@@ -190,8 +200,8 @@ module ctr_burst_buffer
       end
 
       read_en <= issue;
-      read_macro <= reader_ctx[1];
-      read_addr <= {reader_ctx[0], reader_slot, reader_index[6:1]};
+      read_macro <= MACRO_BY_LOW_BIT ? reader_ctx[0] : reader_ctx[1];
+      read_addr <= {MACRO_BY_LOW_BIT ? 1'b0 : reader_ctx[0], reader_slot, reader_index[6:1]};
       read_tag <= {reader_index == 7'd0, issue_last, reader_index[0]};
     end
   end
@@ -270,7 +280,7 @@ module ctr_burst_buffer
   logic [31:0] unused_port_a0;
   logic [31:0] unused_port_a1;
 
-  // burst buffer macros, context bit 1 selects the macro
+  // burst buffer macros, one context bit selects the macro
   ctr_sram_2p u_sram0 (
     .clk(clk),
     .rst_n(rst_n),
