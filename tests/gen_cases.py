@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 import zlib
 from multiprocessing import Pool
@@ -48,6 +49,17 @@ ACQUISITION = {
 
 class CaseError(Exception):
     pass
+
+
+def package_constant(name):
+    # read a sizing constant from the RTL package, so that the cases follow the build
+    path = os.path.join(ROOT, "rtl", "ctr_pkg.sv")
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
+    if not match:
+        raise CaseError("gen_cases: no constant %s in rtl/ctr_pkg.sv" % name)
+    return int(match.group(1))
 
 
 def fail(text):
@@ -370,8 +382,9 @@ def build_cases():
     cases = {}
     rng = np.random.default_rng(20261223)
 
-    # every context at 32APSK with pilots, acquisition bandwidth
-    cases["peak"] = {"bursts": 30, "contexts": [peak_spec(rng) for _ in range(16)]}
+    # every context of the bank at 32APSK with pilots, acquisition bandwidth
+    contexts = package_constant("ENGINES") * package_constant("CONTEXTS")
+    cases["peak"] = {"bursts": 30, "contexts": [peak_spec(rng) for _ in range(contexts)]}
 
     # back-to-back switches, bursts that end inside pilot blocks
     cases["pilot_edge"] = {"bursts": 32, "pilot_edge": True, "contexts": [
@@ -625,6 +638,14 @@ def main():
         with open(path, "w") as handle:
             handle.write(text)
     print("gen_cases: wrote %d files" % len(files))
+
+    # remove the files of contexts that the case no longer has
+    for case_name in sorted({name.split(os.sep)[0] for name in files}):
+        folder = os.path.join(CASES_DIR, case_name)
+        for entry in sorted(os.listdir(folder)):
+            if os.path.join(case_name, entry) not in files and entry.endswith(".hex"):
+                os.remove(os.path.join(folder, entry))
+                print("removed tests/cases/%s/%s" % (case_name, entry))
     return 0
 
 
