@@ -59,8 +59,8 @@ module ctr_burst_buffer
   logic [LCTX_W-1:0] write_ctx;
   logic [LCTX_W-1:0] start_index;
 
-  assign write_ctx = (smp_ctx < LCTX_W'(CONTEXTS)) ? smp_ctx : '0;
-  assign start_index = (start_ctx < LCTX_W'(CONTEXTS)) ? start_ctx : '0;
+  assign write_ctx = (int'(smp_ctx) < CONTEXTS) ? smp_ctx : '0;
+  assign start_index = (int'(start_ctx) < CONTEXTS) ? start_ctx : '0;
 
   // write stage at the macro pins
   logic                  write_en;

@@ -82,6 +82,13 @@ module ctr_regfile
   assign context_space = access_addr[11:9] == 3'b010;
   assign word = access_addr[4:2];
   assign ctx = access_addr[8:5];
+
+  // context numbers past the last context read as zero and take no writes
+  logic ctx_known;
+  logic [GCTX_W-1:0] ctx_index;
+
+  assign ctx_known = 32'(ctx) < TOTAL;
+  assign ctx_index = ctx_known ? ctx : '0;
   assign write = access_valid & access_we;
   assign clear = write & global_space & (word == GLOBAL_CONTROL) & access_wdata[0];
   assign events_close = access_valid & ~access_we & context_space & (word == CONTEXT_EVENTS);
@@ -202,8 +209,8 @@ module ctr_regfile
         endcase
       end else if (context_space) begin
         case (word)
-          CONTEXT_LOOP: access_rdata <= {11'd0, loop_word[ctx]};
-          CONTEXT_FRAME: access_rdata <= {lock_threshold[ctx], 6'd0, scramble_start[ctx]};
+          CONTEXT_LOOP: access_rdata <= ctx_known ? {11'd0, loop_word[ctx_index]} : '0;
+          CONTEXT_FRAME: access_rdata <= ctx_known ? {lock_threshold[ctx_index], 6'd0, scramble_start[ctx_index]} : '0;
           default: access_rdata <= stats_data;
         endcase
       end

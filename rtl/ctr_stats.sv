@@ -45,6 +45,13 @@ module ctr_stats
   logic [7:0] overwrite_count [TOTAL];
   logic [31:0] error_sum [TOTAL];
   logic [15:0] symbol_count [TOTAL];
+
+  // context numbers past the last context read as zero
+  logic read_known;
+  logic [GCTX_W-1:0] read_index;
+
+  assign read_known = 32'(read_ctx) < TOTAL;
+  assign read_index = read_known ? read_ctx : '0;
   logic [31:0] window_sum;
 
   logic [ENGINES-1:0] status_done;
@@ -228,7 +235,7 @@ module ctr_stats
     if (!rst_n)
       window_sum <= '0;
     else if (window_close)
-      window_sum <= error_sum[read_ctx];
+      window_sum <= read_known ? error_sum[read_index] : '0;
   end
 
   // read one context word
@@ -236,18 +243,21 @@ module ctr_stats
     read_data = '0;
     case (read_word)
       3'd2: begin
-        read_data[0] = carrier_lock[read_ctx];
-        read_data[1] = frame_lock[read_ctx];
-        read_data[5:4] = modulation[read_ctx];
-        read_data[31:16] = frequency[read_ctx];
+        read_data[0] = carrier_lock[read_index];
+        read_data[1] = frame_lock[read_index];
+        read_data[5:4] = modulation[read_index];
+        read_data[31:16] = frequency[read_index];
       end
       3'd3: begin
-        read_data[7:0] = late_count[read_ctx];
-        read_data[15:8] = overwrite_count[read_ctx];
+        read_data[7:0] = late_count[read_index];
+        read_data[15:8] = overwrite_count[read_index];
       end
-      3'd4: read_data[15:0] = symbol_count[read_ctx];
+      3'd4: read_data[15:0] = symbol_count[read_index];
       default: read_data = '0;
     endcase
+    if (!read_known) begin
+      read_data = '0;
+    end
   end
 
   assign window_sum_data = window_sum;
