@@ -27,7 +27,7 @@ ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EX
     -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
 
 .PHONY: ctr_engine-synth ctr_engine-floorplan ctr_engine-place ctr_engine-cts ctr_engine-route \
-    ctr_engine-finish ctr_engine-views ctr_engine-check ctr_engine-ir ctr_engine-def ctr_engine-picture \
+    ctr_engine-finish ctr_engine-views ctr_engine-check ctr_engine-ir ctr_engine-placed-def ctr_engine-def ctr_engine-picture \
     ctr_engine-early ci-engine ctr_engine-clean
 
 # Synthesis always runs again, and the stages after it follow.
@@ -49,8 +49,15 @@ ctr_engine-cts: $(ENGINE_RESULTS)/1_2_yosys.v
 ctr_engine-route: $(ENGINE_RESULTS)/1_2_yosys.v
 	$(ENGINE_FLOW) route
 
+# The final GDS is the merged one with Activ fill added beside the cells, which the flow's fill leaves out.
 ctr_engine-finish: $(ENGINE_RESULTS)/1_2_yosys.v
 	$(ENGINE_FLOW) finish
+	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/6_2_activ_fill.gds
+	cmp -s $(ENGINE_RESULTS)/6_2_activ_fill.gds $(ENGINE_RESULTS)/6_final.gds || \
+	    cp $(ENGINE_RESULTS)/6_2_activ_fill.gds $(ENGINE_RESULTS)/6_final.gds
+
+$(ENGINE_RESULTS)/6_2_activ_fill.gds: $(ENGINE_RESULTS)/6_1_merged.gds flow/ctr_engine/activ_fill.py
+	python3 flow/ctr_engine/activ_fill.py $< $@ ctr_engine
 
 # views for the top: abstract, Liberty at each corner, netlist, parasitics and constraints
 ctr_engine-views: ctr_engine-finish
@@ -78,22 +85,29 @@ ctr_engine-check:
 	done
 
 # layouts as DEF for sign-off, which reads no database of the router's
-ctr_engine-def:
-	ODB_FILE=$(ENGINE_RESULTS)/3_place.odb DEF_FILE=$(ENGINE_WORK)/placed.def \
-	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_placed
-	test ! -f $(ENGINE_RESULTS)/6_final.odb || ODB_FILE=$(ENGINE_RESULTS)/6_final.odb DEF_FILE=$(ENGINE_WORK)/final.def \
-	    $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_final
+ENGINE_WRITE_DEF = $(ENGINE_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl
 
-# pictures of the placed and the final engine
+ctr_engine-placed-def:
+	ODB_FILE=$(ENGINE_RESULTS)/3_place.odb DEF_FILE=$(ENGINE_WORK)/placed.def $(ENGINE_WRITE_DEF) RUN_LOG_SUFFIX=_placed
+
+# Write the final DEF whenever the final database exists, and remove a stale one where it does not,
+# so that sign-off never reads a layout older than the build.
+ctr_engine-def: ctr_engine-placed-def
+	rm -f $(ENGINE_WORK)/final.def
+	if [ -f $(ENGINE_RESULTS)/6_final.odb ]; then \
+	    ODB_FILE=$(ENGINE_RESULTS)/6_final.odb DEF_FILE=$(ENGINE_WORK)/final.def $(ENGINE_WRITE_DEF) RUN_LOG_SUFFIX=_final; \
+	else \
+	    echo "ctr_engine-def: no 6_final.odb, so only placed.def is written"; \
+	fi
+
+# picture of the final engine
 ctr_engine-picture: ctr_engine-def
-	for stage in placed final; do \
-	    test ! -f $(ENGINE_WORK)/$$stage.def || QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_WORK)/$$stage.def \
-	    PICTURE_FILE=$(ENGINE_WORK)/$$stage.png PICTURE_RESOLUTION=1.5 \
-	    $(ENGINE_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_$$stage || exit 1; \
-	done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE_WORK)/final.def PICTURE_FILE=$(ENGINE_WORK)/ctr_engine.png \
+	    PICTURE_RESOLUTION=1.5 $(ENGINE_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_final
 
 # constraints and taps of the placed engine, held to the locked limits
-ctr_engine-early: ctr_engine-def
+ctr_engine-early: ctr_engine-placed-def
 	signoff run signoff/ctr_engine.toml --early $(ENGINE_WORK)/placed.def
 
 # synthesis and placement of the engine, failing on the checks

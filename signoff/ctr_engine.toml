@@ -39,12 +39,6 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously, released through the engine's own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the synchronizer is bypassed so that the scan controller drives every reset directly"
-
 # partition port budgets: every functional path between levels runs flop to flop, and each side keeps 40% of the period
 [[timing.port]]
 name = "*"

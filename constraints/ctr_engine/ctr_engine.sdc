@@ -30,6 +30,10 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Keep the raw reset inactive while the chains shift.
     set_case_analysis 1 [get_ports rst_n]
+} else {
+    # Hold test mode off in operation and memory test, so that the raw reset reaches the registers
+    # only through its synchronizer and the bypass is timed in shift alone.
+    set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "bist"} {
     set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]

@@ -33,13 +33,12 @@ export LOAD_ADDITIONAL_FILES = 0
 export NUM_CORES = 4
 
 # outline
-# The core is sized from the synthesized cell area (outline.tcl); empty gives the first estimate.
+# The core height follows the synthesized cell area (outline.tcl), summed from the netlist unless given here.
 # Growth measured on the first layout: scan 14%, tie cells of unreset registers 4%, tree and repair 7%.
-export ENGINE_CELL_AREA ?= 364158
+export ENGINE_CELL_AREA ?=
 export ENGINE_GROWTH ?= 1.25
 export ENGINE_UTILIZATION ?= 0.52
 export ENGINE_CORE_WIDTH ?= 1540
-export ENGINE_CORE_HEIGHT ?= 850
 export ENGINE_CORE_MARGIN ?= 7.56
 export PRE_FLOORPLAN_TCL = $(ENGINE_DIR)/outline.tcl
 
@@ -59,7 +58,7 @@ export TAPCELL_TCL = $(ENGINE_DIR)/rows.tcl
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
 export ENGINE_TM1_WIDTH ?= 2.2
 export ENGINE_TM1_PITCH ?= 100.8
-export ENGINE_TM1_CORRIDOR ?= 40 300
+export ENGINE_TM1_CORRIDOR ?= 40 560
 export POST_PDN_TCL = $(ENGINE_DIR)/pdn_check.tcl
 export ENGINE_IR_LIMIT ?= 0.5
 export ENGINE_IR_ACTIVITY ?= 0.2
@@ -97,6 +96,14 @@ export SKIP_REPORT_METRICS ?= 0
 
 # fill
 export USE_FILL = 1
+# TopMetal2 corridors for the top, in um from the engine's lower die edge: a signal band over the pin rows,
+# widened by the margin, and a VDD and VSS strap pair at a fixed pitch (VDD lowest). The top's grid uses
+# exactly these straps over every engine.
+export ENGINE_TM2_BAND_MARGIN ?= 10.0
+export ENGINE_TM2_STRAP_WIDTH ?= 10.0
+export ENGINE_TM2_STRAP_SPACING ?= 4.0
+export ENGINE_TM2_STRAP_PITCH ?= 200.0
+export ENGINE_TM2_STRAP_OFFSET ?= 148.0
 export PRE_DENSITY_FILL_TCL = $(ENGINE_DIR)/pre_density_fill.tcl
 export POST_DENSITY_FILL_TCL = $(ENGINE_DIR)/post_density_fill.tcl
 

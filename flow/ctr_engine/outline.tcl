@@ -6,26 +6,28 @@ set margin_x [expr {ceil($::env(ENGINE_CORE_MARGIN) / $site_width) * $site_width
 set margin_y [expr {ceil($::env(ENGINE_CORE_MARGIN) / $row_height) * $row_height}]
 set width [expr {ceil($::env(ENGINE_CORE_WIDTH) / $site_width) * $site_width}]
 
-# sum the macros by master
+# sum the macros and the synthesized cells
 set macro_area 0.0
+set cell_area 0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# size the height from the cell area, or take the first estimate
 if {$::env(ENGINE_CELL_AREA) ne ""} {
-    # Decap and spares count as cells, on top of the growth from scan, tree and repair.
-    set extra [expr {1 + $::env(ENGINE_DECAP_SHARE) + $::env(ENGINE_SPARE_SHARE)}]
-    set cells [expr {$::env(ENGINE_CELL_AREA) * $::env(ENGINE_GROWTH) * $extra}]
-    set height [expr {($cells + $macro_area) / $::env(ENGINE_UTILIZATION) / $width}]
-} else {
-    set cells [expr {$::env(ENGINE_UTILIZATION) * $width * $::env(ENGINE_CORE_HEIGHT) - $macro_area}]
-    set height $::env(ENGINE_CORE_HEIGHT)
+    set cell_area $::env(ENGINE_CELL_AREA)
 }
+
+# size the height from the cell area
+# Decap and spares count as cells, on top of the growth from scan, tree and repair.
+set extra [expr {1 + $::env(ENGINE_DECAP_SHARE) + $::env(ENGINE_SPARE_SHARE)}]
+set cells [expr {$cell_area * $::env(ENGINE_GROWTH) * $extra}]
+set height [expr {($cells + $macro_area) / $::env(ENGINE_UTILIZATION) / $width}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 
 set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
@@ -39,6 +41,7 @@ set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report "core_area_um $::env(CORE_AREA)"
 puts $report "die_area_um $::env(DIE_AREA)"
 puts $report "macro_area_um2 [format %.0f $macro_area]"
+puts $report "synthesized_cell_area_um2 [format %.0f $cell_area]"
 puts $report "cell_budget_um2 [format %.0f $cells]"
 puts $report "target_utilization $::env(ENGINE_UTILIZATION)"
 close $report

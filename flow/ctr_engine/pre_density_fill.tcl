@@ -3,9 +3,10 @@
 # Write denser metal fill rules than the platform's, which leave Metal1 to Metal5 under the kit's
 # least global density of 35%. Fill keeps 0.6 um to other fill (MFil.b) and 0.42 um to wires (MFil.c),
 # so a strip of Metal1 fits between the rails of an empty row. Pieces run along each layer's direction.
+# Metal2 also takes pieces up to 5 um square (MFil.a2), to lift its 800 um windows over the macros.
 set layers {
     Metal1 8 {5.0 3.0 2.0} {2.0} 0.6 0.42
-    Metal2 10 {2.0} {5.0 3.0 2.0} 0.6 0.42
+    Metal2 10 {5.0 3.0 2.0} {5.0 3.0 2.0} 0.6 0.42
     Metal3 30 {5.0 3.0 2.0} {2.0} 0.6 0.42
     Metal4 50 {2.0} {5.0 3.0 2.0} 0.6 0.42
     Metal5 67 {5.0 3.0 2.0} {2.0} 0.6 0.42

@@ -25,27 +25,35 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ctr_engine_$corner $views/ctr_engine_$corner.lib
 puts "Views: ctr_engine_$corner.lib and ctr_engine_$corner.spef"
 
-# Obstruct only the engine's own TopMetal1 shapes, straps and fill, so the top can route over the rest of the layer.
+# Obstruct only the engine's own shapes on TopMetal1 (straps and fill) and TopMetal2 (fill), so the top can
+# route over the rest of both layers. Fill on TopMetal2 needs 3 um from other metal (TM2Fil.c), 1 um more
+# than the router keeps from an obstruction, so those obstructions are the fill grown by 1 um.
+proc rect_line {box dbu {grow 0.0}} {
+    set corners [list [expr {[$box xMin] / double($dbu) - $grow}] [expr {[$box yMin] / double($dbu) - $grow}] \
+        [expr {[$box xMax] / double($dbu) + $grow}] [expr {[$box yMax] / double($dbu) + $grow}]]
+    format "      RECT %.3f %.3f %.3f %.3f ;" {*}$corners
+}
+
 proc write_engine_lef {lef} {
     write_abstract_lef -bloat_occupied_layers $lef.full
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set straps {}
+    set shapes [dict create TopMetal1 {} TopMetal2 {}]
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-                    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-                    lappend straps [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$corners]
+                    dict lappend shapes TopMetal1 [rect_line $box $dbu]
                 }
             }
         }
     }
     foreach fill [$block getFills] {
-        if {[[$fill getTechLayer] getName] eq "TopMetal1"} {
-            set box [$fill getRect]
-            set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-            lappend straps [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$corners]
+        set layer [[$fill getTechLayer] getName]
+        if {$layer eq "TopMetal2"} {
+            dict lappend shapes $layer [rect_line [$fill getRect] $dbu 1.0]
+        } elseif {$layer eq "TopMetal1"} {
+            dict lappend shapes $layer [rect_line [$fill getRect] $dbu]
         }
     }
     set in [open $lef.full]
@@ -58,14 +66,17 @@ proc write_engine_lef {lef} {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set in_obs 1
         } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-            if {[llength $straps]} {
-                puts $out "    LAYER TopMetal1 ;"
-                puts $out [join $straps \n]
+            dict for {layer rects} $shapes {
+                if {[llength $rects] == 0} {
+                    continue
+                }
+                puts $out "    LAYER $layer ;"
+                puts $out [join $rects \n]
             }
             set in_obs 0
             set skip 0
         } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set skip [expr {$layer eq "TopMetal1"}]
+            set skip [dict exists $shapes $layer]
         }
         if {!$skip} {
             puts $out $line
@@ -73,14 +84,14 @@ proc write_engine_lef {lef} {
     }
     close $out
     file delete $lef.full
-    return [llength $straps]
+    return [lmap {layer rects} $shapes {format "%d on %s" [llength $rects] $layer}]
 }
 
 # write the abstract, netlist, constraints and layout once
 if {$corner eq "slow"} {
-    set straps [write_engine_lef $views/ctr_engine.lef]
+    set obstructions [write_engine_lef $views/ctr_engine.lef]
     write_verilog $views/ctr_engine.v
     write_sdc -no_timestamp $views/ctr_engine.sdc
     file copy -force $results/6_final.gds $views/ctr_engine.gds
-    puts "Views: ctr_engine.lef with $straps TopMetal1 obstructions, ctr_engine.v, ctr_engine.sdc, ctr_engine.gds"
+    puts "Views: ctr_engine.lef with obstructions [join $obstructions {, }], ctr_engine.v, ctr_engine.sdc, ctr_engine.gds"
 }

@@ -109,7 +109,8 @@ proc scan_drive_port {block port net place} {
     }
     set name scan_port_[string map {[ _ ] ""} $port]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-    set out [odb::dbNet_create $block $name]
+    # Name the net apart from the buffer, since Verilog and SPEF allow no net that shares an instance's name.
+    set out [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out
     $bterm connect $out

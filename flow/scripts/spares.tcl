@@ -105,7 +105,7 @@ proc spare_tie {block db group tie ties_name cells_name} {
     set count [llength [lsearch -all [lmap inst $cells {[$inst getMaster] getName}] $master]]
     set name spare_${group}_[string map {sg13g2_ ""} $master]_$count
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm $pin] connect $net
     lappend cells $inst
     dict set ties $master $net
