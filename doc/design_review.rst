@@ -7,9 +7,12 @@ concrete failing case and is fixed in the Davos-CTR specification, which the
 RTL follows. A second review of the revised plan found six more cases (S1 to
 S6).
 
-The last column names the testbench run that covers a finding by its
+The last column names the testbench runs that cover a finding by their
 plusargs, with the bench in front (``engine`` for ``ctr_engine_tb``, ``top``
-for ``davos_ctr_tb``), or the flow or sign-off run that covers it.
+for ``davos_ctr_tb``), or the flow, sign-off or other test that covers it.
+Every bench run is at ``CONTEXTS`` = 2. Coverage that does not exist yet is
+marked open. The top's runs ``+test=registers``, ``+test=reset_domains`` and
+``+test=reset_transfer`` check the Davos-CTR interface and answer no finding.
 
 First review
 ------------
@@ -43,7 +46,11 @@ First review
      - serious
      - Write-back always precedes prefetch, and a context still held in the
        shadow registers is loaded from them.
-     - engine ``+test=alternate`` (two contexts alternating at full rate)
+     - engine ``+test=alternate`` (two contexts in a random order, also
+       A, A and A, B, A). At ``CONTEXTS`` = 2 the loop-state macro is never
+       read, so
+       the order of write-back and prefetch on the macro is open until a
+       bench runs at 3 or 4.
    * - R3
      - With one interpolant per input sample the timing NCO cannot follow a
        symbol-rate offset. Strobe and midpoint swap at each wrap and frame
@@ -52,7 +59,8 @@ First review
      - The NCO asks for zero, one or two interpolants per sample. A second
        one holds the burst read for a cycle. A burst gives 63 to 65 symbols
        and starts only with 65 free symbol-buffer entries.
-     - engine ``+test=rate_offset``
+     - engine ``+test=rate_offset``, engine ``+test=stall`` (symbol lane
+       held at random)
    * - R4
      - RUNBIST entered during traffic raises ``BIST_EN`` while the macros are
        being written, loses accepted samples, sends March data out as symbols
@@ -73,8 +81,11 @@ First review
      - Clock, resets and scan controls are not registered at the pins,
        ``scan_en`` has a buffer tree, and test mode bypasses every reset
        synchronizer.
-     - scan shift simulation through every chain at both levels, chain walk
-       of the floorplan check in CI, sign-off timing in ``shift`` mode
+     - the scan flush test of both levels (``make scan-flush``, every chain
+       of the engine's final netlist and of the top's netlist), the chain
+       walk of the engine's floorplan check in CI, the engine's sign-off
+       timing in ``shift`` mode. The top's sign-off timing in ``shift``
+       mode is open.
    * - R6
      - The pilot estimate sums scrambled pilots. The sum's phase is random,
        so the ambiguity correction turns the loop by a wrong multiple of 90
@@ -92,8 +103,9 @@ First review
      - The output delay of ``tdo`` and ``tdo_en`` is given against the
        falling edge, keeping 50% of the period, and the specification
        states the time to valid ``tdo``.
-     - sign-off timing of the top in all three modes, the top bench's check
-       that ``tdo`` moves only after a falling edge, top ``+test=tap``
+     - top ``+test=tap`` and the top bench's check in every run that
+       ``tdo`` moves only after a falling edge. The top's sign-off timing in
+       the three modes is open.
    * - R8
      - The far engines' nets cannot pass the near engines. A stock abstract
        blocks every layer it uses, TopMetal1 included, and a 40 um strip has
@@ -103,7 +115,9 @@ First review
        abstract that blocks only its shapes. Its interface is about 119
        pins. Far nets run on TopMetal1 in the west arm and TopMetal2 in the
        south arm.
-     - top global route with no overflow in the flow run, routed top
+     - run records T1 and later (global route of the top on the engine's
+       views). A top global route without overflow on the engine's own
+       abstract, and the routed top, are open.
    * - R9
      - Utilization was counted without the macros, while the tools count
        cells and macros over the core. The planned outline read 68%.
@@ -112,7 +126,8 @@ First review
        which gives a core of about 1,540 by 850 um and a die of about 4,800
        by 2,700 um.
      - floorplan check in CI (utilization counted with the macros),
-       utilization in every engine run record
+       utilization in run record E1 and in the engine core table of the
+       specification
    * - R10
      - On a VCM or ACM stream the frame-start message arrives after up to 63
        data symbols of the new frame have been sliced with the previous
@@ -121,13 +136,18 @@ First review
      - The frame tracker predicts each header, and the context coasts from
        there until the frame's message is applied. Before its first message
        a context slices as QPSK.
-     - engine ``+test=vcm``
+     - engine ``+test=vcm``, engine ``+test=messages``, top
+       ``+test=message_order`` (a message and a symbol of one context in
+       one cycle)
    * - R11
      - At ``CONTEXTS`` = 3 the loop-state macro has no layout (64 words over
        three contexts).
      - minor
      - 16 words a context at every setting.
-     - engine runs at ``CONTEXTS`` 2 and 3 before the setting is fixed
+     - the top smoke test at ``CONTEXTS`` 2, 3 and 4
+       (``tests/top/run_smoke.sh`` in scratch copies of the RTL), with
+       traffic, RUNBIST and traffic again. Output compared with the model
+       at 3 and 4 is open.
    * - R12
      - After ``rst_n`` a context's first prefetch reads unwritten words.
        After a core reset alone a context resumes its old state while the
@@ -144,8 +164,9 @@ First review
      - The engine outline is sized from the first synthesis's area, grown
        for scan, tie cells, clock tree and repair (25% on the first layout)
        and for decap and spares.
-     - cell count and area of the first synthesis, in the specification's
-       budget tables
+     - the cell budgets at ``CONTEXTS`` 2 and 4 and the engine core from
+       the latest synthesis, in the specification's budget and floorplan
+       tables
 
 Second review
 -------------
@@ -181,8 +202,8 @@ Second review
      - serious
      - Each lane has a short queue for each engine. All samples of a context
        must use one lane, a rule on the sender.
-     - top ``+test=irregular`` (contexts on random lanes, random stalls),
-       top ``+test=workload``
+     - top ``+test=irregular`` (contexts on random lanes, random stalls,
+       samples and messages for contexts 8 to 15), top ``+test=workload``
    * - S4
      - A release synchronizer on ``trst_n`` makes the TAP ignore its first
        ``tck`` edges after reset.
@@ -197,8 +218,9 @@ Second review
      - A TopMetal1 corridor through the engine is kept free of straps and
        fill, density is met outside it, and every TopMetal1 shape is in the
        abstract.
-     - floorplan check in CI (corridor free of straps), DRC on the merged
-       top GDS, top routing
+     - floorplan check in CI (corridor free of straps), the engine's DRC
+       with its fill (density rules included). DRC on the merged top GDS and
+       the routed top are open.
    * - S6
      - After BIST the context served last keeps its old live or shadow
        state while the top clears its counts, so its frame positions are

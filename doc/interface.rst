@@ -13,9 +13,10 @@ asynchronous clocks: ``clk`` (137.5 MHz), ``reg_clk`` (27 MHz) and ``tck``
 change on the rising edge of their clock, except ``tdo`` and ``tdo_en``, which
 change on the falling edge of ``tck``.
 
-Contexts are numbered 0 to ``4 * CONTEXTS - 1`` at the ports, 0 to 15 at
-the planned four contexts an engine. Context ``g`` is served by engine
-``g mod 4``.
+The bank is built with two contexts an engine (``CONTEXTS`` = 2), so
+contexts are numbered 0 to 7 at the ports. Context ``g`` is served by engine
+``g mod 4``. The context fields are 4 bits wide, and anything sent for
+contexts 8 to 15 is dropped and counted.
 
 Ports
 -----
@@ -261,10 +262,8 @@ the order of samples within a lane and not between lanes. Which lane a
 context uses is free, and several contexts may share a lane in any order.
 
 A sample whose context is disabled (``enable`` = 0 in its ``LOOP`` register)
-is accepted and dropped, and counted in ``SAMPLE_DROPS``. A sample with a
-context number of ``4 * CONTEXTS`` or above, which can occur only when the
-bank is built with fewer than four contexts an engine, is dropped and counted
-in the same way.
+is accepted and dropped, and counted in ``SAMPLE_DROPS``. A sample for
+contexts 8 to 15 is dropped and counted in the same way.
 
 Symbol lanes
 ~~~~~~~~~~~~
@@ -291,10 +290,10 @@ context is tagged with the count before that symbol. The count of every
 context restarts from zero after ``rst_n`` and after BIST, as the engines'
 symbol indices do.
 
-A message with a context number of ``4 * CONTEXTS`` or above is accepted,
-dropped and counted in ``MESSAGE_DROPS``. A message accepted during a BIST
-drain or run is discarded and not counted. The engine itself drops messages with ``decoder_lock`` = 0 or
-a dummy or reserved MODCOD.
+A message for contexts 8 to 15 is accepted, dropped and counted in
+``MESSAGE_DROPS``. A message accepted during a BIST drain or run is discarded
+and not counted. The engine itself drops messages with ``decoder_lock`` = 0
+or a dummy or reserved MODCOD.
 
 Register port
 ~~~~~~~~~~~~~
@@ -353,12 +352,12 @@ register by ``rst_n``.
    * - 0x008
      - ``SAMPLE_DROPS``
      - R
-     - samples dropped (context disabled or out of range), saturating at
+     - samples dropped (context disabled, or 8 to 15), saturating at
        0xFFFFFFFF
    * - 0x00C
      - ``MESSAGE_DROPS``
      - R
-     - frame-start messages dropped (context out of range), saturating at
+     - frame-start messages dropped (context 8 to 15), saturating at
        0xFFFFFFFF
    * - 0x010
      - ``BIST_STATUS``
@@ -372,8 +371,10 @@ register by ``rst_n``.
      - error sum of the MER window closed by the last read of any context's
        ``MER_COUNT``
 
-Context ``g`` (0 to 15) has eight words at ``0x400 + 0x20 * g``. The
-configuration fields are those of the engine's 48-bit configuration word.
+Context ``g`` (0 to 7) has eight words at ``0x400 + 0x20 * g``. The
+configuration fields are those of the engine's 48-bit configuration word. The
+words of contexts 8 to 15 (0x500 to 0x5FC) read as 0 and ignore writes, and
+a read of their ``MER_COUNT`` sets ``MER_SUM`` to 0.
 
 .. list-table:: Context registers, offset from ``0x400 + 0x20 * g``
    :header-rows: 1
@@ -542,7 +543,8 @@ progress while the TAP stays there:
    the cycle in which the lanes close, are discarded without being counted.
    Messages are accepted and discarded.
 2. Each engine finishes its burst and empties its symbol buffer onto the
-   symbol lanes. You must keep taking symbols, or the drain does not finish.
+   symbol lanes. The drain ends when every engine has finished and the
+   symbol lanes are empty, so you must keep taking symbols.
 3. March C- runs on all 16 macros.
 4. The lanes open again, the delivered-symbol counts restart from zero and
    every context reacquires.
@@ -551,8 +553,9 @@ Stay in Run-Test/Idle for at least 1,024 ``tck`` cycles (51.2 us), or poll
 ``BIST_STATUS`` until bit 16 is 1. Then go through Select-DR-Scan to
 Capture-DR and shift out the five result bits. Leaving Run-Test/Idle earlier
 cuts the run short, and done stays 0. A run cut short during the drain still
-lets every engine finish its drain before the lanes open again. Returning to Run-Test/Idle with
-``RUNBIST`` still loaded starts a new run, so leave through Update-DR,
+lets every engine finish its drain, and the symbol lanes empty, before the
+sample lanes open again. Returning to Run-Test/Idle with ``RUNBIST`` still
+loaded starts a new run, so leave through Update-DR,
 Select-DR-Scan and Select-IR-Scan and load another instruction. A run is also
 ended cleanly by any of the three resets.
 

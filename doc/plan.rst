@@ -4,7 +4,7 @@ Davos-CTR specification
 Davos-CTR is the carrier and timing recovery bank of a full-band DVB-S2
 satellite set-top demodulator. It takes complex baseband samples from the
 channelizer at two samples a symbol, recovers symbol timing and carrier phase
-for up to 16 transponders, and hands derotated symbols with frame and pilot
+for eight transponders, and hands derotated symbols with frame and pilot
 flags to the header decoder. The header decoder answers with one frame-start
 message per frame, which gives the frame's modulation and, through its tag,
 where the frame started. The bank is built in IHP SG13G2 for a core clock of
@@ -20,15 +20,17 @@ The top level ``davos_ctr`` contains four copies (``u_engine0`` to
 ``u_engine3``) of one hardened partition, ``ctr_engine``, and the shared units
 around them. Each engine time-shares one datapath between ``CONTEXTS``
 contexts. A context is the complete loop state of one transponder.
-``CONTEXTS`` is set in ``ctr_pkg`` (planned 4, accepted 2 to 4 after the first
-synthesis), and the engine is never instantiated with a parameter override.
-The bank serves ``4 * CONTEXTS`` transponders, 16 at the planned setting, and
-the rate of each engine does not depend on ``CONTEXTS``.
+``CONTEXTS`` is set to 2 in ``ctr_pkg``, and the engine is never instantiated
+with a parameter override. The RTL also works at 3 and 4, the other settings
+allowed, but 2 came nearest the cell budget in the first synthesis (see
+`Budgets`_). The bank serves ``4 * CONTEXTS`` transponders, eight at this
+setting, and the rate of each engine does not depend on ``CONTEXTS``.
 
-Contexts are numbered 0 to ``4 * CONTEXTS - 1`` at the top. Context ``g``
+Contexts are numbered 0 to 7 at the top (``4 * CONTEXTS - 1``). Context ``g``
 belongs to engine ``g mod 4`` as its local context ``g div 4``, so engine 0
-serves contexts 0, 4, 8 and 12. A sample or message for a context number
-outside that range is dropped at the top and counted.
+serves contexts 0 and 4. The context fields at the ports are 4 bits wide. A
+sample or frame-start message for contexts 8 to 15 is dropped at the top and
+counted, and the registers of those contexts read as zero and take no writes.
 
 Samples flow from the four sample lanes through ``ctr_lane_dispatch`` to the
 engine that owns the context. Each lane has a queue of four samples for each
@@ -134,7 +136,7 @@ used only through their wrappers (``ctr_sram_2p``, ``ctr_sram_1p``,
      - 600
 
 The estimates add up to about 19,500 cells against the budget of 18,000. The
-first synthesis gives the real figure (see `Budgets`_).
+first synthesis gave more at every setting (see `Budgets`_).
 
 ``ctr_timing_path`` groups the Farrow, Gardner detector and timing loop, and
 ``ctr_carrier_path`` groups the derotator and every unit after it up to the
@@ -156,11 +158,10 @@ Bursts and switches
 -------------------
 
 Samples of a local context fill that context's two burst slots of 128
-samples in turn. Each slot is 64 words of two samples. The two burst-buffer
-macros hold 512 words at address ``{ctx, slot, word[5:0]}``, and address bit 8
-selects the macro. A burst of context ``c`` may start when a slot of ``c`` is
-full and the symbol buffer has room as above. Ready contexts are served round
-robin.
+samples in turn. Each slot is 64 words of two samples in the burst-buffer
+macros (see `Memories`_). A burst of context ``c`` may start when a slot of
+``c`` is full and the symbol buffer has room as above. Ready contexts are
+served round robin.
 
 Between the last sample of one burst and the first sample of the next there
 are exactly 12 idle cycles whenever the next burst is ready. If the last
@@ -213,10 +214,26 @@ schedule, and the reference model runs one context at a time.
      - 244.4
 
 The budget of 142 cycles keeps one cycle in hand over the worst case. It
-covers 60 Msym/s an engine with 3% to spare, which is 16 transponders at
-15 Msym/s at ``CONTEXTS`` = 4, or 8 at 30 Msym/s at ``CONTEXTS`` = 2.
-The testbench's workload run (``+test=workload``) prints
+gives 61.97 Msym/s an engine and 247.9 Msym/s for the bank, whatever the value
+of ``CONTEXTS``. At ``CONTEXTS`` = 2 the bank serves eight transponders at
+15 Msym/s, and fewer, faster transponders up to that total.
+
+The workload run of each testbench (``+test=workload``) prints
 ``FIGURE symbol_rate_msps`` and ``FIGURE switch_idle_cycles``.
+
+.. list-table:: Workload runs at ``CONTEXTS`` = 2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Testbench
+     - Symbol rate, Msym/s
+     - Idle cycles a switch
+   * - engine (``ctr_engine_tb``)
+     - 62.85
+     - 12
+   * - top (``davos_ctr_tb``)
+     - 251.62
+     - 12
 
 Loop latencies
 --------------
@@ -321,6 +338,13 @@ macro:
   skipped.
 * When the next context is the one just served (A, A), the live registers are
   kept (``state_in`` = ``state_out``).
+
+At ``CONTEXTS`` = 2 the next context is always either the live one or the one
+in the shadow registers. The macro is still written when a context follows
+itself, but the prefetch never reads it in normal operation. Prefetch reads
+from the macro happen only at ``CONTEXTS`` 3 and 4. Runs at the chosen
+setting therefore never exercise that read path, and faults injected into it
+go undetected by them.
 
 Each local context has a fresh flag in flops. It is set by ``rst_n`` and at
 the end of BIST, and cleared at the context's first swap. While it is set,
@@ -455,6 +479,12 @@ Memories
      - 1
      - loop state, 16 words a context
      - south edge, mirrored, pins facing north
+
+Each local context owns 128 words of the burst buffer, its two slots at
+address ``{slot, word[5:0]}`` within them. At ``CONTEXTS`` = 2 each context
+has a macro of its own, picked by context bit 0, with address bit 7 at 0, so
+both burst-buffer macros are used. At 3 and 4 context bit 1 picks the macro and
+context bit 0 is address bit 7.
 
 The macros read in 5.15 to 5.57 ns (2P) and 5.04 to 5.46 ns (1P) at the slow
 corner (1.08 V, 125 C) over their Liberty tables, about 5.3 ns at a light
@@ -605,7 +635,8 @@ TAP stays there, and leaving Run-Test/Idle ends it. The start crosses into
    buffers could never empty otherwise.
 2. Each engine sees ``bist_req``, starts no new burst, finishes the current
    one and empties its symbol buffer. It then raises ``bist_ready``.
-3. When all four engines are ready, the collar takes the macros
+3. When all four engines are ready and no symbol is left in the symbol
+   arbiter or on the symbol lanes, the collar takes the macros
    (``bist_en``). ``MEN`` and ``BIST_MEN`` are held low for one cycle before
    and after each change of ``BIST_EN``, as the datasheet requires.
 4. March C- runs on all 16 macros in parallel, one element at a time. Its 10
@@ -619,9 +650,11 @@ TAP stays there, and leaving Run-Test/Idle ends it. The start crosses into
    context reacquires.
 
 Leaving Run-Test/Idle early cuts the run short. A run cut short during the
-drain still waits until every engine has drained, so that no engine sees
-``bist_req`` fall in the middle of a burst. ``rst_n`` ends the run at once,
-and ``reg_rst_n`` or ``trst_n`` end it as leaving Run-Test/Idle does.
+drain still waits until every engine has drained and the symbol lanes are
+empty. No engine then sees ``bist_req`` fall in the middle of a burst, and no
+symbol is delivered after the delivered-symbol counts restart. ``rst_n`` ends
+the run at once, and ``reg_rst_n`` or ``trst_n`` end it as leaving
+Run-Test/Idle does.
 
 Floorplan
 ---------
@@ -663,10 +696,11 @@ macro rows. Every macro has a halo of 12 um.
 
 Utilization is counted as the tools count it: placed standard cells (decap
 and spares included, filler excluded) and macros, over the core area. The
-target is 52%. The core is 1,540 um wide, and its height follows from the
+target is 52%. The core is 1,540.32 um wide, and its height follows from the
 standard-cell area ``A`` of synthesis. ``A`` grows by 25% on the way to the
 layout (scan flops 14%, tie cells of unreset registers 4%, clock tree and
-repair 7%) and by 6.5% for decap (5.5%) and spares (1%):
+repair 7%), which the flow takes as its growth factor of 1.25, and by 6.5% for
+decap (5.5%) and spares (1%):
 
 ``height = (1.25 * 1.065 * A + 339,289 um2) / (0.52 * 1,540 um)``
 
@@ -677,36 +711,38 @@ repair 7%) and by 6.5% for decap (5.5%) and spares (1%):
    * - Item
      - Planned
      - Measured
-   * - standard-cell area ``A`` of the first synthesis
-     - 256,400 um2
-     - **to be filled in by the integrator**
-   * - placed standard cells (``1.25 * 1.065 * A``)
-     - 341,391 um2 (19.0 um2 a cell over 18,000)
-     - follows from ``A``
+   * - standard-cell area ``A`` of synthesis
+     - 256,400 um2 (18,000 cells)
+     - 358,825 um2 (25,482 cells)
+   * - placed standard cells
+     - 341,391 um2 (``1.25 * 1.065 * A``)
+     - 472,531 um2 (decap 24,632 and spares 9,018 included)
    * - macros
      - 339,289 um2
      - 339,289 um2
    * - cells and macros
      - 680,680 um2
-     - follows from ``A``
-   * - core area at 52%
-     - 1,309,000 um2
-     - follows from ``A``
+     - 811,820 um2
    * - core
      - 1,540 x 850 um
-     - 1,540 um wide, height from ``A``
+     - 1,540.32 x 1,020.60 um
+   * - utilization
+     - 52%
+     - 51.64%
 
-The width follows from the macro rows. The south row needs 702.83 + 784.48 =
-1,487.3 um and the north row 1,405.7 um, which leaves 52.7 um between the
-south macros at 1,540 um. The logic band between the halos is
-850.5 - 2 x 136.97 - 2 x 12 = 552.6 um tall at the planned height (225 rows
-of 3.78 um). The engine's outline adds a margin of 7.68 um (east and west)
-and 7.56 um (north and south) to the core, 1,555.7 by 865.6 um.
+The measured column is the latest engine layout at ``CONTEXTS`` = 2. Its
+synthesis is larger than planned, so the core is taller than the planned
+850 um. The width follows from the macro rows. The south row needs
+702.83 + 784.48 = 1,487.3 um and the north row 1,405.7 um, which leaves 53.0 um
+between the south macros. The core is 270 rows of 3.78 um, and the logic band
+between the halos is 1,020.60 - 2 x 136.97 - 2 x 12 = 722.7 um tall. The
+engine's outline adds a margin of 7.68 um (east and west) and 7.56 um (north
+and south) to the core, 1,555.68 by 1,035.72 um.
 
 The engine's pins are on its west edge, centred in the logic band, at a pitch
 of at most 4.2 um, on Metal3 and Metal5 in turn. The interface has 107
 functional signals and 12 of clock, reset and test, 119 pins in all, which
-take 500 um of the 552.6 um band. Every input pin has an antenna diode. The
+take 500 um of the 722.7 um band. Every input pin has an antenna diode. The
 engine routes signals on Metal2 to Metal5.
 
 Top
@@ -725,7 +761,7 @@ pins of engines 0 and 1, and in the channels beside the pins of engines 2
 and 3. The strip and those channels are held to 30% density, for buffers and
 diodes, so that their tracks stay free for the engines' nets.
 
-.. list-table:: Die from the engine outline of 1,555.7 x 865.6 um
+.. list-table:: Die from the engine outline of 1,555.68 x 1,035.72 um
    :header-rows: 1
    :widths: 14 70 16
 
@@ -735,18 +771,18 @@ diodes, so that their tracks stay free for the engines' nets.
    * - width
      - margin 7.68 + engine + strip 40 + channel 40 + engine + channel 40 +
        engine + margin 7.68
-     - 4,801.9
+     - 4,801.92
    * - height
      - margin 7.56 + engine + strip 40 + channel 40 + engine + channel 40 +
        engine + margin 7.56
-     - 2,729.2
+     - 3,239.46
 
 In each direction the die is three engine outlines plus 135 um (two margins
 and three strips or channels). The channels are rounded down to whole sites
-and rows, which gives the die of 4,801.9 by 2,729.2 um at the planned engine
-size. The engine's width is fixed by its macro rows, so a taller engine from
-the first synthesis grows only the die's height, by three times the
-difference.
+and rows, which gives the die of 4,801.92 by 3,239.46 um, with the notch's
+inner corner at (1,603.36, 1,083.28). The engine's width is fixed by its macro
+rows, so the taller engine grew only the die's height, by three times the
+difference, from the planned 2,729 um.
 
 The sample lanes enter on the notch's two inner edges next to the inner
 corner, lanes 0 and 1 on the west arm and lanes 2 and 3 on the south arm. The
@@ -755,34 +791,39 @@ the elbow. The register port, TAP, test ports, ``clk`` and ``rst_n`` are on
 the west edge, centred on the elbow.
 
 Nets to a far engine run over the near engine. In the west arm the nets of
-engine 1 run north over engine 0 on TopMetal1 (vertical, 3.28 um pitch), and
+engine 1 run north over engine 0 on TopMetal1 (vertical, 2.28 um pitch), and
 in the south arm the nets of engine 3 run east over engine 2 on TopMetal2
 (horizontal, 4 um pitch). They drop into the strip or channel beside their
 engine's pins and carry antenna diodes at their loads.
 
-* The engine keeps a corridor from 40 to 560 um off its pin edge free of
-  TopMetal1 straps and fill. Mirrored in the west arm, it lies along the
-  strip. Its 520 um hold 158 TopMetal1 wires at the 3.28 um pitch, enough
-  for the 119 nets of engine 1 on their own.
-* A 40 um strip has about 178 vertical tracks (83 each on Metal2 and
-  Metal4, 12 on TopMetal1). Engine 0's own 119 nets leave 59 of them for
+* The engine keeps a corridor from 40 to 560 um east of its core's west
+  (pin) edge free of TopMetal1 straps and fill. Mirrored in the west arm, it
+  lies along the strip. Its 520 um hold about 228 TopMetal1 tracks,
+  against the 119 nets of engine 1.
+* A 40 um strip has about 183 vertical tracks (83 each on Metal2 and
+  Metal4, 17 on TopMetal1). Engine 0's own 119 nets leave 64 of them for
   the nets of engine 1 as they reach the strip.
-* Over engine 2 the nets of engine 3 use the TopMetal2 band that the
-  engine keeps over its pin rows (495.6 um of pins, 10 um wider on each
-  side). Its 515.6 um hold 128 TopMetal2 tracks, less about 14 for the two
-  supply strap pairs that cross it at the planned height, about 114 in all.
-  The strip above the south arm has no placement rows and adds about 190
-  horizontal tracks (95 each on Metal3 and Metal5), so the 119 nets fit with
-  room to spare.
+* Over engine 2 the nets of engine 3 use the TopMetal2 signal band that the
+  engine keeps over its pin rows, less the supply strap pairs that cross
+  it. The strip above the south arm has no placement rows and adds about
+  190 horizontal tracks (95 each on Metal3 and Metal5).
 
 TopMetal1 density in the engine is met outside the corridor. The engine
-also fills TopMetal2 itself, because the top cannot fill over it, and keeps
-two kinds of TopMetal2 corridor free for the top, 3.5 um clear of its fill:
-the signal band over its pin rows, and one pair of supply straps (10 um,
-4 um apart) every 200 um from 148 um above its lower edge. The top's
-TopMetal2 over an engine must lie in these corridors. The engine's abstract
-holds every shape that it draws on TopMetal1 and obstructs only those
-shapes, so the top's router sees the corridor as free.
+also fills TopMetal2 itself, because the top cannot fill over it, so that its
+own GDS meets the TopMetal2 density (26.3% against the minimum of 25%). The
+fill leaves two kinds of TopMetal2 channel free for the top, 3.5 um clear of
+the fill:
+
+* the signal band over the pin rows, 10 um wider than the pins on each side
+  (264.1 to 771.6 um above the engine's lower edge),
+* a channel for a pair of supply straps (10 um, 4 um apart) every 200 um from
+  148 um above the lower edge.
+
+The top's TopMetal2 straps and nets over an engine use only these channels.
+The engine's abstract holds every shape that it draws on TopMetal1 and
+TopMetal2 and obstructs only those shapes, so the top's router sees the
+corridor and the channels as free. For the Activ density the engine adds
+Activ fill shapes beside its cells (30,753 um2).
 
 Power grid
 ~~~~~~~~~~
@@ -795,7 +836,7 @@ corridor. The TopMetal1 straps are the engine's supply pins, and the mesh
 carries the current under the corridor, where there is no TopMetal1.
 
 The top's TopMetal2 consists of the strap pairs in the engines' TopMetal2
-corridors (VDD lowest), since the engines fill the rest of the layer. The
+strap channels (VDD lowest), since the engines fill the rest of the layer. The
 pairs of engines 2 and 3 run across the elbow and the south arm, those of
 engines 0 and 1 across the west arm, and they drop onto each engine's
 TopMetal1 straps. The top's own TopMetal1 (10 um at a 100 um pitch) covers the
@@ -840,7 +881,8 @@ and the top registers its side, so every path between the levels runs flop
 to flop. The engine's constraints set the input and output delay of every
 port to 40% of the period (2.91 ns), measured from the engine's mean clock
 arrival. That is the top's share of each path, and the engine keeps the
-other 60% (4.36 ns) for its flop beside the pin.
+other 60% (4.36 ns) for its flop beside the pin. The engine's sign-off
+configuration checks every port against the same 40%.
 
 .. list-table:: Port budget check at the slow corner, 7.27 ns period
    :header-rows: 1
@@ -881,23 +923,31 @@ and 0.2 pF, so its RC delay is a few picoseconds and one strong buffer drives
 it. The margins leave room for the skew between the top's clock tree and the
 engines' trees, which is checked at the port registers.
 
-.. list-table:: Cell budgets
+.. list-table:: Cell budgets and the first synthesis
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Level
      - Planned
-     - Measured
+     - ``CONTEXTS`` = 4
+     - ``CONTEXTS`` = 2
    * - engine
      - 18,000
-     - **to be filled in by the integrator**
+     - 25,265
+     - 24,052
    * - top
      - 13,000
-     - **to be filled in by the integrator**
+     - 19,043
+     - 15,000
    * - bank (4 x engine + top)
      - 85,000
-     - **to be filled in by the integrator**
+     - 120,100
+     - 111,200
+
+``CONTEXTS`` was set to 2 because it comes nearest the planned 85,000 cells.
+Both levels stay above their estimates at that setting, and the engine's
+outline is sized from its own synthesis (see `Floorplan`_).
 
 Decap cells take at least 5% of the placed standard-cell area and spare
 cells about 1% of instances at each level, with no row more than 100 um from
-a spare group. ``CONTEXTS`` is fixed from the first synthesis's cell count.
+a spare group.
