@@ -96,9 +96,9 @@ top_early() {
 
 # function checks of both levels
 step ctr_engine-function signoff_run signoff/ctr_engine.toml \
-    --only lock,design,bench,mutants --out build/ci/ctr_engine-function -j $threads
+    --only lock,design,bench,coverage,mutants --out build/ci/ctr_engine-function -j $threads
 step davos_ctr-function signoff_run signoff/davos_ctr.toml \
-    --only lock,design,bench,mutants --out build/ci/davos_ctr-function -j $threads
+    --only lock,design,bench,coverage,mutants --out build/ci/davos_ctr-function -j $threads
 
 # synthesis and placement of the engine
 step ctr_engine-flow make --no-print-directory ci-engine
@@ -115,6 +115,13 @@ step davos_ctr-early top_early
 
 # four-state reset check
 step fourstate make --no-print-directory fourstate
+
+# scan flush of the engine's final netlist, built for the top's views above, and of a copy with two links
+# exchanged, which must fail
+step scan-flush-engine bash tools/scanflush.sh --work build/ci/scan engine swapped
+
+# the strict antenna check on a wire that keeps the rule and on one that breaks it
+step antenna-check make --no-print-directory davos_ctr-antenna-test
 
 echo
 echo "=== summary, $((SECONDS - start_all)) s in all"

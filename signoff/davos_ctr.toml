@@ -8,6 +8,10 @@ synth = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/base/1_2_yosys.v"
 def = "build/davos_ctr/final.def"
 gds = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/base/6_final.gds"
 
+# The die spans 4.8 by 3.2 mm, on which the kit's extra rules take over an hour on one core.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/davos_ctr/func.sdc"]
@@ -22,6 +26,12 @@ vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
 name = "bist"
 sdc = ["constraints/davos_ctr/bist.sdc"]
 vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+# The chip's core ring feeds each rail at six taps on TopMetal2, three on the north strap of the west arm and three
+# on the south strap, as the floorplan writes them (supply_taps.txt).
+[power]
+sources.VDD = [["TopMetal2", 264.00, 3149.18], ["TopMetal2", 792.00, 3149.18], ["TopMetal2", 1319.00, 3149.18], ["TopMetal2", 800.00, 160.56], ["TopMetal2", 2401.00, 160.56], ["TopMetal2", 4001.00, 160.56]]
+sources.VSS = [["TopMetal2", 263.00, 3163.18], ["TopMetal2", 788.00, 3163.18], ["TopMetal2", 1313.00, 3163.18], ["TopMetal2", 800.00, 174.56], ["TopMetal2", 2401.00, 174.56], ["TopMetal2", 4001.00, 174.56]]
 
 # the hardened partition, from its own run
 [[macro]]

@@ -5,7 +5,7 @@ set -uo pipefail
 repo=$(cd "$(dirname "$0")/.." && pwd)
 cd "$repo"
 build=${BUILD_DIR:-$repo/build}
-work=/var/cache/davos_ctr/scan
+work=$build/scan
 threads=4
 levels=()
 engine_netlist=$build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.v

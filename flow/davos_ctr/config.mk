@@ -33,8 +33,8 @@ export NUM_CORES = 4
 
 # floorplan
 # The die is an L around the channelizer's notch, sized from the engine's outline (outline.tcl).
-export DIE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF) die)
-export CORE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF) core)
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(ENGINE_LEF) core)
 export MAKE_TRACKS = $(TOP_FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -45,11 +45,15 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
 # supply grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+export TOP_TM2_STRAP_INSET ?= 2.0
 
 # placement
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
+export TOP_PIN_OUTPUT_BUFFER ?= sg13g2_buf_8
+export TOP_PIN_INPUT_BUFFER ?= sg13g2_buf_2
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # clock tree and repair
@@ -66,6 +70,12 @@ export SETUP_SLACK_MARGIN = 0.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+export TOP_LONG_NET ?= 400
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export TOP_DECAP_SHARE ?= 0.055
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# fill
+export USE_FILL = 1
+export PRE_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/pre_density_fill.tcl
+export POST_DENSITY_FILL_TCL = $(TOP_FLOW_DIR)/post_density_fill.tcl

@@ -63,6 +63,42 @@ foreach {x y} $die_polygon {
   lappend core_polygon [format %.3f [expr {$y == 0 ? $margin_y : $y - $margin_y}]]
 }
 
+# Read the partition's own settings for its TopMetal1 corridor and TopMetal2 strap channels, so that both levels
+# share one definition.
+set ::engine_config [file join [file dirname [file normalize [info script]]] .. ctr_engine config.mk]
+proc engine_setting {name} {
+  set config $::engine_config
+  set in [open $config]
+  set text [read $in]
+  close $in
+  if {![regexp -line "^export $name \\??= *(.*)$" $text -> value]} {
+    error "outline.tcl: no $name in $config"
+  }
+  return [string trim $value]
+}
+set engine_margin_x [snap_up [engine_setting ENGINE_CORE_MARGIN] $site_width]
+lassign [engine_setting ENGINE_TM1_CORRIDOR] corridor_west corridor_east
+set tm2_strap_width [engine_setting ENGINE_TM2_STRAP_WIDTH]
+set tm2_strap_spacing [engine_setting ENGINE_TM2_STRAP_SPACING]
+set tm2_strap_pitch [engine_setting ENGINE_TM2_STRAP_PITCH]
+set tm2_strap_offset [engine_setting ENGINE_TM2_STRAP_OFFSET]
+set tm2_pair_height [expr {2 * $tm2_strap_width + $tm2_strap_spacing}]
+
+# corridor and strap channels of each engine in die coordinates; engines 0 and 1 are mirrored
+foreach index {0 1 2 3} {
+  set near [expr {$engine_margin_x + $corridor_west}]
+  set far [expr {$engine_margin_x + $corridor_east}]
+  if {$index < 2} {
+    set corridor($index) [list [expr {$engine_x($index) + $engine_width - $far}] [expr {$engine_x($index) + $engine_width - $near}]]
+  } else {
+    set corridor($index) [list [expr {$engine_x($index) + $near}] [expr {$engine_x($index) + $far}]]
+  }
+  set channels($index) {}
+  for {set low $tm2_strap_offset} {$low + $tm2_pair_height <= $engine_height} {set low [expr {$low + $tm2_strap_pitch}]} {
+    lappend channels($index) [format %.3f [expr {$engine_y($index) + $low}]]
+  }
+}
+
 # print for make
 if {$standalone} {
   switch $what {

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] outline.tcl]
 
-# Sizes in um. TopMetal1 runs north-south and TopMetal2 east-west.
+# Sizes in um. TopMetal1 runs north-south and TopMetal2 east-west. Strap offsets give the centre line.
 set strap_width 10.0
 set strap_pitch 100.0
 set channel_strap_width 4.0
@@ -41,8 +41,16 @@ set pair_count [expr {int(($elbow_right - $strap_width / 2 - $margin_x - 20.0 - 
 add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20.0 \
   -number_of_straps $pair_count -extend_to_boundary
 
-# TopMetal2 across the whole die, over the engines too
-add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 20.0 -extend_to_boundary
+# TopMetal2 pairs only in the engines' strap channels, VDD lowest, since the engines fill the rest of the layer.
+# Those of engines 2 and 3 run across the elbow and the south arm, those of engines 0 and 1 across the west arm.
+# Each strap is inset 2 um from its channel's edges. The grid builder makes no via into an engine where the
+# engine's TopMetal2 fill obstruction lies within 4 um of the strap, and the channels leave only 2.5 um.
+set inset $::env(TOP_TM2_STRAP_INSET)
+set width [expr {$tm2_strap_width - 2 * $inset}]
+foreach pair [concat $channels(2) $channels(0) $channels(1)] {
+  add_pdn_stripe -grid top -layer TopMetal2 -width $width -spacing [expr {$tm2_strap_spacing + 2 * $inset}] -pitch 1000.0 \
+    -offset [expr {$pair + $tm2_strap_width / 2 - $margin_y}] -number_of_straps 1 -nets {VDD VSS} -extend_to_boundary
+}
 
 # one TopMetal1 pair in the west strip and in each channel of the south arm, where the rows there find it
 foreach channel_left [list [expr {$engine_x(0) + $engine_width}] $notch_x [expr {$engine_x(2) + $engine_width}]] {

@@ -29,21 +29,25 @@ proc interface_ports {patterns} {
 }
 
 # place a column of pins on a vertical edge, northward from y
-proc place_column {names x y} {
+proc place_column {names x y {step ""} {gap ""}} {
+  if {$step eq ""} { set step $::horizontal_step }
+  if {$gap eq ""} { set gap $::group_gap }
   foreach name $names {
     place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size [list $::pin_length 0.2]
-    set y [expr {$y + $::horizontal_step}]
+    set y [expr {$y + $step}]
   }
-  return [expr {$y + $::group_gap}]
+  return [expr {$y + $gap}]
 }
 
 # place a row of pins on a horizontal edge, eastward from x
-proc place_row {names x y} {
+proc place_row {names x y {step ""} {gap ""}} {
+  if {$step eq ""} { set step $::vertical_step }
+  if {$gap eq ""} { set gap $::group_gap }
   foreach name $names {
     place_pin -pin_name $name -layer Metal4 -location [list $x $y] -pin_size [list 0.2 $::pin_length]
-    set x [expr {$x + $::vertical_step}]
+    set x [expr {$x + $step}]
   }
-  return [expr {$x + $::group_gap}]
+  return [expr {$x + $gap}]
 }
 
 proc on_track {value pitch} {
@@ -77,20 +81,28 @@ foreach group [list {*}$symbol_ports $frame_ports] {
   set x [on_track [place_row $group $x $y] 0.48]
 }
 
-# notch inner edges, next to the inner corner: lanes 0 and 1 on the west arm, lanes 2 and 3 on the south arm
+# Notch inner edges, next to the inner corner: lanes 0 and 1 on the west arm's edge, lanes 2 and 3 on the south
+# arm's. The west strip carries every net of engines 0 and 1 north, so lanes 0 and 1 stand in the 40 um band
+# where the channel above the elbow meets the notch, and run west along that channel before they turn south
+# into the elbow. Lanes 2 and 3 stand over the channel beside engine 2 and turn west into the elbow at once.
+# Both use every second track, so that each pin keeps a free track beside it for access.
 set sample_ports {}
 foreach lane {0 1 2 3} {
   lappend sample_ports [interface_ports [lmap signal {valid ready ctx* i* q*} {string cat smp $lane _ $signal}]]
 }
-set x [expr {$notch_x - $::pin_length / 2}]
-set y [on_track [expr {$notch_y + $::group_gap}] 0.42]
+# The router takes the notch for an obstruction and marks a port that touches it as a short, so these pins stand
+# one spacing (0.25 um) inside the notch's edges.
+set corner_clearance 2.0
+set notch_inset 0.25
+set x [expr {$notch_x - $notch_inset - $::pin_length / 2}]
+set y [on_track [expr {$notch_y + $corner_clearance}] 0.42]
 foreach group [lrange $sample_ports 0 1] {
-  set y [on_track [place_column $group $x $y] 0.42]
+  set y [on_track [place_column $group $x $y 0.84 1.68] 0.42]
 }
-set x [on_track [expr {$notch_x + $::group_gap}] 0.48]
-set y [expr {$notch_y - $::pin_length / 2}]
+set x [on_track [expr {$notch_x + $corner_clearance}] 0.48]
+set y [expr {$notch_y - $notch_inset - $::pin_length / 2}]
 foreach group [lrange $sample_ports 2 3] {
-  set x [on_track [place_row $group $x $y] 0.48]
+  set x [on_track [place_row $group $x $y 0.96 1.92] 0.48]
 }
 
 # stop on a port left out

@@ -59,34 +59,63 @@ close $report
 puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-port flops in chain 19"
 
 # Put spare groups only where there are rows: the elbow with the channel beside engine 2, the west strip and
-# the channel between engines 2 and 3. Groups stand at most 200 um apart, so that every row has one within 100 um.
+# the channel between engines 2 and 3. Groups stand at most 180 um apart, so that every point of a row has one
+# within 100 um along the row and across it, with room for the move onto a row.
+# Groups in the strip and the channel hold the two gates alone and stand against the engine's edge, at the strip's
+# west side and the channel's east side, beside the pin buffers.
 source $::env(TOP_FLOW_DIR)/outline.tcl
 set regions [list \
-  [list $margin_x $margin_y $engine_x(2) [expr {$notch_y - $margin_y}]] \
-  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}]] \
-  [list [expr {$engine_x(2) + $engine_width}] $margin_y $engine_x(3) [expr {$notch_y - $margin_y}]]]
-set masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}
+  [list $margin_x $margin_y $engine_x(2) [expr {$notch_y - $margin_y}] {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_sdfrbp_1} ""] \
+  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] \
+    {sg13g2_nand2_1 sg13g2_nor2_1} west] \
+  [list [expr {$engine_x(2) + $engine_width}] $margin_y $engine_x(3) [expr {$notch_y - $margin_y}] \
+    {sg13g2_nand2_1 sg13g2_nor2_1} east]]
 set clock [[$block findBTerm clk] getNet]
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
 puts $report [format "%-6s %-10s %-10s %s" group x_um y_um cells]
 set group 0
 foreach region $regions {
-  lassign $region left bottom right top
-  set columns [expr {max(1, int(ceil(($right - $left) / 200.0)))}]
-  set lines [expr {max(1, int(ceil(($top - $bottom) / 200.0)))}]
+  lassign $region left bottom right top masters side
+  set columns [expr {max(1, int(ceil(($right - $left) / 180.0)))}]
+  set lines [expr {max(1, int(ceil(($top - $bottom) / 180.0)))}]
   for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {round(($left + ($column + 0.5) * ($right - $left) / $columns) * $dbu)}]
       set y [expr {round(($bottom + ($line + 0.5) * ($top - $bottom) / $lines) * $dbu)}]
       lassign [nearest_row $block $x $y] x y
       set names [spare_group $block [ord::get_db] $group $masters $x $y {sg13g2_tielo L_LO} {sg13g2_tiehi L_HI} $clock]
+
+      # move a narrow region's group against the engine's edge
+      if {$side ne ""} {
+        set width 0
+        foreach name $names {
+          incr width [[[$block findInst $name] getMaster] getWidth]
+        }
+        set site [expr {round(0.48 * $dbu)}]
+        if {$side eq "west"} {
+          set x [lindex [nearest_row $block [expr {round($left * $dbu)}] $y] 0]
+        } else {
+          set x [expr {(round($right * $dbu) - $width) / $site * $site}]
+        }
+        foreach name $names {
+          set inst [$block findInst $name]
+          $inst setLocation $x $y
+          incr x [[$inst getMaster] getWidth]
+        }
+        set x [[$block findInst [lindex $names 0]] getLocation]
+        set x [lindex $x 0]
+      }
       puts $report [format "%-6d %-10.1f %-10.1f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $names]
       incr group
     }
   }
 }
 close $report
-puts "Spares: $group groups of [llength $masters] cells with their ties"
+puts "Spares: $group groups"
+
+# check the reach and draw the map
+source $::env(TOP_FLOW_SCRIPTS)/spare_map.tcl
+spare_map spare_ 100.0 100.0 $::env(REPORTS_DIR)/spare_map.txt
 
 # Keep the spare gates from repair, but leave the spare flops free, since the tree builder stops on a kept flop.
 set_dont_touch [get_cells -filter "ref_name != sg13g2_sdfrbp_1" spare_*]

@@ -20,6 +20,8 @@ foreach net_name {VDD VSS} {
 # the south edge. Each tap is a pin on the rail's TopMetal2 strap nearest that edge.
 set tap_length 30.0
 set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set taps [open $::env(REPORTS_DIR)/supply_taps.txt w]
+puts $taps [format "%-4s %-10s %s %s" net layer x_um y_um]
 foreach net_name {VDD VSS} type {POWER GROUND} {
   set net [$block findNet $net_name]
   set north {}
@@ -42,7 +44,10 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $top_metal2 [expr {$center - $half}] [$strap yMin] [expr {$center + $half}] [$strap yMax]
       $pin setPlacementStatus FIRM
-      puts "post_pdn.tcl: $net_name tap at [expr {$center / double($dbu)}] [expr {[$strap yMin] / double($dbu)}]"
+      set middle [expr {([$strap yMin] + [$strap yMax]) / 2.0 / $dbu}]
+      puts $taps [format "%-4s %-10s %.2f %.2f" $net_name TopMetal2 [expr {$center / double($dbu)}] $middle]
+      puts "post_pdn.tcl: $net_name tap at [expr {$center / double($dbu)}] $middle"
     }
   }
 }
+close $taps

@@ -41,12 +41,12 @@ foreach keep_out $keep_outs {
   }
 }
 
-# Let the west strip and the channels beside the engines' pins take buffers and diodes, but no bulk logic,
-# so that their tracks stay free for the engines' nets.
-set partial_density 30
+# Keep logic out of the west strip and the channels beside the engines' pins, so that their tracks stay free for
+# the engines' nets. The blockages are soft: the global placer keeps away, while the detailed placer may still
+# legalize the pin buffers, diodes and spares that belong there.
 foreach region [list \
   [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}]] \
   [list $notch_x $margin_y $engine_x(2) [expr {$notch_y - $margin_y}]] \
   [list [expr {$engine_x(2) + $engine_width}] $margin_y $engine_x(3) [expr {$notch_y - $margin_y}]]] {
-  create_blockage -region $region -max_density $partial_density
+  create_blockage -region $region -soft
 }

@@ -10,7 +10,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-flat-timing davos_ctr-clock davos_ctr-clean
+    davos_ctr-def davos_ctr-picture davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -34,8 +34,36 @@ davos_ctr-grt: $(TOP_RESULTS)/1_2_yosys.v
 davos_ctr-route: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) route
 
+# The final GDS is the merged one with Activ and GatPoly fill added beside the cells, which the flow's fill leaves out.
 davos_ctr-finish: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) finish
+	python3 flow/davos_ctr/fill.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds davos_ctr \
+	    "$$(tclsh flow/davos_ctr/outline.tcl $(TOP_ENGINE_VIEWS)/ctr_engine.lef die)"
+
+# final layout as DEF for sign-off, which reads no database of the router's
+davos_ctr-def:
+	rm -f $(TOP_WORK)/final.def
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_WORK)/final.def \
+	    $(TOP_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_final
+
+# picture of the final top
+davos_ctr-picture: davos_ctr-def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_WORK)/final.def PICTURE_FILE=$(TOP_WORK)/davos_ctr.png \
+	    PICTURE_RESOLUTION=4 $(TOP_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_final
+
+# strict antenna check of the final GDS, and of the check itself on one case that breaks the rule and one that keeps it
+davos_ctr-antenna:
+	scripts/check_antenna.sh $(TOP_RESULTS)/6_final.gds davos_ctr $(TOP_WORK)/antenna
+
+davos_ctr-antenna-test:
+	scripts/check_antenna.sh tests/cases/antenna/short.gds antenna_case $(BUILD_DIR)/antenna_test/short
+	if scripts/check_antenna.sh tests/cases/antenna/long.gds antenna_case $(BUILD_DIR)/antenna_test/long; then \
+	    echo "ANTENNA: the long wire passed, so the check is broken"; exit 1; \
+	else \
+	    echo "ANTENNA: the long wire failed as it must"; \
+	fi
+
 
 davos_ctr-clean:
 	rm -rf $(TOP_WORK)
