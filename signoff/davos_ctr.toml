@@ -53,6 +53,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# unused port bits
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]"]
+reason = "addresses are byte addresses of 32-bit words, so bits 1 and 0 are ignored, and no register has bits 23 to 21"
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine*.rst_n"]
+reason = "each engine takes the raw core reset and releases it through its own two-flop synchronizer, which the engine's own crossings check judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each clock that the reset serves"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's flops are reset directly from trst_n, as IEEE 1149.1 needs; the host holds tms at 1 while trst_n rises, which keeps the TAP in Test-Logic-Reset through the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_reg_port.done_level", "u_reg_port.request_level", "u_tap.bist_run"]
+reason = "levels of the register-port handshake and of RUNBIST, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.result_shift"]
+reason = "held from the end of a BIST run until the next one starts, and taken by the TAP only with the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_addr", "u_reg_port.held_we", "u_reg_port.held_wdata"]
+reason = "held in the register clock while the request level crosses, and taken in the core clock only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_rdata"]
+reason = "held in the core clock while the done level crosses back, and taken in the register clock only on the synchronized done"
+
 # ports the specification leaves open, at the budgets the constraints give them
 [[timing.port]]
 name = "sym*_ready"

@@ -12,6 +12,10 @@ if {![file exists [file join $sdc_dir clocks.sdc]]} {
 }
 source [file join $sdc_dir clocks.sdc]
 
+# Hold test mode off, so that each raw reset reaches its registers only through its synchronizer and the reset
+# bypass is timed in shift alone.
+set_case_analysis 0 [get_ports test_mode]
+
 # Hold every engine's BIST enable, so that only the collar's paths to the macros are timed.
 set_case_analysis 1 [get_pins u_engine*/bist_en]
 

@@ -11,4 +11,8 @@ if {![file exists [file join $sdc_dir clocks.sdc]]} {
   set sdc_dir $::env(TOP_SDC_DIR)
 }
 source [file join $sdc_dir clocks.sdc]
+
+# Hold test mode off, so that each raw reset reaches its registers only through its synchronizer and the reset
+# bypass is timed in shift alone.
+set_case_analysis 0 [get_ports test_mode]
 source [file join $sdc_dir interfaces.sdc]
