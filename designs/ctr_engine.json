@@ -62,7 +62,8 @@
       "+test=reset +seed=3",
       "+test=bist +seed=4",
       "+test=missed",
-      "+test=messages"
+      "+test=messages",
+      "+test=faint"
     ]
   },
   "spec": "doc/plan.rst",

@@ -343,15 +343,18 @@ At ``CONTEXTS`` = 2 the next context is always either the live one or the one
 in the shadow registers. The macro is still written when a context follows
 itself, but the prefetch never reads it in normal operation. Prefetch reads
 from the macro happen only at ``CONTEXTS`` 3 and 4. Runs at the chosen
-setting therefore never exercise that read path, and faults injected into it
-go undetected by them.
+setting therefore never exercise that read path. The engine testbench still
+sees what was written, because a BIST session that begins with a read of
+zeros reads the macro's words before March C- overwrites them.
 
 Each local context has a fresh flag in flops. It is set by ``rst_n`` and at
 the end of BIST, and cleared at the context's first swap. While it is set,
 zeros are shifted into the shadow words instead of the prefetch, and the swap
 loads zeros, whatever the source (live, shadow or macro). At the end of
 BIST the live and shadow context tags are also invalidated, so no later swap
-takes state from them. Every context therefore restarts acquisition
+takes state from them. Shadow words whose tag is invalid hold no context, and
+they are never written back, so the macro keeps the zeros that BIST left until
+a context is swapped out behind another one. Every context therefore restarts acquisition
 after a core reset or BIST, in step with the top, whose delivered-symbol
 counts restart from zero at the same time.
 

@@ -30,6 +30,7 @@ SLOTS = {False: (360, 240, 180, 144), True: (90, 60, 45, 36)}
 TAG_MOD = 4096
 NO_GATE = 0xFFF
 NO_QUIET = 0xFFFF
+BOUNDARY_LSB = 8
 
 # outer ring at 256 / 6 input LSBs gives radius 256 at the slicer
 OUTER_RADIUS = 256.0 / 6.0
@@ -263,6 +264,23 @@ def attach_strobe_probe(model, timing_class):
     return record
 
 
+def watch_pilot_sums():
+    # record the pilot sums that reach the ambiguity rounding, turned by -45 degrees
+    import carrier
+    original = carrier.ambiguity_rotation
+    record = []
+
+    def probe(sum_i, sum_q, modulation):
+        record.append((sum_i + sum_q, sum_q - sum_i))
+        return original(sum_i, sum_q, modulation)
+
+    def restore():
+        carrier.ambiguity_rotation = original
+
+    carrier.ambiguity_rotation = probe
+    return record, restore
+
+
 def config_word(cfg):
     word = cfg.get("enable", 1) & 1
     word |= (cfg["timing_kp_shift"] & 0xF) << 1
@@ -455,6 +473,12 @@ def build_cases():
         dict(peak_spec(rng), frames=[(24, True, True)], lead=int(rng.integers(60, 120)),
              reconfigure={12: {"carrier_kp_shift": 5, "timing_kp_shift": 7}} if k % 2 == 0 else {})
         for k in range(4)]}
+
+    # a faint signal, so that the pilot sums lie close to the ambiguity boundaries
+    cases["faint"] = {"bursts": 96, "pilot_boundary": True, "contexts": [
+        dict(peak_spec(rng), frames=[(24, True, True)], lead=90, level=0.04, esn0=12.0),
+        dict(peak_spec(rng), frames=[(2, True, True)], lead=110, level=0.03, esn0=12.0),
+    ]}
     return cases
 
 
@@ -501,6 +525,22 @@ def make_context(case_name, case, index, classes):
             samples = transmit(rng, spec, bursts)
         else:
             fail("%s/ctx%02d has no burst ending on a pilot block" % (case_name, index))
+
+    # move the stream until a pilot sum lies within a few LSB of a 90-degree ambiguity boundary
+    if case.get("pilot_boundary"):
+        for attempt in range(48):
+            sums, restore = watch_pilot_sums()
+            try:
+                run_model(spec, samples, 0, classes)
+            finally:
+                restore()
+            if any(abs(abs(re) - abs(im)) < BOUNDARY_LSB for re, im in sums):
+                break
+            spec = dict(spec, lead=spec["lead"] + 7)
+            rng = np.random.default_rng(seed + attempt + 1)
+            samples = transmit(rng, spec, bursts)
+        else:
+            fail("%s/ctx%02d has no pilot sum near an ambiguity boundary" % (case_name, index))
 
     epochs = [("", 0)]
     if case.get("restart"):
