@@ -16,6 +16,11 @@ source [file join $sdc_dir clocks.sdc]
 # bypass is timed in shift alone.
 set_case_analysis 0 [get_ports test_mode]
 
+# Sign-off holds scan enable off too. The flow leaves it free, so that the shift paths get their hold repair.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Hold every engine's BIST enable, so that only the collar's paths to the macros are timed.
 set_case_analysis 1 [get_pins u_engine*/bist_en]
 

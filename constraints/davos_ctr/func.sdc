@@ -15,4 +15,9 @@ source [file join $sdc_dir clocks.sdc]
 # Hold test mode off, so that each raw reset reaches its registers only through its synchronizer and the reset
 # bypass is timed in shift alone.
 set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off holds scan enable off too. The flow leaves it free, so that the shift paths get their hold repair.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 source [file join $sdc_dir interfaces.sdc]

@@ -35,11 +35,73 @@ foreach column $columns {
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 pairs across the elbow, up to the west engines' edge
-set elbow_right [expr {$engine_x(0) + $engine_width - 4.0}]
-set pair_count [expr {int(($elbow_right - $strap_width / 2 - $margin_x - 20.0 - $strap_pitch / 2) / $strap_pitch) + 1}]
-add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 20.0 \
-  -number_of_straps $pair_count -extend_to_boundary
+# TopMetal1 pairs across the elbow, in line with engine 0's supply pins, so that bridges across the channel above
+# the elbow join them to the engine (post_pdn.tcl). Each strap keeps its pin's inner edge, 4 um from the other
+# rail's, and grows 12 um outward. Under the corridor, where the engine has no pins, the pairs go on at the pins'
+# pitch.
+set engine_pitch 100.8
+set elbow_growth 12.0
+set ::engine_supply_pins [dict create]
+foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+  set inst [$block findInst $engine]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  foreach net_name {VDD VSS} {
+    set shapes {}
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1" || [$box dy] < 500 * $dbu} continue
+        if {$mirrored} {
+          set left [expr {$origin_x + [$master getWidth] - [$box xMax]}]
+          set right [expr {$origin_x + [$master getWidth] - [$box xMin]}]
+        } else {
+          set left [expr {$origin_x + [$box xMin]}]
+          set right [expr {$origin_x + [$box xMax]}]
+        }
+        lappend shapes [list $left [expr {$origin_y + [$box yMin]}] $right [expr {$origin_y + [$box yMax]}]]
+      }
+    }
+    dict set ::engine_supply_pins $engine $net_name [lsort -integer -index 0 $shapes]
+  }
+}
+
+proc elbow_strap {net_name left right base} {
+  set width [expr {($right - $left) / double([[ord::get_db] getDbuPerMicron])}]
+  set center [expr {($left + $right) / 2.0 / [[ord::get_db] getDbuPerMicron]}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $width -pitch 4000.0 -offset [expr {$center - $base}] \
+    -number_of_straps 1 -nets $net_name -extend_to_boundary
+}
+
+set growth [expr {round($elbow_growth * $dbu)}]
+set pins_vdd [dict get $::engine_supply_pins u_engine0 VDD]
+set pins_vss [dict get $::engine_supply_pins u_engine0 VSS]
+set pairs {}
+foreach vdd $pins_vdd vss $pins_vss {
+  lappend pairs [list [lindex $vdd 0] [lindex $vdd 2] [lindex $vss 0] [lindex $vss 2]]
+}
+
+# fill the corridor's width at the pins' pitch, west of the first pin pair beside it
+set corridor_pairs {}
+set step [expr {round($engine_pitch * $dbu)}]
+foreach pair $pairs next [lrange $pairs 1 end] {
+  if {$next eq ""} break
+  set gap [expr {[lindex $next 0] - [lindex $pair 0]}]
+  for {set shift $step} {$shift + $step / 2 < $gap} {incr shift $step} {
+    lappend corridor_pairs [lmap value $pair {expr {$value + $shift}}]
+  }
+}
+foreach pair [concat $pairs $corridor_pairs] {
+  lassign $pair vdd_left vdd_right vss_left vss_right
+  if {$vdd_left < $vss_left} {
+    elbow_strap VDD [expr {$vdd_left - $growth}] $vdd_right $margin_x
+    elbow_strap VSS $vss_left [expr {$vss_right + $growth}] $margin_x
+  } else {
+    elbow_strap VSS [expr {$vss_left - $growth}] $vss_right $margin_x
+    elbow_strap VDD $vdd_left [expr {$vdd_right + $growth}] $margin_x
+  }
+}
+puts "pdn.tcl: [llength $pairs] elbow pairs in line with engine 0's pins, [llength $corridor_pairs] under the corridor"
 
 # TopMetal2 pairs only in the engines' strap channels, VDD lowest, since the engines fill the rest of the layer.
 # Those of engines 2 and 3 run across the elbow and the south arm, those of engines 0 and 1 across the west arm.
@@ -50,6 +112,28 @@ set width [expr {$tm2_strap_width - 2 * $inset}]
 foreach pair [concat $channels(2) $channels(0) $channels(1)] {
   add_pdn_stripe -grid top -layer TopMetal2 -width $width -spacing [expr {$tm2_strap_spacing + 2 * $inset}] -pitch 1000.0 \
     -offset [expr {$pair + $tm2_strap_width / 2 - $margin_y}] -number_of_straps 1 -nets {VDD VSS} -extend_to_boundary
+}
+
+# Wide TopMetal2 pairs over the engines' own wide supply pairs. The grid builder draws them only beside the
+# engines, where they meet the top's TopMetal1, since temporary blockages keep it off the engines' pins there.
+# post_pdn.tcl then lays one continuous bar over each pin and its neighbours, with no via into the engine.
+set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set ::top_metal2_blockages {}
+set ::top_wide_pairs {}
+set wide_strap [expr {$tm2_wide_width - 2 * $inset}]
+foreach index {0 1 2 3} {
+  foreach low $wide($index) {
+    set left [expr {round(($engine_x($index) - 1.0) * $dbu)}]
+    set right [expr {round(($engine_x($index) + $engine_width + 1.0) * $dbu)}]
+    lappend ::top_metal2_blockages [odb::dbObstruction_create $block $top_metal2 $left [expr {round(($low - 1.0) * $dbu)}] \
+      $right [expr {round(($low + $tm2_wide_height + 1.0) * $dbu)}]]
+  }
+}
+foreach low [lsort -unique -real [concat $wide(2) $wide(0) $wide(1)]] {
+  add_pdn_stripe -grid top -layer TopMetal2 -width $wide_strap -spacing [expr {$tm2_strap_spacing + 2 * $inset}] \
+    -pitch 4000.0 -offset [expr {$low + $tm2_wide_width / 2 - $margin_y}] -number_of_straps 1 -nets {VDD VSS} \
+    -extend_to_boundary
+  lappend ::top_wide_pairs $low
 }
 
 # one TopMetal1 pair in the west strip and in each channel of the south arm, where the rows there find it

@@ -8,6 +8,69 @@ foreach blockage $::top_metal1_blockages {
   odb::dbObstruction_destroy $blockage
 }
 
+# Bridge engine 0's supply pins across the channel below it to the elbow's straps, and across the channel above it
+# to engine 1's pins, so that both ends of every strap of the west arm's engines are fed. Each bridge has its
+# pin's width and overlaps the pin at either end by 5 um.
+source $::env(TOP_FLOW_DIR)/outline.tcl
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set overlap [expr {round(5.0 * $dbu)}]
+set elbow_top [expr {round($notch_y * $dbu)}]
+# The grid builder ends the elbow's straps a row rail short of the notch's line, up to 5.4 um below it.
+set bridge_bottom [expr {$elbow_top - round(10.0 * $dbu)}]
+set bridges 0
+set unjoined 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set upper_pins [dict get $::engine_supply_pins u_engine1 $net_name]
+  foreach pin [dict get $::engine_supply_pins u_engine0 $net_name] {
+    lassign $pin left bottom right top
+    set joined 0
+    foreach other [$net getSWires] {
+      foreach box [$other getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $top_metal1 && [$box xMin] <= $left && [$box xMax] >= $right &&
+            [$box yMax] >= $bridge_bottom + round(2.0 * $dbu) && [$box yMin] < $bridge_bottom} {
+          set joined 1
+        }
+      }
+    }
+    if {!$joined} {
+      incr unjoined
+      continue
+    }
+    odb::dbSBox_create $swire $top_metal1 $left $bridge_bottom $right \
+      [expr {$bottom + $overlap}] STRIPE
+    incr bridges
+    foreach upper $upper_pins {
+      if {[lindex $upper 0] == $left && [lindex $upper 2] == $right} {
+        odb::dbSBox_create $swire $top_metal1 $left [expr {$top - $overlap}] $right [expr {[lindex $upper 1] + $overlap}] STRIPE
+        incr bridges
+      }
+    }
+  }
+}
+puts "post_pdn.tcl: $bridges bridges to engine 0's and engine 1's pins, $unjoined pins with no elbow strap below"
+if {$unjoined > 0} {
+  error "post_pdn.tcl: $unjoined of engine 0's supply pins have no elbow strap to bridge to"
+}
+
+# Lay each wide TopMetal2 pair as one bar across its arm, over the engines' wide pins and the grid's pieces
+# beside them. The bars are inset 2 um from the pins' edges and carry no via into the engines.
+foreach blockage $::top_metal2_blockages {
+  odb::dbObstruction_destroy $blockage
+}
+set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set inset $::env(TOP_TM2_STRAP_INSET)
+foreach low $::top_wide_pairs {
+  set right [expr {$low < $notch_y ? $die_width : $notch_x}]
+  foreach net_name {VDD VSS} bottom [list [expr {$low + $inset}] [expr {$low + $tm2_wide_width + $tm2_strap_spacing + $inset}]] {
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire $top_metal2 0 [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] \
+      [expr {round(($bottom + $tm2_wide_width - 2 * $inset) * $dbu)}] STRIPE
+  }
+}
+puts "post_pdn.tcl: [llength $::top_wide_pairs] wide TopMetal2 pairs laid across the arms"
+
 # drop the pins that the grid made where straps meet the boundary
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
@@ -29,8 +92,12 @@ foreach net_name {VDD VSS} type {POWER GROUND} {
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $top_metal2 || [$box getDX] < [$box getDY]} continue
-      if {$north eq "" || [$box yMin] > [$north yMin]} { set north $box }
-      if {$south eq "" || [$box yMin] < [$south yMin]} { set south $box }
+      if {$north eq "" || [$box yMin] > [$north yMin] || ([$box yMin] == [$north yMin] && [$box getDX] > [$north getDX])} {
+        set north $box
+      }
+      if {$south eq "" || [$box yMin] < [$south yMin] || ([$box yMin] == [$south yMin] && [$box getDX] > [$south getDX])} {
+        set south $box
+      }
     }
   }
   set bterm [odb::dbBTerm_create $net $net_name]

@@ -55,6 +55,29 @@ foreach net [$block getNets] {
 }
 puts "Diodes: $long_count at the loads of nets over $::env(TOP_LONG_NET) um"
 
+# Keep signal wires on TopMetal2 5 um from every supply strap wider than 5 um, as the kit's rule TM2.bR asks of
+# long parallel runs beside wide metal. The router itself keeps only the 2 um of TM2.b.
+set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set keep [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set wide_limit [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set keep_outs 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal2 || min([$box getDX], [$box getDY]) <= $wide_limit} continue
+      if {[$box getDX] >= [$box getDY]} {
+        odb::dbObstruction_create $block $top_metal2 [$box xMin] [expr {[$box yMin] - $keep}] [$box xMax] [$box yMin]
+        odb::dbObstruction_create $block $top_metal2 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keep}]
+      } else {
+        odb::dbObstruction_create $block $top_metal2 [expr {[$box xMin] - $keep}] [$box yMin] [$box xMin] [$box yMax]
+        odb::dbObstruction_create $block $top_metal2 [$box xMax] [$box yMin] [expr {[$box xMax] + $keep}] [$box yMax]
+      }
+      incr keep_outs 2
+    }
+  }
+}
+puts "TM2.bR: $keep_outs keep-outs beside wide TopMetal2 straps"
+
 # add a diode at every input port as well
 port_diodes sg13g2_antennanp A
 set_dont_touch [get_cells {engine_diode_* long_diode_* port_diode_*}]

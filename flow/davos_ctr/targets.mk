@@ -10,7 +10,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-def davos_ctr-picture davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clean
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -40,8 +40,13 @@ davos_ctr-finish: $(TOP_RESULTS)/1_2_yosys.v
 	python3 flow/davos_ctr/fill.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds davos_ctr \
 	    "$$(tclsh flow/davos_ctr/outline.tcl $(TOP_ENGINE_VIEWS)/ctr_engine.lef die)"
 
-# final layout as DEF for sign-off, which reads no database of the router's
+# supply sources of the sign-off configuration, from the floorplan's taps
+davos_ctr-sources:
+	python3 scripts/power_sources.py $(TOP_REPORTS)/supply_taps.txt
+
+# final layout as DEF for sign-off, which reads no database of the router's, with the sources checked
 davos_ctr-def:
+	python3 scripts/power_sources.py --check $(TOP_REPORTS)/supply_taps.txt
 	rm -f $(TOP_WORK)/final.def
 	ODB_FILE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_WORK)/final.def \
 	    $(TOP_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_final
@@ -51,6 +56,11 @@ davos_ctr-picture: davos_ctr-def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_WORK)/final.def PICTURE_FILE=$(TOP_WORK)/davos_ctr.png \
 	    PICTURE_RESOLUTION=4 $(TOP_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_final
+
+# least densities of the final GDS over the die outline, which the kit's deck takes as the bounding box
+davos_ctr-density:
+	python3 scripts/check_density.py $(TOP_RESULTS)/6_final.gds davos_ctr \
+	    "$$(tclsh flow/davos_ctr/outline.tcl $(TOP_ENGINE_VIEWS)/ctr_engine.lef die)" 4
 
 # strict antenna check of the final GDS, and of the check itself on one case that breaks the rule and one that keeps it
 davos_ctr-antenna:

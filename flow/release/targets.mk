@@ -1,0 +1,6 @@
+# Full sign-off of both levels
+
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff_all.sh
