@@ -63,6 +63,12 @@ Ports
 
 Hold ``test_mode`` and ``scan_en`` low in normal operation.
 
+The sample lanes enter on the two inner edges of the channelizer's notch,
+lanes 0 and 1 on the west arm's edge and lanes 2 and 3 on the south arm's,
+next to the inner corner. Their pins stand 0.25 um inside those edges, so
+the channelizer's wires must extend 0.25 um past its own boundary to reach
+them.
+
 .. list-table:: Sample lane N (N = 0 to 3), clock ``clk``
    :header-rows: 1
    :widths: 20 8 8 64

@@ -788,7 +788,14 @@ rows, so the taller engine grew only the die's height, by three times the
 difference, from the planned 2,729 um.
 
 The sample lanes enter on the notch's two inner edges next to the inner
-corner, lanes 0 and 1 on the west arm and lanes 2 and 3 on the south arm. The
+corner, lanes 0 and 1 on the west arm and lanes 2 and 3 on the south arm.
+Lanes 0 and 1 stand within the 40 um where the channel above the elbow meets
+the notch, on Metal3 at a 0.84 um pitch, so they run west along that channel
+and leave the west strip to the engines' nets. Lanes 2 and 3 stand over the
+channel beside engine 2, on Metal4 at a 0.96 um pitch. The router takes the
+area outside the die for an obstruction and marks a pin that touches it as a
+short, so these pins stand 0.25 um inside the notch's edges, and the
+channelizer's wires must reach them there. The
 symbol lanes leave and the frame-start message enters on the south edge under
 the elbow. The register port, TAP, test ports, ``clk`` and ``rst_n`` are on
 the west edge, centred on the elbow.
@@ -820,9 +827,16 @@ the fill:
 * the signal band over the pin rows, 10 um wider than the pins on each side
   (264.1 to 771.6 um above the engine's lower edge),
 * a channel for a pair of supply straps (10 um, 4 um apart) every 200 um from
-  148 um above the lower edge.
+  148 um above the lower edge, where no wide pair stands (348, 548 and 748 um).
 
-The top's TopMetal2 straps and nets over an engine use only these channels.
+Below and above the band the engine draws two wide TopMetal2 pairs of its own
+(40 um, 4 um apart, VDD lowest) at 148 and 920 um above its lower edge. They
+join its TopMetal1 straps and are supply pins, so that the top's taps and bars
+can spread the current across the engine, and they count towards its
+TopMetal2 density (34.4% with the fill).
+
+The top's TopMetal2 straps and nets over an engine use only these channels and
+pins.
 The engine's abstract holds every shape that it draws on TopMetal1 and
 TopMetal2 and obstructs only those shapes, so the top's router sees the
 corridor and the channels as free. For the Activ density the engine adds
@@ -839,16 +853,28 @@ corridor. The TopMetal1 straps are the engine's supply pins, and the mesh
 carries the current under the corridor, where there is no TopMetal1.
 
 The top's TopMetal2 consists of the strap pairs in the engines' TopMetal2
-strap channels (VDD lowest), since the engines fill the rest of the layer. The
-pairs of engines 2 and 3 run across the elbow and the south arm, those of
-engines 0 and 1 across the west arm, and they drop onto each engine's
-TopMetal1 straps. The top's own TopMetal1 (10 um at a 100 um pitch) covers the
-elbow, and one pair of 4 um straps runs in the west strip and in each channel
-of the south arm. The top draws no TopMetal1 over an engine, which keeps the
-engines' straps and the corridor clear. The supply enters at six taps per rail
-on TopMetal2 from the chip's core ring, three on the north edge of the west
-arm and three on the south edge, at a sixth, a half and five sixths of the
-outermost strap.
+strap channels (6 um, VDD lowest), since the engines fill the rest of the
+layer, and of one bar over each wide pair of the engines (36 um). The pairs
+and bars of engines 2 and 3 run across the elbow and the south arm, those of
+engines 0 and 1 across the west arm. The narrow pairs drop onto each engine's
+TopMetal1 straps, and the bars lie on the engines' wide pins with no via of the
+top's own. Signal wires on TopMetal2 keep 5 um from every strap wider than
+5 um, as the kit's rule TM2.bR asks of long parallel runs.
+
+The top's TopMetal1 covers the elbow with pairs in line with engine 0's
+supply pins (14.2 um each, 4 um apart, at the pins' pitch of 100.8 um).
+Bridges of the pins' width cross the channel above the elbow to engine 0's
+pins and the channel between engines 0 and 1 from pin to pin, so that every
+TopMetal1 strap of the west arm is fed at both ends. One pair of 4 um straps
+runs in the west strip and in each channel of the south arm. The top draws no
+other TopMetal1 over an engine, which keeps the engines' straps and the
+corridor clear.
+
+The supply enters at six taps per rail on TopMetal2 from the chip's core ring,
+three on the north edge of the west arm and three on the south edge, at a
+sixth, a half and five sixths of the outermost bar. ``make davos_ctr-sources``
+writes their places into the top's sign-off configuration, and
+``make davos_ctr-def`` stops if the configuration and the layout differ.
 
 The static IR-drop limit is 2% at 1.25 times the power of the peak workload.
 The drop scales with the current, so this is 1.6% at the workload's own
