@@ -97,17 +97,13 @@ export SKIP_REPORT_METRICS ?= 0
 # fill
 export USE_FILL = 1
 # TopMetal2 corridors for the top, in um from the engine's lower die edge: a signal band over the pin rows,
-# widened by the margin, and a VDD and VSS strap pair at a fixed pitch (VDD lowest) wherever no wide pair
-# stands. The top's grid uses exactly these straps over every engine.
+# widened by the margin, and a VDD and VSS strap pair at a fixed pitch (VDD lowest). The top's grid uses
+# exactly these straps over every engine.
 export ENGINE_TM2_BAND_MARGIN ?= 10.0
 export ENGINE_TM2_STRAP_WIDTH ?= 10.0
 export ENGINE_TM2_STRAP_SPACING ?= 4.0
 export ENGINE_TM2_STRAP_PITCH ?= 200.0
 export ENGINE_TM2_STRAP_OFFSET ?= 148.0
-# Two wide TopMetal2 pairs of the engine's own, below and above the signal band, take the place of the narrow
-# pairs there. They are supply pins, so that the top's taps and bars spread the current over the engine.
-export ENGINE_TM2_SUPPLY_OFFSETS ?= 148 920
-export ENGINE_TM2_SUPPLY_WIDTH ?= 40.0
 export PRE_DENSITY_FILL_TCL = $(ENGINE_DIR)/pre_density_fill.tcl
 export POST_DENSITY_FILL_TCL = $(ENGINE_DIR)/post_density_fill.tcl
 

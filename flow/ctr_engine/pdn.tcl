@@ -9,9 +9,9 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# cell rails, a Metal4 and Metal5 mesh, TopMetal1 straps and two TopMetal2 pairs, which are the engine's supply pins
+# cell rails, a Metal4 and Metal5 mesh, and TopMetal1 straps, which are the engine's supply pins
 # The mesh holds the drop under 0.5% of the supply, also under the corridor, which TopMetal1 leaves out.
-define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal4 -width 1.0 -spacing 3.0 -pitch 25.2 -offset 10.0
 add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 3.0 -pitch 50.4 -offset 10.0
@@ -36,18 +36,9 @@ foreach offset $offsets {
     add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing $gap -pitch [expr {2 * $width}] \
         -offset $offset -number_of_straps 1
 }
-# wide TopMetal2 pairs below and above the top's signal band, VDD lowest
-set margin_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set supply_width $::env(ENGINE_TM2_SUPPLY_WIDTH)
-foreach low $::env(ENGINE_TM2_SUPPLY_OFFSETS) {
-    add_pdn_stripe -grid core -layer TopMetal2 -width $supply_width -spacing $::env(ENGINE_TM2_STRAP_SPACING) \
-        -pitch [expr {4 * $width}] -offset [expr {$low + $supply_width / 2 - $margin_y}] -number_of_straps 1 \
-        -starts_with POWER
-}
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 puts "Supply grid: [llength $offsets] pairs of TopMetal1 straps, none from $corridor_west to $corridor_east um"
 
 # Metal5 straps across the macros' upright Metal4 supply pins, joined up to TopMetal1

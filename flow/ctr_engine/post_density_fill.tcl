@@ -47,19 +47,7 @@ set pitch $::env(ENGINE_TM2_STRAP_PITCH)
 set report [open $::env(REPORTS_DIR)/tm2_corridors.txt w]
 puts $report [format "%-8s %-10s %s" corridor low_um high_um]
 puts $report [format "%-8s %-10.2f %.2f" signals $band_low $band_high]
-set wide_pair [expr {2 * $::env(ENGINE_TM2_SUPPLY_WIDTH) + $::env(ENGINE_TM2_STRAP_SPACING)}]
-foreach low $::env(ENGINE_TM2_SUPPLY_OFFSETS) {
-    lappend keep_out [list [expr {$low - $clearance}] [expr {$low + $wide_pair + $clearance}]]
-    puts $report [format "%-8s %-10.2f %.2f" wide $low [expr {$low + $wide_pair}]]
-}
-for {set low $::env(ENGINE_TM2_STRAP_OFFSET)} {$low + $pair < $height} {set low [expr {$low + $pitch}]} {
-    set overlaps 0
-    foreach wide $::env(ENGINE_TM2_SUPPLY_OFFSETS) {
-        if {$low < $wide + $wide_pair && $low + $pair > $wide} {
-            set overlaps 1
-        }
-    }
-    if {$overlaps} continue
+for {set low $::env(ENGINE_TM2_STRAP_OFFSET)} {$low < $height} {set low [expr {$low + $pitch}]} {
     lappend keep_out [list [expr {$low - $clearance}] [expr {$low + $pair + $clearance}]]
     puts $report [format "%-8s %-10.2f %.2f" supply $low [expr {$low + $pair}]]
 }
@@ -119,21 +107,9 @@ foreach range $free {
 }
 set filled [expr {$filled / $dbu / $dbu}]
 
-# count the wide supply straps with the fill
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [$box getTechLayer] eq $layer} {
-                set filled [expr {$filled + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-            }
-        }
-    }
-}
-
 # check the kit's least global TopMetal2 density
 set density [expr {$filled / ($width * $height)}]
-puts [format "Fill: TopMetal2 %.1f%% of the die with the supply straps, signal band %.2f to %.2f um" [expr {100 * $density}] $band_low $band_high]
+puts [format "Fill: TopMetal2 %.1f%% of the die, signal band %.2f to %.2f um" [expr {100 * $density}] $band_low $band_high]
 if {$density < 0.25} {
     utl::error FLW 931 [format "TopMetal2 fill reaches %.1f%%, under the kit's 25%%; revisit the corridors." [expr {100 * $density}]]
 }
