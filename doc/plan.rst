@@ -827,16 +827,11 @@ the fill:
 * the signal band over the pin rows, 10 um wider than the pins on each side
   (264.1 to 771.6 um above the engine's lower edge),
 * a channel for a pair of supply straps (10 um, 4 um apart) every 200 um from
-  148 um above the lower edge, where no wide pair stands (348, 548 and 748 um).
+  148 um above the lower edge.
 
-Below and above the band the engine draws two wide TopMetal2 pairs of its own
-(40 um, 4 um apart, VDD lowest) at 148 and 920 um above its lower edge. They
-join its TopMetal1 straps and are supply pins, so that the top's taps and bars
-can spread the current across the engine, and they count towards its
-TopMetal2 density (34.4% with the fill).
-
-The top's TopMetal2 straps and nets over an engine use only these channels and
-pins.
+The top's TopMetal2 straps and nets over an engine use only these channels.
+The engine's own supply stays at TopMetal1 and below, as its sign-off limits
+require, and its TopMetal2 density leaves no room for wider channels.
 The engine's abstract holds every shape that it draws on TopMetal1 and
 TopMetal2 and obstructs only those shapes, so the top's router sees the
 corridor and the channels as free. For the Activ density the engine adds
@@ -854,12 +849,10 @@ carries the current under the corridor, where there is no TopMetal1.
 
 The top's TopMetal2 consists of the strap pairs in the engines' TopMetal2
 strap channels (6 um, VDD lowest), since the engines fill the rest of the
-layer, and of one bar over each wide pair of the engines (36 um). The pairs
-and bars of engines 2 and 3 run across the elbow and the south arm, those of
-engines 0 and 1 across the west arm. The narrow pairs drop onto each engine's
-TopMetal1 straps, and the bars lie on the engines' wide pins with no via of the
-top's own. Signal wires on TopMetal2 keep 5 um from every strap wider than
-5 um, as the kit's rule TM2.bR asks of long parallel runs.
+layer. The pairs of engines 2 and 3 run across the elbow and the south arm,
+those of engines 0 and 1 across the west arm, and they drop onto each engine's
+TopMetal1 straps. Signal wires on TopMetal2 keep 5 um from every strap wider
+than 5 um, as the kit's rule TM2.bR asks of long parallel runs.
 
 The top's TopMetal1 covers the elbow with pairs in line with engine 0's
 supply pins (14.2 um each, 4 um apart, at the pins' pitch of 100.8 um).
@@ -872,7 +865,7 @@ corridor clear.
 
 The supply enters at six taps per rail on TopMetal2 from the chip's core ring,
 three on the north edge of the west arm and three on the south edge, at a
-sixth, a half and five sixths of the outermost bar. ``make davos_ctr-sources``
+sixth, a half and five sixths of the outermost strap. ``make davos_ctr-sources``
 writes their places into the top's sign-off configuration, and
 ``make davos_ctr-def`` stops if the configuration and the layout differ.
 

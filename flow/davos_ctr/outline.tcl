@@ -83,12 +83,8 @@ set tm2_strap_spacing [engine_setting ENGINE_TM2_STRAP_SPACING]
 set tm2_strap_pitch [engine_setting ENGINE_TM2_STRAP_PITCH]
 set tm2_strap_offset [engine_setting ENGINE_TM2_STRAP_OFFSET]
 set tm2_pair_height [expr {2 * $tm2_strap_width + $tm2_strap_spacing}]
-set tm2_wide_offsets [engine_setting ENGINE_TM2_SUPPLY_OFFSETS]
-set tm2_wide_width [engine_setting ENGINE_TM2_SUPPLY_WIDTH]
-set tm2_wide_height [expr {2 * $tm2_wide_width + $tm2_strap_spacing}]
 
-# corridor, narrow strap channels and wide supply pairs of each engine in die coordinates; engines 0 and 1 are
-# mirrored
+# corridor and strap channels of each engine in die coordinates; engines 0 and 1 are mirrored
 foreach index {0 1 2 3} {
   set near [expr {$engine_margin_x + $corridor_west}]
   set far [expr {$engine_margin_x + $corridor_east}]
@@ -98,20 +94,8 @@ foreach index {0 1 2 3} {
     set corridor($index) [list [expr {$engine_x($index) + $near}] [expr {$engine_x($index) + $far}]]
   }
   set channels($index) {}
-  set wide($index) {}
-  foreach low $tm2_wide_offsets {
-    lappend wide($index) [format %.3f [expr {$engine_y($index) + $low}]]
-  }
   for {set low $tm2_strap_offset} {$low + $tm2_pair_height <= $engine_height} {set low [expr {$low + $tm2_strap_pitch}]} {
-    set overlaps 0
-    foreach wide_low $tm2_wide_offsets {
-      if {$low < $wide_low + $tm2_wide_height && $low + $tm2_pair_height > $wide_low} {
-        set overlaps 1
-      }
-    }
-    if {!$overlaps} {
-      lappend channels($index) [format %.3f [expr {$engine_y($index) + $low}]]
-    }
+    lappend channels($index) [format %.3f [expr {$engine_y($index) + $low}]]
   }
 }
 

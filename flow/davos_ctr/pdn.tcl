@@ -114,28 +114,6 @@ foreach pair [concat $channels(2) $channels(0) $channels(1)] {
     -offset [expr {$pair + $tm2_strap_width / 2 - $margin_y}] -number_of_straps 1 -nets {VDD VSS} -extend_to_boundary
 }
 
-# Wide TopMetal2 pairs over the engines' own wide supply pairs. The grid builder draws them only beside the
-# engines, where they meet the top's TopMetal1, since temporary blockages keep it off the engines' pins there.
-# post_pdn.tcl then lays one continuous bar over each pin and its neighbours, with no via into the engine.
-set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
-set ::top_metal2_blockages {}
-set ::top_wide_pairs {}
-set wide_strap [expr {$tm2_wide_width - 2 * $inset}]
-foreach index {0 1 2 3} {
-  foreach low $wide($index) {
-    set left [expr {round(($engine_x($index) - 1.0) * $dbu)}]
-    set right [expr {round(($engine_x($index) + $engine_width + 1.0) * $dbu)}]
-    lappend ::top_metal2_blockages [odb::dbObstruction_create $block $top_metal2 $left [expr {round(($low - 1.0) * $dbu)}] \
-      $right [expr {round(($low + $tm2_wide_height + 1.0) * $dbu)}]]
-  }
-}
-foreach low [lsort -unique -real [concat $wide(2) $wide(0) $wide(1)]] {
-  add_pdn_stripe -grid top -layer TopMetal2 -width $wide_strap -spacing [expr {$tm2_strap_spacing + 2 * $inset}] \
-    -pitch 4000.0 -offset [expr {$low + $tm2_wide_width / 2 - $margin_y}] -number_of_straps 1 -nets {VDD VSS} \
-    -extend_to_boundary
-  lappend ::top_wide_pairs $low
-}
-
 # one TopMetal1 pair in the west strip and in each channel of the south arm, where the rows there find it
 foreach channel_left [list [expr {$engine_x(0) + $engine_width}] $notch_x [expr {$engine_x(2) + $engine_width}]] {
   set offset [expr {$channel_left + 8.0 + $channel_strap_width / 2 - $margin_x}]

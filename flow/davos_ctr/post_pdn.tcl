@@ -54,23 +54,6 @@ if {$unjoined > 0} {
   error "post_pdn.tcl: $unjoined of engine 0's supply pins have no elbow strap to bridge to"
 }
 
-# Lay each wide TopMetal2 pair as one bar across its arm, over the engines' wide pins and the grid's pieces
-# beside them. The bars are inset 2 um from the pins' edges and carry no via into the engines.
-foreach blockage $::top_metal2_blockages {
-  odb::dbObstruction_destroy $blockage
-}
-set top_metal2 [[[ord::get_db] getTech] findLayer TopMetal2]
-set inset $::env(TOP_TM2_STRAP_INSET)
-foreach low $::top_wide_pairs {
-  set right [expr {$low < $notch_y ? $die_width : $notch_x}]
-  foreach net_name {VDD VSS} bottom [list [expr {$low + $inset}] [expr {$low + $tm2_wide_width + $tm2_strap_spacing + $inset}]] {
-    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    odb::dbSBox_create $swire $top_metal2 0 [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] \
-      [expr {round(($bottom + $tm2_wide_width - 2 * $inset) * $dbu)}] STRIPE
-  }
-}
-puts "post_pdn.tcl: [llength $::top_wide_pairs] wide TopMetal2 pairs laid across the arms"
-
 # drop the pins that the grid made where straps meet the boundary
 foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
