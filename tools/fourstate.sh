@@ -47,7 +47,9 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 mapfile -t macros < <(python3 -c "import json,sys; [print(m) for m in json.load(open(sys.argv[1]))['macros']]" design.json)
 memories=("$kit"/sg13g2_sram/verilog/*_core_behavioral_bm_bist*.v)
+# The hardened engine is a macro of the top too, but its RTL or netlist comes in below.
 for macro in "${macros[@]}"; do
+    [ "$macro" = ctr_engine ] && continue
     memories+=("$kit/sg13g2_sram/verilog/$macro.v")
 done
 
