@@ -65,8 +65,8 @@ set_output_delay {*}$tap_arrival -clock_fall -max [expr {0.5 * $tck_period}] [ge
 set_output_delay {*}$tap_arrival -clock_fall -min 0.0 [get_ports {tdo tdo_en}]
 
 # asynchronous inputs
-# The raw resets and test mode reach registers directly only in test mode, through the reset bypass, where the
-# tester moves them with the scan clock stopped or at the shift period. In functional use each reset is released
+# The raw resets reach registers directly only in test mode, through the reset bypass, where the tester moves
+# them with the scan clock stopped or at the shift period. Test mode itself is held constant in every mode. In functional use each reset is released
 # through a synchronizer in its own domain. So each has no clock, and is bounded by the shift period.
 set test_bound 40.0
 # Core reset, into its synchronizer and the bypass.
@@ -77,10 +77,6 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $test_bound -from [get_ports reg_rst_n]
 # Released through a synchronizer or with the clocks stopped, so no hold check applies.
 set_false_path -hold -from [get_ports reg_rst_n]
-# Test mode, set before the test clocks run.
-set_max_delay -ignore_clock_latency $test_bound -from [get_ports test_mode]
-# Held steady while the clocks run, so no hold check applies.
-set_false_path -hold -from [get_ports test_mode]
 # TAP reset, bounded by the TCK period. The host holds tms at 1 while trst_n rises.
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
 # Release with tms at 1 leaves the TAP in Test-Logic-Reset, so no hold check applies.

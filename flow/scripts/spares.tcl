@@ -43,8 +43,45 @@ proc spare_cells {masters share reach tie_low tie_high clock_port report} {
             incr group
         }
     }
+
+    # Add a group at the farthest row point while any point is out of reach, 10 um short of it, since the check
+    # measures from a cell of the group rather than from its first place.
+    set limit [expr {($reach - 10.0) * $dbu}]
+    set step [expr {20 * $dbu}]
+    set added 0
+    while {1} {
+        set places {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^spare_\d+_} [$inst getName]] && ![string match *tie* [[$inst getMaster] getName]]} {
+                lappend places [$inst getLocation]
+            }
+        }
+        set worst 0
+        set worst_point {}
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+                set nearest inf
+                foreach place $places {
+                    lassign $place gx gy
+                    set nearest [expr {min($nearest, max(abs($gx - $x), abs($gy - [$box yMin])))}]
+                }
+                if {$nearest > $worst} {
+                    set worst $nearest
+                    set worst_point [list $x [$box yMin]]
+                }
+            }
+        }
+        if {$worst <= $limit} break
+        lassign [nearest_row $block {*}$worst_point] x y
+        set names [spare_group $block $db $group $masters $x $y $tie_low $tie_high $clock]
+        puts $out [format "%-6d %-10.1f %-10.1f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $names]
+        incr made [llength $names]
+        incr group
+        incr added
+    }
     close $out
-    puts "Spares: $group groups of [llength $masters] cells on a $columns by $lines grid, $made cells with their ties"
+    puts "Spares: $group groups of [llength $masters] cells on a $columns by $lines grid and $added more, $made cells with their ties"
 }
 
 # Move a point into the nearest row, so that no group starts under a macro.
