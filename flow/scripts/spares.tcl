@@ -44,16 +44,16 @@ proc spare_cells {masters share reach tie_low tie_high clock_port report} {
         }
     }
 
-    # Add a group at the farthest row point while any point is out of reach, 10 um short of it, since the check
-    # measures from a cell of the group rather than from its first place.
+    # Add a group at the farthest row point while any point is out of reach of every cell of its nearest group,
+    # with 10 um to spare for legalization.
     set limit [expr {($reach - 10.0) * $dbu}]
     set step [expr {20 * $dbu}]
     set added 0
     while {1} {
-        set places {}
+        set places [dict create]
         foreach inst [$block getInsts] {
-            if {[regexp {^spare_\d+_} [$inst getName]] && ![string match *tie* [[$inst getMaster] getName]]} {
-                lappend places [$inst getLocation]
+            if {[regexp {^spare_(\d+)_} [$inst getName]] && ![string match *tie* [[$inst getMaster] getName]]} {
+                dict lappend places [lindex [split [$inst getName] _] 1] [$inst getLocation]
             }
         }
         set worst 0
@@ -62,9 +62,13 @@ proc spare_cells {masters share reach tie_low tie_high clock_port report} {
             set box [$row getBBox]
             for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
                 set nearest inf
-                foreach place $places {
-                    lassign $place gx gy
-                    set nearest [expr {min($nearest, max(abs($gx - $x), abs($gy - [$box yMin])))}]
+                dict for {name cells} $places {
+                    set farthest 0
+                    foreach place $cells {
+                        lassign $place gx gy
+                        set farthest [expr {max($farthest, abs($gx - $x), abs($gy - [$box yMin]))}]
+                    }
+                    set nearest [expr {min($nearest, $farthest)}]
                 }
                 if {$nearest > $worst} {
                     set worst $nearest
