@@ -1,9 +1,12 @@
 E3: whole sign-off of ctr_engine at CONTEXTS = 2
 ================================================
 
-The partition was rebuilt from commit bba0ee9 (RTL of commit ddcf798, the engine bench of commit
-07d1ed6) and signed off whole, in func, shift and bist, with ``--record``. The layout is the
-one whose views the top of T3 and T4 was built on.
+The partition was rebuilt from commit 47855a6 (RTL of commit ddcf798, the engine bench of commit
+07d1ed6, the spare placement of that commit) and signed off whole, in func, shift and bist,
+with ``--record``: SIGNOFF PASS, 29 checks passed. The same layout without the added spare
+groups (commit bba0ee9) had passed as well, but CI's floorplan check then found a row point
+100.8 um from the nearest spare group against a reach of 100 um. The top's final run is built
+on the views of this layout.
 
 Two earlier whole runs on the same layout found what this one closed:
 
@@ -26,13 +29,13 @@ Figures of this run:
      - Measured
    * - setup slack, func, slow corner
      - at least 0
-     - +0.591 ns
+     - +0.561 ns
    * - hold slack, fast corner
      - at least 0
-     - +0.027 ns
-   * - static drop, VDD
+     - +0.050 ns
+   * - static drop
      - at most 0.5%
-     - 0.197%
+     - 0.207%
    * - lines and branches covered
      - at least 90%
      - 98.07% and 98.19%
@@ -44,10 +47,16 @@ Figures of this run:
      - 62.85 Msym/s, 12
    * - synthesized cells, placed cells
      - estimate 18,000
-     - 25,478 and 30,555
+     - 25,478 and 30,544
    * - utilization (cells and macros over the core)
      - 52%
-     - 50.07%
+     - 50.11%
+   * - spares, farthest row point from a group
+     - about 1%, at most 100 um
+     - 1.32%, 79.2 um
+   * - clock insertion and skew (sign-off, slow corner)
+     - measured
+     - 2.00 ns and 0.212 ns
 
 Three mutants still survive in the whole set: the phase detector's product valid bit without
 a reset (the datapath clock is stopped in reset, and the next swap reloads the state), the

@@ -58,3 +58,43 @@ clocks. Area is the standard-cell area without the macros.
      - 731
      - not run
      - 548,041 (placed)
+   * - E3
+     - ctr_engine
+     - ddcf798 (flow of 47855a6, bench of 07d1ed6)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.561 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     - 448,510 (placed, sign-off)
+   * - T2 (run 1)
+     - davos_ctr
+     - ddcf798
+     - GDS
+     - -0.09 (finish, scan enable input)
+     - -0.17
+     - n/a
+     - 567 tracks on 448 edges
+     - 88 router shorts with the notch
+     - n/a
+   * - T2 (run 2) and T3
+     - davos_ctr
+     - ddcf798 (flow of 37759f0)
+     - GDS, whole sign-off: FAIL
+     - +0.652 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 993 tracks on 864 edges, all with free tracks
+     - 25 TM2.bR and 14 density items
+     - 472,460 (placed, sign-off)
+   * - T4 (attempt 2)
+     - davos_ctr
+     - ddcf798 (flow of d4f18c4)
+     - GDS, power, drop and slack
+     - +0.297 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 734 tracks, all with free tracks
+     - not run
+     - n/a

@@ -1,19 +1,19 @@
 name,figure,value
 ctr_engine,bench_switch_idle_cycles,12
 ctr_engine,bench_symbol_rate_msps,62.85
-ctr_engine,cell_area_um2,447897
+ctr_engine,cell_area_um2,448507
 ctr_engine,core_area_um2,1.57205e+06
 ctr_engine,die_area_um2,1.61125e+06
 ctr_engine,excepted_endpoints,16
 ctr_engine,exceptions,7
-ctr_engine,hold_slack_ns,0.026847
+ctr_engine,hold_slack_ns,0.05014
 ctr_engine,max_delays_ns,47.2727
 ctr_engine,period_ns,7.2727
-ctr_engine,power_mw,41.6185
-ctr_engine,setup_slack_ns,0.591157
+ctr_engine,power_mw,41.6829
+ctr_engine,setup_slack_ns,0.560729
 ctr_engine,synth_cells,25478
 ctr_engine,timed_endpoints,27984
-ctr_engine,wire_length_um,1.29467e+06
+ctr_engine,wire_length_um,1.29868e+06
 davos_ctr,bench_switch_idle_cycles,12
 davos_ctr,bench_symbol_rate_msps,251.62
 davos_ctr,cell_area_um2,472463
