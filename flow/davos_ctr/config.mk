@@ -57,13 +57,18 @@ export TOP_PIN_INPUT_BUFFER ?= sg13g2_buf_2
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # clock tree and repair
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The tree builder spends skew on timing unless a limit bounds it. Unbounded, it left 2.5 ns between the top's
+# registers, and the hold repair that followed put 2.5 to 3.6 ns of delay cells on reset and input paths. The
+# arguments replace CTS_CLUSTER_SIZE, CTS_CLUSTER_DIAMETER and CTS_BUF_DISTANCE, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# The flow times both corners in one session, where the fast corner sees the slow latency behind the clock gates
+# of the lane queues. Sign-off, one corner at a time, read hold 0.2 ns worse there, so the margin covers it.
+# Setup met with no margin in the flow read -0.05 ns at sign-off on the symbol-lane inputs, so it gets one too.
+export HOLD_SLACK_MARGIN = 0.2
+export SETUP_SLACK_MARGIN = 0.15
 
 # routing
 # The top routes on every layer through TopMetal2, so that the far engines' nets pass over the near engines.
