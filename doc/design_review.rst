@@ -84,8 +84,8 @@ First review
      - the scan flush test of both levels (``make scan-flush``, every chain
        of the engine's final netlist and of the top's netlist), the chain
        walk of the engine's floorplan check in CI, the engine's sign-off
-       timing in ``shift`` mode. The top's sign-off timing in ``shift``
-       mode is open.
+       timing in ``shift`` mode, and the top's sign-off timing in
+       ``shift`` mode (run record T5).
    * - R6
      - The pilot estimate sums scrambled pilots. The sum's phase is random,
        so the ambiguity correction turns the loop by a wrong multiple of 90
@@ -104,8 +104,9 @@ First review
        falling edge, keeping 50% of the period, and the specification
        states the time to valid ``tdo``.
      - top ``+test=tap`` and the top bench's check in every run that
-       ``tdo`` moves only after a falling edge. The top's sign-off timing in
-       the three modes is open.
+       ``tdo`` moves only after a falling edge, and the top's sign-off
+       timing in the three modes (run record T5, ``tdo`` output hold
+       +0.17 ns at the fast corner).
    * - R8
      - The far engines' nets cannot pass the near engines. A stock abstract
        blocks every layer it uses, TopMetal1 included, and a 40 um strip has
@@ -116,8 +117,9 @@ First review
        pins. Far nets run on TopMetal1 in the west arm and TopMetal2 in the
        south arm.
      - run records T1 and later (global route of the top on the engine's
-       views). A top global route without overflow on the engine's own
-       abstract, and the routed top, are open.
+       views), the routed top with no router violation (T2, T5). Global
+       routing still reports overflow against its adjusted capacity, all
+       with free tracks, which is open.
    * - R9
      - Utilization was counted without the macros, while the tools count
        cells and macros over the core. The planned outline read 68%.
@@ -219,8 +221,9 @@ Second review
        fill, density is met outside it, and every TopMetal1 shape is in the
        abstract.
      - floorplan check in CI (corridor free of straps), the engine's DRC
-       with its fill (density rules included). DRC on the merged top GDS and
-       the routed top are open.
+       with its fill (density rules included), the routed top and LVS and
+       DRC of the merged top GDS (T5), where only the density rules measured
+       over the L's bounding box fail.
    * - S6
      - After BIST the context served last keeps its old live or shadow
        state while the top clears its counts, so its frame positions are

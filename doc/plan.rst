@@ -891,6 +891,10 @@ them.
      - 1.6%
      - 19.2 mV
 
+The engine meets its share (0.207% in run E3). The top does not: run T5 reads
+2.05% on VDD, mostly between the taps and engine 0 and along the 6 um straps
+over the engines (run record T4).
+
 The peak workload runs every context at 32APSK with pilots and acquisition
 bandwidth, with every sample lane valid in every cycle. It is the
 testbench's workload run at both levels, and its activity sets the power.

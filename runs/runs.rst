@@ -98,3 +98,13 @@ clocks. Area is the standard-cell area without the macros.
      - 734 tracks, all with free tracks
      - not run
      - n/a
+   * - T5
+     - davos_ctr
+     - ddcf798 (flow of b676dae)
+     - GDS, whole sign-off: OPEN (drop, density over the bounding box)
+     - +0.222 (sign-off)
+     - 0
+     - +0.150 (sign-off)
+     - 1,182 tracks on 997 edges, all with free tracks
+     - density rules over the bounding box only
+     - 528,780 (placed, flow)
