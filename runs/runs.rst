@@ -107,4 +107,4 @@ clocks. Area is the standard-cell area without the macros.
      - +0.150 (sign-off)
      - 1,182 tracks on 997 edges, all with free tracks
      - density rules over the bounding box only
-     - 528,780 (placed, flow)
+     - 509,890 (placed, sign-off)

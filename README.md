@@ -29,7 +29,7 @@ project's own density check over the die outline stands in and passes).
 
 | Target | Limit | `ctr_engine` | `davos_ctr` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | OPEN: ir, drc (density) |
+| sign-off verdict | SIGNOFF PASS | PASS (29 checks) | OPEN (28 passed; open: ir, drc) |
 | setup slack, slow corner, all modes | at least 0 | +0.561 ns | +0.222 ns |
 | hold slack, all corners and modes | at least 0 | +0.050 ns | +0.150 ns |
 | symbol rate, peak workload | 61 / 244 Msym/s | 62.85 Msym/s | 251.62 Msym/s |
@@ -41,8 +41,8 @@ project's own density check over the die outline stands in and passes).
 | strict antenna deck on the merged GDS (own check) | no marker above a ratio of 220 | not run (partition) | 0 markers |
 | lines and branches covered | at least 90% | 98.07%, 98.19% | 95.98%, 93.04% |
 | mutants caught, all and control | 85%, 70% | 90%, 85% | 86.7%, 90% |
-| cells at synthesis, estimate | 18,000 / 13,000 | 25,478 | 15,424 |
-| placed cells | about 85,000 in all | 30,544 | 24,111 (146,287 in all) |
+| cells at synthesis, estimate | 18,000 / 13,000 | 25,478 | 14,925 |
+| placed cells | about 85,000 in all | 30,544 | 27,395 (149,571 in all) |
 | engine utilization (cells and macros over the core) | 52% | 50.1% | n/a |
 | decap share of standard-cell area | at least 5% | 5.5% | 5.5% |
 | spares, farthest row point | about 1%, at most 100 um | 1.32%, 79.2 um | 78 groups, 93.7 um |
@@ -53,8 +53,8 @@ project's own density check over the die outline stands in and passes).
 | global route | no overflow | none | 1,182 tracks over the adjusted capacity on 997 gcell edges, all with free tracks (open) |
 
 `CONTEXTS` is 2. At 2 the design comes nearest the estimate of about 85,000 placed cells, but it
-is still over it: 117,336 cells at synthesis (four engines of 25,478 and a top of 15,424) and
-146,287 placed. Function was neither padded nor cut to meet the estimate.
+is still over it: 116,837 cells at synthesis (four engines of 25,478 and a top of 14,925) and
+149,571 placed. Function was neither padded nor cut to meet the estimate.
 
 ### Closed
 
@@ -108,5 +108,6 @@ and the klayout module. `build/` is where every result goes; it may be a link to
 | `make davos_ctr-finish davos_ctr-def` | the top to GDS, on the partition's views |
 | `python3 tests/gen_cases.py --check` | regenerates the bench cases and fails if the committed ones differ |
 
+`.ci/run` on a fresh clone of commit 6b08d9e, with an empty HOME, ended with 11 passed, 0 failed.
 Only `SIGNOFF PASS` from `signoff run` signs a level off. What is not met yet is listed in
 `signoff/pending` with its figure and cause.
