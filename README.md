@@ -20,7 +20,7 @@ partition's own layout is in `doc/images/ctr_engine.png`.
 
 The figures below come from the layouts of commit b676dae (engine flow of 47855a6), signed off
 with `signoff run` whole, in the modes func, shift and bist, and from the project's own checks on
-the same layouts (run records E3 and T5 in `runs/`).
+the same layouts (run records E3 and T5 in `runs/`, report excerpts in `runs/signoff_excerpts.txt`).
 
 **`ctr_engine`: SIGNOFF PASS** (29 checks). **`davos_ctr`: SIGNOFF OPEN, not signed off.** Every
 failing item of the top is listed in `signoff/pending`: the static drop, and the kit's density
