@@ -28,7 +28,7 @@ ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EX
 
 .PHONY: ctr_engine-synth ctr_engine-floorplan ctr_engine-place ctr_engine-cts ctr_engine-route \
     ctr_engine-finish ctr_engine-views ctr_engine-check ctr_engine-ir ctr_engine-placed-def ctr_engine-def ctr_engine-picture \
-    ctr_engine-early ci-engine ctr_engine-clean
+    ctr_engine-early ctr_engine-clock-slew clock-slew-test ctr_engine-census census-test ci-engine ctr_engine-clean
 
 # Synthesis always runs again, and the stages after it follow.
 ctr_engine-synth:
@@ -109,6 +109,54 @@ ctr_engine-picture: ctr_engine-def
 # constraints and taps of the placed engine, held to the locked limits
 ctr_engine-early: ctr_engine-placed-def
 	signoff run signoff/ctr_engine.toml --early $(ENGINE_WORK)/placed.def
+
+# placed cells of the final engine by class, beside the synthesized count
+ENGINE_CENSUS ?= $(ENGINE_WORK)/census.txt
+ctr_engine-census:
+	CENSUS_LEVEL=ctr_engine CENSUS_ODB=$(ENGINE_RESULTS)/6_final.odb CENSUS_SYNTH=$(ENGINE_RESULTS)/1_2_yosys.v \
+	    CENSUS_OUT=$(ENGINE_CENSUS) $(PNR_EXE) -exit scripts/census.tcl
+
+# The census must pass on a clean case, and fail on a stray master and on a missing database, each for its own reason.
+CENSUS_TEST_DIR = $(BUILD_DIR)/census_test
+census-test:
+	rm -rf $(CENSUS_TEST_DIR)
+	FLOW_HOME=$(FLOW_HOME) CENSUS_CASE_DIR=$(CENSUS_TEST_DIR) $(PNR_EXE) -exit tests/cases/census/make_odb.tcl
+	CENSUS_ODB=$(CENSUS_TEST_DIR)/clean.odb CENSUS_OUT=$(CENSUS_TEST_DIR)/clean.txt $(PNR_EXE) -exit scripts/census.tcl
+	for case in mystery:FLW-0966 missing:FLW-0961; do \
+	    name=$${case%%:*}; code=$${case#*:}; log=$(CENSUS_TEST_DIR)/$$name.log; \
+	    if CENSUS_ODB=$(CENSUS_TEST_DIR)/$$name.odb $(PNR_EXE) -exit scripts/census.tcl > $$log 2>&1; then \
+	        echo "CENSUS: the $$name case passed, so the check is broken"; exit 1; \
+	    elif grep -q "$$code" $$log; then \
+	        echo "CENSUS: the $$name case failed with $$code as it must"; grep "$$code" $$log; \
+	    else \
+	        echo "CENSUS: the $$name case failed without $$code"; cat $$log; exit 1; \
+	    fi; \
+	done
+
+# clock-tree slew of the engine's sign-off run in every mode and corner
+ctr_engine-clock-slew:
+	status=0; for mode in func shift bist; do for corner in slow typ fast; do \
+	    FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=ctr_engine CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
+	    $(PNR_EXE) -exit -threads 4 scripts/check_clock_slew.tcl || status=1; \
+	done; done; exit $$status
+
+# The slew check must fail on one weak buffer that drives every clock pin, on the slew alone.
+CLOCK_SLEW_TEST = $(BUILD_DIR)/clock_slew_test
+clock-slew-test:
+	mkdir -p $(CLOCK_SLEW_TEST)
+	if FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=clock_slew_case CLOCK_SLEW_NETLIST=tests/cases/clock_slew/weak_buffer.v \
+	    CLOCK_SLEW_SDC=tests/cases/clock_slew/weak_buffer.sdc CLOCK_SLEW_SPEF=none CLOCK_SLEW_REPORT_DIR=$(CLOCK_SLEW_TEST) \
+	    $(PNR_EXE) -exit -threads 4 scripts/check_clock_slew.tcl > $(CLOCK_SLEW_TEST)/check.log 2>&1; then \
+	    cat $(CLOCK_SLEW_TEST)/check.log; echo "CLOCK_SLEW: the weak buffer passed, so the check is broken"; exit 1; \
+	fi
+	grep CLOCK_SLEW $(CLOCK_SLEW_TEST)/check.log
+	grep -q "clk, 39 pins read" $(CLOCK_SLEW_TEST)/check.log || { echo "CLOCK_SLEW: the mux and gate were not traced"; exit 1; }
+	grep -q "FAIL, clk has 33 pins over the clock-path limit" $(CLOCK_SLEW_TEST)/check.log || \
+	    { echo "CLOCK_SLEW: the weak buffer failed without a slew failure"; exit 1; }
+	if grep FAIL $(CLOCK_SLEW_TEST)/check.log | grep -v "over the clock-path limit"; then \
+	    echo "CLOCK_SLEW: the weak buffer also failed for another reason"; exit 1; \
+	fi
+	echo "CLOCK_SLEW: the weak buffer failed on slew as it must"
 
 # synthesis and placement of the engine, failing on the checks
 ci-engine:

@@ -49,10 +49,25 @@ if {$::env(ENGINE_CHECK_LAYOUT)} {
         set master [$inst getMaster]
         set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set utilization [expr {($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+    # Count as the specification does: placed cells with decap and spares, filler left out, and macros, over the
+    # core. Before decap is placed, the planned decap share stands in for it.
+    set decap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_decap_* [$master getName]]} {
+            set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set counted $cell_area
+    set basis "with its decap"
+    if {$decap_area == 0} {
+        set counted [expr {$cell_area * (1 + $::env(ENGINE_DECAP_SHARE))}]
+        set basis "with the planned [format %.1f [expr {100 * $::env(ENGINE_DECAP_SHARE)}]]% of decap"
+    }
+    set utilization [expr {($counted + $macro_area) / ([$core dx] * double([$core dy]))}]
     set target $::env(ENGINE_UTILIZATION)
-    verdict [expr {$utilization <= $target + 0.02}] utilization \
-        "[format %.1f [expr {100 * $utilization}]]% of the core for $cells cells and [llength $macros] macros, target [format %.0f [expr {100 * $target}]]%"
+    verdict [expr {abs($utilization - $target) <= 0.01}] utilization \
+        "[format %.2f [expr {100 * $utilization}]]% of the core for $cells cells $basis and [llength $macros] macros, target [format %.0f [expr {100 * $target}]]% within one point"
 
     # check the macros: count, rows, orientation, grid and status
     set grid [[ord::get_db_tech] getManufacturingGrid]

@@ -33,8 +33,11 @@ export LOAD_ADDITIONAL_FILES = 0
 export NUM_CORES = 4
 
 # outline
-# The core height follows the synthesized cell area (outline.tcl), summed from the netlist unless given here.
-# Growth measured on the first layout: scan 14%, tie cells of unreset registers 4%, tree and repair 7%.
+# The core height follows the placed cell area (outline.tcl): the measured area of the last signed-off layout
+# (run E3: 472,531 um2 of standard cells with decap and spares, filler left out) when given here, else the
+# synthesized area times the growth and the decap and spare shares. The height is rounded to the nearest row,
+# so that the utilization is the target within half a row.
+export ENGINE_PLACED_AREA ?= 472531
 export ENGINE_CELL_AREA ?=
 export ENGINE_GROWTH ?= 1.25
 export ENGINE_UTILIZATION ?= 0.52
@@ -56,11 +59,13 @@ export TAPCELL_TCL = $(ENGINE_DIR)/rows.tcl
 
 # supply grid
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
-export ENGINE_TM1_WIDTH ?= 2.2
+# TopMetal1 straps of 14 um in pairs at 100.8 um, 154 um of metal per rail outside the corridor, carry the
+# engine's current across its height to the top's supply at either end (doc/plan.rst, Supply).
+export ENGINE_TM1_WIDTH ?= 14.0
 export ENGINE_TM1_PITCH ?= 100.8
 export ENGINE_TM1_CORRIDOR ?= 40 560
 export POST_PDN_TCL = $(ENGINE_DIR)/pdn_check.tcl
-export ENGINE_IR_LIMIT ?= 0.5
+export ENGINE_IR_LIMIT ?= 0.3
 export ENGINE_IR_ACTIVITY ?= 0.2
 export ENGINE_IR_VCD ?=
 export ENGINE_IR_SCOPE ?= ctr_engine_tb/dut

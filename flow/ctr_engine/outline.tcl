@@ -24,11 +24,16 @@ if {$::env(ENGINE_CELL_AREA) ne ""} {
 }
 
 # size the height from the cell area
-# Decap and spares count as cells, on top of the growth from scan, tree and repair.
-set extra [expr {1 + $::env(ENGINE_DECAP_SHARE) + $::env(ENGINE_SPARE_SHARE)}]
-set cells [expr {$cell_area * $::env(ENGINE_GROWTH) * $extra}]
+# The measured placed area already holds decap and spares; an estimate adds them, and the growth from scan,
+# tree and repair, to the synthesized area.
+if {$::env(ENGINE_PLACED_AREA) ne ""} {
+    set cells $::env(ENGINE_PLACED_AREA)
+} else {
+    set extra [expr {1 + $::env(ENGINE_DECAP_SHARE) + $::env(ENGINE_SPARE_SHARE)}]
+    set cells [expr {$cell_area * $::env(ENGINE_GROWTH) * $extra}]
+}
 set height [expr {($cells + $macro_area) / $::env(ENGINE_UTILIZATION) / $width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set height [expr {round($height / $row_height) * $row_height}]
 
 set core [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set die [list 0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
@@ -43,6 +48,7 @@ puts $report "die_area_um $::env(DIE_AREA)"
 puts $report "macro_area_um2 [format %.0f $macro_area]"
 puts $report "synthesized_cell_area_um2 [format %.0f $cell_area]"
 puts $report "cell_budget_um2 [format %.0f $cells]"
+puts $report "rows [expr {round($height / $row_height)}]"
 puts $report "target_utilization $::env(ENGINE_UTILIZATION)"
 close $report
 puts "Outline: core $::env(CORE_AREA), die $::env(DIE_AREA), macros [format %.0f $macro_area] um2"

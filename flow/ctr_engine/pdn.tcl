@@ -25,16 +25,18 @@ set pitch $::env(ENGINE_TM1_PITCH)
 set gap 4.0
 set pair [expr {2 * $strap + $gap}]
 lassign $::env(ENGINE_TM1_CORRIDOR) corridor_west corridor_east
+# An offset is the centre line of a pair's first strap, and each pair keeps 2 um from the corridor.
 set offsets {}
-for {set offset [expr {$corridor_west - 2.0 - $pair}]} {$offset >= 0} {set offset [expr {$offset - $pitch}]} {
+for {set offset [expr {$corridor_west - 2.0 - $pair + $strap / 2}]} {$offset >= $strap / 2} {set offset [expr {$offset - $pitch}]} {
     lappend offsets $offset
 }
-for {set offset [expr {$corridor_east + 2.0}]} {$offset + $pair <= $width} {set offset [expr {$offset + $pitch}]} {
+for {set offset [expr {$corridor_east + 2.0 + $strap / 2}]} {$offset - $strap / 2 + $pair <= $width} {set offset [expr {$offset + $pitch}]} {
     lappend offsets $offset
 }
+# The straps run to the die's edges, so that the top joins their ends across the channels and from its supply margins.
 foreach offset $offsets {
     add_pdn_stripe -grid core -layer TopMetal1 -width $strap -spacing $gap -pitch [expr {2 * $width}] \
-        -offset $offset -number_of_straps 1
+        -offset $offset -number_of_straps 1 -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
