@@ -12,26 +12,29 @@ check_only = "--check" in sys.argv[1:]
 taps_path = arguments[0]
 config_path = arguments[1] if len(arguments) > 1 else "signoff/davos_ctr.toml"
 
-# read the taps
-taps = {"VDD": [], "VSS": []}
+# read the taps: one line a pin, and a tap of the outer strap has two pins
+taps = {"VDD": {}, "VSS": {}}
 with open(taps_path) as handle:
     header = handle.readline().split()
-    if header[:4] != ["net", "layer", "x_um", "y_um"]:
+    if header[:5] != ["net", "tap", "layer", "x_um", "y_um"]:
         sys.exit(f"power_sources.py: {taps_path} has no tap table")
-    for line in handle:
+    for number, line in enumerate(handle, start=2):
         fields = line.split()
         if not fields:
             continue
-        net, layer, x, y = fields
-        taps[net].append(f'["{layer}", {float(x):.2f}, {float(y):.2f}]')
-for net, points in taps.items():
-    if len(points) != 6:
-        sys.exit(f"power_sources.py: {net} has {len(points)} taps, not 6")
+        if len(fields) != 5 or fields[0] not in taps:
+            sys.exit(f"power_sources.py: {taps_path} line {number} is not a tap: {line.strip()}")
+        net, tap, layer, x, y = fields
+        taps[net].setdefault(tap, []).append(f'["{layer}", {float(x):.2f}, {float(y):.2f}]')
+for net, sites in taps.items():
+    if len(sites) != 6:
+        sys.exit(f"power_sources.py: {net} has {len(sites)} taps, not 6")
+points = {net: [point for site in sites.values() for point in site] for net, sites in taps.items()}
 
 # replace the two lines
 text = open(config_path).read()
-for net, points in taps.items():
-    line = f"sources.{net} = [{', '.join(points)}]"
+for net, net_points in points.items():
+    line = f"sources.{net} = [{', '.join(net_points)}]"
     text, count = re.subn(rf"^sources\.{net} = .*$", line, text, flags=re.M)
     if count != 1:
         sys.exit(f"power_sources.py: no single sources.{net} line in {config_path}")

@@ -46,6 +46,13 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_TM2_STRAP_INSET ?= 2.0
+# TopMetal2 landing straps in the supply bands, and the taps on them, in um from the die's west edge: two on the north
+# edge of the west arm and four on the south edge, each at a share of an engine's width, chosen from the drop
+# estimate in doc/plan.rst (Supply).
+export TOP_LANDING_WIDTH ?= 33.0
+export TOP_LANDING_WIDTH_NORTH ?= 20.0
+export TOP_TAPS_NORTH ?= u_engine1 0.25 u_engine1 0.75
+export TOP_TAPS_SOUTH ?= u_engine0 0.25 u_engine0 0.75 u_engine2 0.5 u_engine3 0.5
 
 # placement
 export PLACE_DENSITY ?= 0.55
@@ -59,15 +66,25 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 # clock tree and repair
 # The tree builder spends skew on timing unless a limit bounds it. Unbounded, it left 2.5 ns between the top's
 # registers, and the hold repair that followed put 2.5 to 3.6 ns of delay cells on reset and input paths. The
-# arguments replace CTS_CLUSTER_SIZE, CTS_CLUSTER_DIAMETER and CTS_BUF_DISTANCE, so they are repeated here.
+# arguments replace CTS_CLUSTER_SIZE, CTS_CLUSTER_DIAMETER and CTS_BUF_DISTANCE, so they are repeated here. The tree
+# is built from the stronger buffers only: with all sizes it put sg13g2_buf_1 and buf_2 on upper nets of 0.9 to 2.2 mm,
+# which read 0.96 ns of slew once extracted against the 0.4 ns clock-path limit (run record T6).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -max_skew 0.4
+    -distance_between_buffers $(TOP_CLOCK_WIRE) -repair_clock_nets -max_skew 0.4 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_CLOCK_WIRE ?= 500
+export TOP_ENGINE_INSERTION ?= 2.08
+export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
+export TOP_TRUNK_STEP ?= 400
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # The flow times both corners in one session, where the fast corner sees the slow latency behind the clock gates
 # of the lane queues. Sign-off, one corner at a time, read hold 0.2 ns worse there, so the margin covers it.
 # Setup met with no margin in the flow read -0.05 ns at sign-off on the symbol-lane inputs, so it gets one too.
 export HOLD_SLACK_MARGIN = 0.2
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, so repair keeps 15% of each limit in hand.
+# Without it one lane register drove 613 fF against its 600 fF limit at sign-off (run record T6).
+export CAP_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0.15
 
 # routing

@@ -8,6 +8,13 @@ set margin_x 7.68
 set margin_y 7.56
 set strip_width 40.0
 set channel_width 40.0
+# Supply bands inside the core, without rows, along the whole south edge (21 rows) and the north edge of the west
+# arm (20 rows). Each holds the two TopMetal2 landing straps of its edge's taps, which the TopMetal1 ends of the
+# engines' straps and the elbow's straps reach by stubs (pdn.tcl). They are margins, not channels between
+# partitions. The south band keeps its inner strap 6 um from the engines, since the grid builder makes no via
+# within 4 um of an engine's TopMetal2 obstruction.
+set band_south 79.38
+set band_north 75.6
 set row_height 3.78
 set site_width 0.48
 
@@ -39,8 +46,9 @@ proc snap_down {value step} {
 # west arm: engines against the west edge, strip on the notch side
 set notch_x [format %.3f [expr {$margin_x + $engine_width + $strip_width}]]
 
-# south arm: engines against the south edge, strip on the notch side
-set notch_y [format %.3f [expr {$margin_y + $engine_height + $strip_width}]]
+# south arm: engines above the south supply band, strip on the notch side
+set elbow_bottom [format %.3f [expr {$margin_y + $band_south}]]
+set notch_y [format %.3f [expr {$elbow_bottom + $engine_height + $strip_width}]]
 
 # engine corners: 0 and 1 up the west arm, 2 and 3 along the south arm
 set engine_x(0) $margin_x
@@ -48,14 +56,15 @@ set engine_y(0) [snap_down [expr {$notch_y + $channel_width}] $row_height]
 set engine_x(1) $margin_x
 set engine_y(1) [snap_down [expr {$engine_y(0) + $engine_height + $channel_width}] $row_height]
 set engine_x(2) [snap_down [expr {$notch_x + $channel_width}] $site_width]
-set engine_y(2) $margin_y
+set engine_y(2) $elbow_bottom
 set engine_x(3) [snap_down [expr {$engine_x(2) + $engine_width + $channel_width}] $site_width]
-set engine_y(3) $margin_y
+set engine_y(3) $elbow_bottom
 
 # die and core, counterclockwise from the origin
 # The core's far edges are rounded up to whole sites and rows, so that the far engines lie inside it.
 set die_width [format %.3f [expr {[snap_up [expr {$engine_x(3) + $engine_width}] $site_width] + $margin_x}]]
-set die_height [format %.3f [expr {[snap_up [expr {$engine_y(1) + $engine_height}] $row_height] + $margin_y}]]
+set arm_top [snap_up [expr {$engine_y(1) + $engine_height}] $row_height]
+set die_height [format %.3f [expr {$arm_top + $band_north + $margin_y}]]
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_polygon {}
 foreach {x y} $die_polygon {

@@ -62,7 +62,7 @@ set register_ports [interface_ports {reg_clk reg_rst_n reg_req reg_we reg_addr* 
 set count [expr {[llength $test_ports] + [llength $tap_ports] + [llength $core_ports] + [llength $register_ports]}]
 set west_span [expr {$count * $::horizontal_step + 3 * $::group_gap}]
 set x [expr {$::pin_length / 2}]
-set y [on_track [expr {($notch_y - $west_span) / 2}] 0.42]
+set y [on_track [expr {($elbow_bottom + $notch_y - $west_span) / 2}] 0.42]
 foreach group [list $test_ports $tap_ports $core_ports $register_ports] {
   set y [on_track [place_column $group $x $y] 0.42]
 }

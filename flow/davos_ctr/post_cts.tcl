@@ -1,5 +1,151 @@
 # Top repair after the clock tree
 
+# Buffer the tree's long upper nets. The builder aims its slew at the register pins, and left the nets between its
+# upper levels, which cross the die, at up to 0.96 ns at the slow corner against the 0.4 ns clock-path limit.
+repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE)
+
+# Engine clock trunk
+# The tree builder balances each engine's pin by the longest insertion in its Liberty view, through the
+# long-wire buffers of the tree, and left the pins 0.5 to 1.4 ns apart and up to 1 ns off the top's registers
+# (run record T6). Each engine's pin is taken off the tree and fed by a chain of its own from the clock port's
+# net, with a buffer every TOP_TRUNK_STEP um where rows allow, and padded at the pin until its arrival is the top's
+# mean register arrival less the engine's mean insertion (TOP_ENGINE_INSERTION). Leaf buffers left without loads
+# are removed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_buffer $::env(TOP_ENGINE_CLOCK_BUFFER)
+set step [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+proc top_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock == 1"] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+# true where a point lies on a placement row
+proc on_row {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# remove a driver whose net has lost every load, and its own driver in turn
+proc prune {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || [llength [$net getBTerms]] > 0} return
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+estimate_parasitics -placement
+foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+  set pin_iterm [$block findITerm $engine/clk]
+  set old_net [$pin_iterm getNet]
+  set box [$pin_iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # points from the pin back to the port: along the pin's column to the port's row, then west to the port
+  set points {}
+  set distance 0
+  set x $pin_x
+  set y $pin_y
+  set legs [list [list 0 [expr {$port_y - $pin_y}]] [list [expr {$port_x - $pin_x}] 0]]
+  foreach leg $legs {
+    lassign $leg dx dy
+    set length [expr {abs($dx) + abs($dy)}]
+    for {set walked 0} {$walked < $length} {incr walked [expr {$dbu * 10}]} {
+      set here_x [expr {$x + ($dx == 0 ? 0 : ($dx > 0 ? $walked : -$walked))}]
+      set here_y [expr {$y + ($dy == 0 ? 0 : ($dy > 0 ? $walked : -$walked))}]
+      incr distance [expr {$dbu * 10}]
+      if {$distance >= $step && [on_row $here_x $here_y]} {
+        lappend points [list [expr {$here_x / double($dbu)}] [expr {$here_y / double($dbu)}]]
+        set distance 0
+      }
+    }
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
+  }
+
+  # the chain, built from the pin back, then joined to the port's net
+  set load [get_pins $engine/clk]
+  set first [insert_buffer -buffer_cell $trunk_buffer -load_pins [list $load] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name ${engine}_clock_trunk -net_name ${engine}_clock_trunk]
+  set head [get_full_name $first]
+  foreach point $points {
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [get_pins $head/A]] -location $point \
+      -buffer_name ${engine}_clock_trunk -net_name ${engine}_clock_trunk]
+    set head [get_full_name $buffer]
+  }
+  set head_input [[$block findInst $head] findITerm A]
+  set leaf_net [$head_input getNet]
+  $head_input disconnect
+  $head_input connect $port_net
+  prune $leaf_net
+  puts "post_cts.tcl: $engine/clk fed from the clock port by [expr {[llength $points] + 1}] buffers"
+}
+
+# pad each pin to the target
+estimate_parasitics -placement
+set target [expr {[top_mean_arrival] - $::env(TOP_ENGINE_INSERTION)}]
+foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
+  set pin [get_pins $engine/clk]
+  set box [[$block findITerm $engine/clk] getBBox]
+  set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set start [get_property $pin arrival_max_rise]
+  set added 0
+  while {[get_property $pin arrival_max_rise] < $target - 0.03} {
+    insert_buffer -buffer_cell $trunk_buffer -load_pins [list $pin] -location $place \
+      -buffer_name ${engine}_clock_delay -net_name ${engine}_clock_delay
+    incr added
+    estimate_parasitics -placement
+    if {$added > 30} {
+      error "post_cts.tcl: $engine/clk took 30 buffers and is still short of $target ns"
+    }
+  }
+  puts [format "post_cts.tcl: %s/clk at %.3f ns from the trunk, %.3f ns with %d more buffers, target %.3f ns" \
+    $engine $start [get_property $pin arrival_max_rise] $added $target]
+  if {[get_property $pin arrival_max_rise] > $target + 0.2} {
+    error "post_cts.tcl: $engine/clk arrives [get_property $pin arrival_max_rise] ns, over 0.2 ns after its target"
+  }
+}
+
+# free the weak buffers for timing repair
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
 # Read the constraints again, so that the port budgets follow the tree, then repair.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)

@@ -65,10 +65,10 @@ puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-
 # west side and the channel's east side, beside the pin buffers.
 source $::env(TOP_FLOW_DIR)/outline.tcl
 set regions [list \
-  [list $margin_x $margin_y $engine_x(2) [expr {$notch_y - $margin_y}] {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_sdfrbp_1} ""] \
-  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}] \
+  [list $margin_x $elbow_bottom $engine_x(2) [expr {$notch_y - $margin_y}] {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_sdfrbp_1} ""] \
+  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] $arm_top \
     {sg13g2_nand2_1 sg13g2_nor2_1} west] \
-  [list [expr {$engine_x(2) + $engine_width}] $margin_y $engine_x(3) [expr {$notch_y - $margin_y}] \
+  [list [expr {$engine_x(2) + $engine_width}] $elbow_bottom $engine_x(3) [expr {$notch_y - $margin_y}] \
     {sg13g2_nand2_1 sg13g2_nor2_1} east]]
 set clock [[$block findBTerm clk] getNet]
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]

@@ -10,7 +10,8 @@ cut_rows
 # channels beside the pins of engines 2 and 3. The channels of the west arm and the strip above the south arm
 # carry wires alone, and rows there would need rails that no TopMetal1 strap can feed.
 set west_column [list 0 $notch_y [expr {$engine_x(0) + $engine_width}] $die_height]
-set keep_outs [list $west_column \
+# The supply bands along the south edge and the north edge of the west arm hold only the landing straps.
+set keep_outs [list $west_column [list 0 0 $die_width $elbow_bottom] [list 0 $arm_top $notch_x $die_height] \
   [list $engine_x(2) [expr {$engine_y(2) + $engine_height}] [expr {$engine_x(2) + $engine_width}] $notch_y] \
   [list $engine_x(3) [expr {$engine_y(3) + $engine_height}] [expr {$engine_x(3) + $engine_width}] $notch_y]]
 
@@ -45,8 +46,8 @@ foreach keep_out $keep_outs {
 # the engines' nets. The blockages are soft: the global placer keeps away, while the detailed placer may still
 # legalize the pin buffers, diodes and spares that belong there.
 foreach region [list \
-  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] [expr {$die_height - $margin_y}]] \
-  [list $notch_x $margin_y $engine_x(2) [expr {$notch_y - $margin_y}]] \
-  [list [expr {$engine_x(2) + $engine_width}] $margin_y $engine_x(3) [expr {$notch_y - $margin_y}]]] {
+  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] $arm_top] \
+  [list $notch_x $elbow_bottom $engine_x(2) [expr {$notch_y - $margin_y}]] \
+  [list [expr {$engine_x(2) + $engine_width}] $elbow_bottom $engine_x(3) [expr {$notch_y - $margin_y}]]] {
   create_blockage -region $region -soft
 }

@@ -10,7 +10,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clean
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-slew davos_ctr-census davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -75,16 +75,46 @@ davos_ctr-antenna-test:
 	fi
 
 
+# placed cells of the final top by class, beside the synthesized count
+TOP_CENSUS ?= $(TOP_WORK)/census.txt
+davos_ctr-census:
+	CENSUS_LEVEL=davos_ctr CENSUS_ODB=$(TOP_RESULTS)/6_final.odb CENSUS_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
+	    CENSUS_OUT=$(TOP_CENSUS) $(PNR_EXE) -exit scripts/census.tcl
+
 davos_ctr-clean:
 	rm -rf $(TOP_WORK)
 
 # flat timing and clock of both levels, from their sign-off runs' netlists and parasitics
+# The port budgets are given against the top's own reference: the clock pin of the top-level register nearest the
+# mean arrival of the top's registers, as the top's sign-off run picks it. The flat run reads the plain SDC of each
+# mode written from that run, so that the engines' registers do not move the reference.
+FLAT_DIR ?= $(BUILD_DIR)/flat
+FLAT_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr
 davos_ctr-flat-timing:
-	status=0; for mode in func bist; do for corner in slow fast; do \
-	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner $(PNR_EXE) -exit -threads 4 scripts/flat_timing.tcl || status=1; \
-	done; done; exit $$status
+	mkdir -p $(FLAT_DIR)
+	status=0; for mode in func bist; do \
+	    FLOW_HOME=$(FLOW_HOME) SDC_VIEW_STEP=write SDC_VIEW_LEVEL=davos_ctr SDC_VIEW_MODE=$$mode \
+	        SDC_VIEW_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v SDC_VIEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	        SDC_VIEW_ENGINE_LIB=$(TOP_ENGINE_VIEWS)/ctr_engine_slow.lib SDC_VIEW_FILE=$(FLAT_DIR)/davos_ctr_$$mode.sdc \
+	        SDC_VIEW_RECORD=$(FLAT_DIR)/davos_ctr_$$mode.slack SDC_VIEW_COMMIT=flat \
+	        $(PNR_EXE) -exit -threads 4 scripts/write_sdc_views.tcl > $(FLAT_DIR)/sdc_$$mode.log 2>&1 || \
+	        { grep -E '^SDC:|rror' $(FLAT_DIR)/sdc_$$mode.log; exit 1; }; \
+	    grep '^SDC:' $(FLAT_DIR)/sdc_$$mode.log; \
+	    for corner in slow fast; do \
+	        FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_DIR=$(FLAT_TOP_SIGNOFF) \
+	        FLAT_SDC=$(FLAT_DIR)/davos_ctr_$$mode.sdc FLAT_REPORT_DIR=$(FLAT_DIR) \
+	        $(PNR_EXE) -exit -threads 4 scripts/flat_timing.tcl || status=1; \
+	    done; \
+	done; exit $$status
 
 davos_ctr-clock:
 	status=0; for corner in slow fast; do \
 	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=$$corner $(PNR_EXE) -exit -threads 4 scripts/measure_clock.tcl || status=1; \
 	done; exit $$status
+
+# clock-tree slew of the top's sign-off run in every mode and corner, with the engines' clock pins among its sinks
+davos_ctr-clock-slew:
+	status=0; for mode in func shift bist; do for corner in slow typ fast; do \
+	    FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=davos_ctr CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
+	    CLOCK_SLEW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) $(PNR_EXE) -exit -threads 4 scripts/check_clock_slew.tcl || status=1; \
+	done; done; exit $$status
