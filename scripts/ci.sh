@@ -104,7 +104,7 @@ step davos_ctr-function signoff_run signoff/davos_ctr.toml \
 step ctr_engine-flow make --no-print-directory ci-engine
 
 # equivalence of the engine's last netlist
-step ctr_engine-equivalence make --no-print-directory eqcheck-engine
+step ctr_engine-equivalence make --no-print-directory equivalence-engine
 
 # early sign-off of the placed engine and the synthesized top
 step ctr_engine-def make --no-print-directory ctr_engine-def
@@ -122,6 +122,11 @@ step scan-flush-engine bash tools/scanflush.sh --work build/ci/scan engine swapp
 
 # the strict antenna check on a wire that keeps the rule and on one that breaks it
 step antenna-check make --no-print-directory davos_ctr-antenna-test
+
+# the project's own checks on their bad inputs: clock-tree slew, cell census and hand-off views
+step clock-slew-check make --no-print-directory clock-slew-test
+step census-check make --no-print-directory census-test
+step handoff-check make --no-print-directory handoff-test
 
 echo
 echo "=== summary, $((SECONDS - start_all)) s in all"

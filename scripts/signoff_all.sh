@@ -39,10 +39,15 @@ signoff_level() {
 # build and sign off the partition first, since the top reads its views and report
 step ctr_engine-build make ctr_engine-synth ctr_engine-finish ctr_engine-views ctr_engine-def
 step ctr_engine-signoff signoff_level signoff/ctr_engine.toml
+step ctr_engine-clock-slew make ctr_engine-clock-slew
+step ctr_engine-floorplan make ctr_engine-check ENGINE_CHECKED=build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.odb
+step ctr_engine-census make ctr_engine-census
 
 # then the top on the partition's views
 step davos_ctr-build make davos_ctr-synth davos_ctr-finish davos_ctr-def
 step davos_ctr-signoff signoff_level signoff/davos_ctr.toml
+step davos_ctr-clock-slew make davos_ctr-clock-slew
+step davos_ctr-census make davos_ctr-census
 
 # own checks of what the sign-off tool does not judge
 step flat-timing make davos_ctr-flat-timing

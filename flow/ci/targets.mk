@@ -2,7 +2,7 @@
 
 CI_WORK ?= $(BUILD_DIR)/ci
 
-.PHONY: ci-sequence eqcheck-engine fourstate ci-top-netlist
+.PHONY: ci-sequence equivalence-engine fourstate ci-top-netlist
 
 # the whole CI sequence, run by make ci
 CI_TARGETS += ci-sequence
@@ -11,8 +11,8 @@ ci-sequence:
 	bash scripts/ci.sh
 
 # placed engine against its RTL, scan held off
-eqcheck-engine:
-	bash tools/eqcheck.sh $(ENGINE_RESULTS) $(CI_WORK)/eqcheck-engine placed
+equivalence-engine:
+	bash tools/eqcheck.sh $(ENGINE_RESULTS) $(CI_WORK)/equivalence-engine placed
 
 # no control output unknown after the minimum resets, RTL and synthesized engines
 fourstate:
