@@ -233,3 +233,58 @@ Second review
        shadow context tags are invalidated at the end of BIST.
      - engine ``+test=bist`` and top ``+test=bist`` (output after BIST
        compared with a fresh model)
+
+Review of the supply plan
+-------------------------
+
+The redesigned supply and the 52% engine outline were reviewed against the
+plan's budgets by reading only, before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Landing channels about 33 um wide per rail, two per edge with
+       clearance, cut from the engine's TopMetal2 as built, leave 330 um of
+       its height for fill pieces of at most 10 um at 3 um spacing (59% local
+       cover at most): about 19% against TM2.c's 25%.
+     - serious
+     - The landing straps lie in supply bands of the top outside the engines,
+       along the south edge and the north edge of the west arm, joined to the
+       ends of the engines' TopMetal1 straps. The engines' TopMetal2 is
+       unchanged.
+     - the engine's ``drc`` (E4), the top's ``ir`` (T6)
+   * - P2
+     - Utilization is counted two ways: 51.64% by the specification and
+       50.11% by the sign-off command on the same layout. An outline sized
+       from the command's figure would be 30 um lower than 52% needs and
+       squeeze the TopMetal2 density under 25%.
+     - serious
+     - The specification's count, the die-area goal of 1,600,000 um2 and a
+       floorplan check bounded on both sides (51% to 53%).
+     - ``make ctr_engine-check`` (fails at a 55% target), the engine's
+       ``goals`` (E4)
+   * - P3
+     - The plan gave the top 1.3% of drop while its limit was 1.1%, and the
+       elbow, which read up to 18 mV in T4, had no landing strap or estimate
+       of its own.
+     - serious
+     - The limits hold 0.3% in the engine and 1.3% at the top. The elbow has
+       two taps and its part of the south landing strap, with an estimate of
+       its own in the specification.
+     - ``ir`` at both levels (E4, T6)
+   * - P4
+     - Straps of 35 um or more need slits (Slt.i). Engine 1's straps carry
+       about 15 mA of engine 0's current as well as their own, about 6 mV
+       across engine 1.
+     - minor
+     - Every strap stays under 35 um (landing straps 33 and 20 um, engine
+       straps 14 um, elbow straps 20 um). The west arm is worked as one line
+       fed from both bands in the specification (4.5 mV worst, in engine 0).
+     - the top's ``drc`` with the density deck, ``ir`` (T6)

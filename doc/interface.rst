@@ -563,7 +563,8 @@ lets every engine finish its drain, and the symbol lanes empty, before the
 sample lanes open again. Returning to Run-Test/Idle with ``RUNBIST`` still
 loaded starts a new run, so leave through Update-DR,
 Select-DR-Scan and Select-IR-Scan and load another instruction. A run is also
-ended cleanly by any of the three resets.
+ended cleanly by any of the three resets. The cases in which entering
+Run-Test/Idle starts no new run are listed under `Concurrent requests`_.
 
 ``tdo`` and ``tdo_en`` change only after the falling edge of ``tck`` and are
 valid no later than 25 ns after it, so you sample them on the next rising
@@ -584,39 +585,190 @@ edge. Drive ``tms`` and ``tdi`` on the falling edge, as the standard does.
                    valid at most 25 ns after the falling edge,
                    sampled by the board at the next rising edge
 
-Requests that meet
-------------------
+Concurrent requests
+-------------------
 
-.. list-table::
+The engines work on bursts of 128 samples of one context and switch
+contexts between bursts. An engine reads a context's configuration when a
+burst of it is complete and chosen to run next, which can be while the
+previous burst still runs. The table below gives the outcome wherever two
+requests reach one register, queue, engine or context at the same time. Where
+you cannot choose the order from the ports, the table says that the order is
+free and gives the result of each order.
+
+The last column names the run of the top-level testbench (``davos_ctr_tb``,
+selected with ``+test=``) that makes the two requests meet and checks the
+result. Runs marked "engine" belong to the engine testbench
+(``ctr_engine_tb``), which drives the engine's own ports. A seed is given
+where the run makes the requests meet only at random.
+
+.. list-table:: Concurrent requests
    :header-rows: 1
-   :widths: 36 64
+   :widths: 26 52 22
 
    * - Case
      - Outcome
-   * - A frame-start message and a symbol of the same context in one cycle
-     - The message is tagged with the count before that symbol.
-   * - A register write to a context that an engine is serving
-     - The running burst keeps its configuration. The write takes effect at
-       the first burst whose configuration is read after it.
-   * - A configuration request from each of several engines in one cycle
-     - Each engine has its own answer path, so all are served at once.
+     - Bench run
+   * - A write and a read of the same register
+     - The port makes one access at a time, in the order of the handshakes.
+       A read after the write's ``reg_ack`` returns the written value.
+     - ``registers``
+   * - A request raised while the previous handshake is still returning to
+       idle in ``clk``
+     - The request waits inside the port and is served when the previous
+       handshake is idle.
+     - not exercised by the bench
+   * - A write to ``LOOP`` or ``FRAME`` while a burst of that context runs
+     - The running burst keeps the words it read before it started. Every
+       burst whose last sample you send after the write's ``reg_ack`` rises
+       uses the new word.
+     - ``registers``
+   * - A write to ``LOOP`` or ``FRAME`` while a complete burst of that
+       context waits to start
+     - The order is free. If the engine read the burst's configuration before
+       the write, the burst uses the old word, otherwise the new one.
+     - not exercised by the bench
+   * - A configuration read between your writes to ``LOOP`` and ``FRAME``
+     - The burst uses one new and one old word, as described under
+       `Register port`_.
+     - not exercised by the bench
+   * - A write to ``LOOP`` that changes ``enable`` while samples of that
+       context arrive
+     - Samples accepted after the write's ``reg_ack`` rises follow the new
+       ``enable``. For samples accepted before, the order is free. Samples
+       already accepted stay in the engine and are processed, and the
+       context keeps its loop state, so the first samples after you enable
+       it again complete a burst that was partly filled before.
+     - not exercised by the bench
+   * - A read of ``LOCK`` as a burst status of that context completes
+     - The order is free. The read returns the status of the last burst that
+       was complete before the read, which is either the new or the previous
+       one.
+     - not exercised by the bench
+   * - A read of ``EVENTS`` or ``MER_COUNT`` in the cycle in which a burst
+       status of that context completes
+     - The read returns the counts before the update, and the update starts
+       the new window, so nothing is lost or counted twice.
+     - not exercised by the bench
+   * - A read of another context's ``MER_COUNT`` between a ``MER_COUNT``
+       read and the ``MER_SUM`` read
+     - ``MER_SUM`` is shared by all contexts and then holds the sum of the
+       later window. The sum of the earlier window is lost.
+     - not exercised by the bench
+   * - A write of 1 to ``CONTROL`` while samples or messages are dropped
+     - Drops before the write are cleared, and drops from the write on are
+       counted. For a drop in the same ``clk`` cycle as the write, the order
+       is free.
+     - not exercised by the bench
+   * - Samples dropped on several lanes in one cycle
+     - Each one is counted in ``SAMPLE_DROPS``.
+     - ``irregular`` (seed 2), at random
    * - Two or more lanes with samples for one engine
      - The engine takes one sample a cycle in round-robin order over the
        lanes. The order between lanes is free, and within a lane it is kept.
+     - ``workload``
+   * - A lane with samples for an engine that has no room and for other
+       engines
+     - The lane closes as soon as any of its four queues could fill, so the
+       samples for the other engines on that lane wait too.
+     - ``workload``, ``irregular``
+   * - Samples for a context whose burst is being read or switched in
+     - The samples go to the context's other burst slot, and the lane does
+       not wait. It waits only when the context has nearly two bursts of
+       samples stored in the engine.
+     - ``workload``
    * - Two engines with symbols for one symbol lane
      - The lane alternates between them, one symbol a cycle.
-   * - A status update and a read of ``EVENTS`` or ``MER_COUNT`` of the same
-       context in one cycle
-     - The read returns the counts before the update, and the update starts
-       the new window.
-   * - ``RUNBIST`` during traffic
-     - Handled as in TAP above. Symbols already made are delivered and not
-       counted for tags.
+     - ``workload``
+   * - A configuration request from each of several engines in one cycle
+     - Each engine has its own answer path, so all are served at once.
+     - ``workload``
+   * - A frame-start message and a symbol of the same context in one cycle
+     - The message is tagged with the count before that symbol.
+     - ``message_order``
+   * - A frame-start message for a context during its burst switch, or while
+       its burst runs
+     - The message is taken as at any other time. The engine keeps one
+       pending message per context apart from the burst, and applies it at
+       symbol ``T + 512`` whatever the schedule.
+     - ``irregular`` (seed 2) and ``reset_domains`` (seed 4) meet the
+       switch at random. Every traffic run meets a running burst.
+   * - Two frame-start messages for one context before the first is applied
+     - The second replaces the first, and the next burst of the context
+       reports the overwrite (``EVENTS`` bits 15:8). If the engine has
+       already applied the first, the second waits as usual and nothing is
+       counted. A message that the engine drops (``decoder_lock`` = 0 or a
+       dummy MODCOD) neither replaces a pending one nor counts.
+     - engine ``messages``
+   * - A message whose symbol ``T + 512`` the engine has already passed
+     - It is applied at the first symbol of the context's next burst that
+       starts after the message reaches the engine, and counted in
+       ``EVENTS`` bits 7:0. For a message that arrives just as such a burst
+       starts, the order is free, and that burst or the following one
+       applies it. An overwrite is reported by the same rule.
+     - engine ``messages``
+   * - ``RUNBIST`` while samples, symbols and messages flow
+     - Handled as described under `TAP`_. Samples in the top's queues and
+       in the engines, in complete or partly filled bursts, are discarded.
+       Symbols already made are delivered and not counted for tags. A
+       message accepted before the lanes closed and not yet applied is
+       dropped when the run ends, because every context reacquires.
+     - ``bist`` (a symbol lane waits for a message as the run starts). A
+       sample offered as the lanes close is not exercised by the bench.
+   * - A frame-start message during the drain or the run
+     - The message is accepted and discarded, also for contexts 8 to 15,
+       and is not counted in ``MESSAGE_DROPS``. ``frm_ready`` stays 1, so
+       a receiver that holds a symbol lane until its message is taken lets
+       the drain finish.
+     - ``bist_reset``. The count for contexts 8 to 15 is not exercised by
+       the bench.
+   * - A register access during a run
+     - Every register works as usual, and ``BIST_STATUS`` shows bit 17 until
+       the run ends. A configuration write is kept and used by the bursts
+       after the run.
+     - ``bist``, ``bist_reset`` for ``BIST_STATUS``. Other registers are
+       not exercised by the bench.
+   * - A BIST start from the register port
+     - There is none. BIST starts only from the TAP, and a write to
+       ``BIST_STATUS`` is ignored.
+     - ``registers``
+   * - Capture-DR of the ``RUNBIST`` result as the run completes
+     - You capture either done = 0 with no fail bits or the whole result.
+     - not exercised by the bench
+   * - Entering Run-Test/Idle with ``RUNBIST`` again before a run cut short
+       in its drain has drained
+     - The run goes on as if you had not left, and completes.
+     - not exercised by the bench
+   * - Entering Run-Test/Idle with ``RUNBIST`` while ``rst_n`` or
+       ``reg_rst_n`` is low
+     - No run starts, and you must leave Run-Test/Idle and enter it again
+       after the reset. After ``reg_rst_n`` the done bit and fail flags of
+       the previous run still show.
+     - not exercised by the bench
    * - ``rst_n`` during a transfer
      - Items in the top's queues and the engines are lost. A pending
-       register request completes after the reset.
+       register request completes after the reset. A sample or message held
+       over the reset is taken in the first cycle in which its port is
+       ready.
+     - ``reset_core``, ``reset_transfer``
    * - ``reg_rst_n`` during a register access
      - The access is abandoned and ``reg_ack`` is 0. A request still held
-       when the reset ends is made again.
-   * - ``trst_n`` or any other reset during BIST
-     - The run ends cleanly, done stays 0 and every context reacquires.
+       when the reset ends is made again. A write cut by the reset is lost.
+     - ``reset_transfer``
+   * - ``reg_rst_n`` while samples flow
+     - Every context is disabled at once, so samples accepted from then on
+       are dropped and counted. Bursts already in the engines still run,
+       and a burst whose configuration is read during or after the reset
+       uses the cleared words.
+     - not exercised by the bench
+   * - ``trst_n`` while traffic flows
+     - Only the TAP is reset. Traffic and registers carry on.
+     - ``reset_domains``, ``tap``
+   * - ``rst_n``, ``reg_rst_n`` and ``trst_n`` together
+     - Each has its own effect as listed under `Resets`_.
+     - ``reset_domains``, ``reset_transfer``
+   * - ``trst_n`` or any other reset during BIST, or leaving Run-Test/Idle
+       during the drain
+     - The run ends cleanly, done stays 0 and every context reacquires. A
+       run cut short in the drain still lets every engine drain first.
+     - ``bist_reset``

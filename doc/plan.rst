@@ -697,55 +697,61 @@ macro rows. Every macro has a halo of 12 um.
      - 4
      - 339,289
 
-Utilization is counted as the tools count it: placed standard cells (decap
-and spares included, filler excluded) and macros, over the core area. The
-target is 52%. The core is 1,540.32 um wide, and its height follows from the
-standard-cell area ``A`` of synthesis. ``A`` grows by 25% on the way to the
-layout (scan flops 14%, tie cells of unreset registers 4%, clock tree and
-repair 7%), which the flow takes as its growth factor of 1.25, and by 6.5% for
-decap (5.5%) and spares (1%):
+Utilization is counted as placed standard cells (decap and spares included,
+filler excluded) and macros, over the core area. The target is 52%, and the
+outline is set from the measured placed area of the last signed-off layout.
+The core is 1,540.32 um wide, which the macro rows fix, and its height is the
+number of 3.78 um rows nearest to
 
-``height = (1.25 * 1.065 * A + 339,289 um2) / (0.52 * 1,540 um)``
+``height = (placed cell area + 339,289 um2) / (0.52 * 1,540.32 um)``
+
+Before a layout exists, the placed area is estimated from the synthesized
+area ``A`` as ``1.25 * 1.065 * A`` (scan flops 14%, tie cells of unreset
+registers 4%, clock tree and repair 7%, then decap 5.5% and spares 1%). The
+sign-off command's own utilization figure leaves decap out and reads about
+1.6 points lower. An outline sized from that figure would be about 30 um
+lower than 52% needs, which would squeeze the engine's TopMetal2 fill under
+its 25% minimum.
 
 .. list-table:: Engine core at 52% utilization
    :header-rows: 1
    :widths: 46 27 27
 
    * - Item
-     - Planned
-     - Measured
+     - Sizing (run E3)
+     - Measured (run E4)
    * - standard-cell area ``A`` of synthesis
-     - 256,400 um2 (18,000 cells)
-     - 358,825 um2 (25,482 cells)
+     - 358,825 um2 (25,478 cells)
+     - 358,825 um2 (25,478 cells)
    * - placed standard cells
-     - 341,391 um2 (``1.25 * 1.065 * A``)
-     - 472,531 um2 (decap 24,632 and spares 9,018 included)
+     - 472,531 um2
+     - 472,288 um2 (decap 24,621 and spares 9,146 included)
    * - macros
      - 339,289 um2
      - 339,289 um2
-   * - cells and macros
-     - 680,680 um2
-     - 811,820 um2
    * - core
-     - 1,540 x 850 um
-     - 1,540.32 x 1,020.60 um
+     - 1,540.32 x 1,013.5 um
+     - 1,540.32 x 1,013.04 um (268 rows)
+   * - die
+     - at most 1,600,000 um2
+     - 1,555.68 x 1,028.16 um, 1,599,488 um2
    * - utilization
      - 52%
-     - 51.64%
+     - 52.01% (the command's figure: 50.43%)
 
-The measured column is the latest engine layout at ``CONTEXTS`` = 2. Its
-synthesis is larger than planned, so the core is taller than the planned
-850 um. The width follows from the macro rows. The south row needs
+The width follows from the macro rows. The south row needs
 702.83 + 784.48 = 1,487.3 um and the north row 1,405.7 um, which leaves 53.0 um
-between the south macros. The core is 270 rows of 3.78 um, and the logic band
-between the halos is 1,020.60 - 2 x 136.97 - 2 x 12 = 722.7 um tall. The
-engine's outline adds a margin of 7.68 um (east and west) and 7.56 um (north
-and south) to the core, 1,555.68 by 1,035.72 um.
+between the south macros. The logic band between the halos is
+1,013.04 - 2 x 136.97 - 2 x 12 = 715.1 um tall. The engine's outline adds a
+margin of 7.68 um (east and west) and 7.56 um (north and south) to the core.
+The floorplan check (``make ctr_engine-check``) computes this utilization and
+fails outside 51% to 53%. On a placed database, which has no decap yet, it
+adds the planned 5.5% of decap.
 
 The engine's pins are on its west edge, centred in the logic band, at a pitch
 of at most 4.2 um, on Metal3 and Metal5 in turn. The interface has 107
 functional signals and 12 of clock, reset and test, 119 pins in all, which
-take 500 um of the 722.7 um band. Every input pin has an antenna diode. The
+take 500 um of the 715.1 um band. Every input pin has an antenna diode. The
 engine routes signals on Metal2 to Metal5.
 
 Top
@@ -764,7 +770,13 @@ pins of engines 0 and 1, and in the channels beside the pins of engines 2
 and 3. The strip and those channels are held to 30% density, for buffers and
 diodes, so that their tracks stay free for the engines' nets.
 
-.. list-table:: Die from the engine outline of 1,555.68 x 1,035.72 um
+Two supply bands without rows run inside the core along the whole south edge
+(79.38 um, 21 rows) and along the north edge of the west arm (75.6 um, 20
+rows). They hold the TopMetal2 landing straps on which the chip's core ring
+feeds the supply (see `Power grid`_). They are margins at the die's edge, not
+channels between partitions, so the 40 um limit does not apply to them.
+
+.. list-table:: Die from the engine outline of 1,555.68 x 1,028.16 um
    :header-rows: 1
    :widths: 14 70 16
 
@@ -776,16 +788,15 @@ diodes, so that their tracks stay free for the engines' nets.
        engine + margin 7.68
      - 4,801.92
    * - height
-     - margin 7.56 + engine + strip 40 + channel 40 + engine + channel 40 +
-       engine + margin 7.56
-     - 3,239.46
+     - margin 7.56 + south band 79.38 + engine + strip 40 + channel 40 +
+       engine + channel 40 + engine + north band 75.6 + margin 7.56
+     - 3,371.76
 
-In each direction the die is three engine outlines plus 135 um (two margins
-and three strips or channels). The channels are rounded down to whole sites
-and rows, which gives the die of 4,801.92 by 3,239.46 um, with the notch's
-inner corner at (1,603.36, 1,083.28). The engine's width is fixed by its macro
-rows, so the taller engine grew only the die's height, by three times the
-difference, from the planned 2,729 um.
+In each direction the die is three engine outlines plus the margins, strips,
+channels and bands. The channels are rounded down to whole sites and rows,
+which gives the die of 4,801.92 by 3,371.76 um, with the notch's inner corner
+at (1,603.36, 1,155.10). The supply bands made the die 155 um taller than
+without them. The engine's width is fixed by its macro rows.
 
 The sample lanes enter on the notch's two inner edges next to the inner
 corner, lanes 0 and 1 on the west arm and lanes 2 and 3 on the south arm.
@@ -840,34 +851,97 @@ Activ fill shapes beside its cells (30,753 um2).
 Power grid
 ~~~~~~~~~~
 
+The peak workload draws 190.9 mW at 1.2 V: 41.5 mW (34.6 mA) in each engine
+and 24.2 mW (20.2 mA) at the top. Sheet resistance is 21 mohm/sq on TopMetal1
+and 14.5 mohm/sq on TopMetal2. A load spread evenly along a strap of length
+``L`` and width ``W``, fed from one end, drops ``I * Rs * L / (2 * W)``.
+
 The engine's grid has Metal1 rails, a mesh of Metal4 straps (1 um at a
 25.2 um pitch) and Metal5 straps (2 um at a 50.4 um pitch), Metal5 straps
 (2 um at a 12 um pitch) over the macros to their Metal4 supply pins, and
-narrow TopMetal1 strap pairs (2.2 um at a 100.8 um pitch) on both sides of the
-corridor. The TopMetal1 straps are the engine's supply pins, and the mesh
-carries the current under the corridor, where there is no TopMetal1.
+TopMetal1 strap pairs on both sides of the corridor. The pairs are 14 um
+straps, 4 um apart, at a 100.8 um pitch, 11 pairs in all and 154 um of metal
+per rail. They run the engine's full height to its die edges and are its
+supply pins. Their width is set by the vertical current. An engine fed from
+one end carries its 34.6 mA across 1,028 um, which drops
+``0.0346 * 0.021 * 1,028 / (2 * 154)`` = 2.4 mV. The mesh carries the current
+under the corridor, where there is no TopMetal1.
 
-The top's TopMetal2 consists of the strap pairs in the engines' TopMetal2
-strap channels (6 um, VDD lowest), since the engines fill the rest of the
-layer. The pairs of engines 2 and 3 run across the elbow and the south arm,
-those of engines 0 and 1 across the west arm, and they drop onto each engine's
-TopMetal1 straps. Signal wires on TopMetal2 keep 5 um from every strap wider
-than 5 um, as the kit's rule TM2.bR asks of long parallel runs.
+The top feeds the grid from two supply bands, one along the whole south edge
+and one along the north edge of the west arm. Each band holds a pair of
+TopMetal2 landing straps, 6 um apart: 33 um straps in the south band and 20 um
+straps in the north band, VDD outer in the south band and VSS outer in the
+north band. The engines' TopMetal2 is left as it is (fill, signal band and
+strap channels), because landing channels cut out of it would bring its
+density from 26.3% to about 19%, under the 25% minimum. The other way to make
+room, freeing the engine's TopMetal2 signal band by moving the south arm's
+far-engine nets into the strip, would have rerouted 119 nets through a strip
+of about 190 tracks. The bands cost 155 um of die height instead.
 
-The top's TopMetal1 covers the elbow with pairs in line with engine 0's
-supply pins (14.2 um each, 4 um apart, at the pins' pitch of 100.8 um).
-Bridges of the pins' width cross the channel above the elbow to engine 0's
-pins and the channel between engines 0 and 1 from pin to pin, so that every
-TopMetal1 strap of the west arm is fed at both ends. One pair of 4 um straps
-runs in the west strip and in each channel of the south arm. The top draws no
-other TopMetal1 over an engine, which keeps the engines' straps and the
-corridor clear.
+TopMetal1 joins the bands to the engines:
 
-The supply enters at six taps per rail on TopMetal2 from the chip's core ring,
-three on the north edge of the west arm and three on the south edge, at a
-sixth, a half and five sixths of the outermost strap. ``make davos_ctr-sources``
-writes their places into the top's sign-off configuration, and
-``make davos_ctr-def`` stops if the configuration and the layout differ.
+* Engines 2 and 3 have TopMetal1 stubs in the south band in line with their
+  pins, and bridges join the stubs to the pins' south ends. Their north ends
+  face the strip and are not fed.
+* The elbow has TopMetal1 pairs in line with the pins of engines 0 and 1,
+  20 um straps (each pin's width plus 6 um outward), which run from the south
+  band to the channel below engine 0. Five more pairs fill the width under the
+  corridor at the same pitch.
+* Bridges of the pins' width cross the channel above the elbow to engine 0,
+  and the channel between engines 0 and 1 from pin to pin. The elbow's pairs
+  go on in the north band above engine 1, and bridges join them to engine 1's
+  pins. Every TopMetal1 strap of the west arm is so fed at both ends.
+* One pair of 4 um straps runs in the west strip and in each channel of the
+  south arm, from band to band where the die allows.
+
+The top's own cells reach TopMetal1 through via stacks two cuts wide, which
+leave most Metal2 and Metal4 tracks under the straps free. The strap pairs in
+the engines' TopMetal2 strap channels (6 um, VDD lowest) stay, and join the
+engines' straps across the arms. Signal wires on TopMetal2 keep 5 um from
+every strap wider than 5 um, as the kit's rule TM2.bR asks of long parallel
+runs.
+
+The chip's core ring feeds each rail at six taps on TopMetal2 at the die's
+edge: two on the north edge of the west arm, at a quarter and three quarters
+of engine 1's width, and four on the south edge, at a quarter and three
+quarters of engine 0's width (under the elbow) and at the middle of engines 2
+and 3. At each tap the inner strap's rail reaches the edge by a 30 um finger
+through a 40 um gap in the outer strap, and the outer strap's rail has a 30 um
+pin on either side of the gap, so the ring joins both of its pieces. A tap
+moves to the middle of the nearest span that no TopMetal1 strap crosses, so
+that the gap cuts no vias. ``make davos_ctr-sources`` writes the pins' places
+into the top's sign-off configuration, and ``make davos_ctr-def`` stops if
+the configuration and the layout differ.
+
+.. list-table:: Drop estimate at the peak workload's power, per rail
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Path
+     - Figures
+     - Drop
+   * - engine 2 or 3, across its TopMetal1 from the south end
+     - 34.6 mA, 1,028 um, 154 um per rail
+     - 2.4 mV
+   * - south landing strap, from a tap at an engine's middle
+     - 17.3 mA each way, 778 um, 33 um
+     - 3.0 mV
+   * - west arm, engine 1, engine 0 and the elbow fed from both bands
+     - 89.4 mA, 3,204 um of TopMetal1, 154 to 220 um per rail
+     - 4.5 mV (in engine 0)
+   * - north landing strap, two taps
+     - 11.7 mA each way, 389 um, 20 um
+     - 1.7 mV
+   * - south landing strap under the elbow, two taps
+     - 10.7 mA each way, 389 um, 33 um
+     - 0.9 mV
+   * - worst, engine 0 or engines 2 and 3
+     -
+     - about 6 mV (0.5%)
+
+The west arm is worked as one line from band to band with each load spread
+along its length (42.8 mA from the south and 46.8 mA from the north), which
+puts the worst point in the upper half of engine 0.
 
 The static IR-drop limit is 2% at 1.25 times the power of the peak workload.
 The drop scales with the current, so this is 1.6% at the workload's own
@@ -882,18 +956,18 @@ them.
      - Share
      - Drop
    * - engine
-     - 0.5%
-     - 6.0 mV
+     - 0.3%
+     - 3.6 mV
    * - top
-     - 1.1%
-     - 13.2 mV
+     - 1.3%
+     - 15.6 mV
    * - total
      - 1.6%
      - 19.2 mV
 
-The engine meets its share (0.207% in run E3). The top does not: run T5 reads
-2.05% on VDD, mostly between the taps and engine 0 and along the 6 um straps
-over the engines (run record T4).
+The first full pass fed each tap onto a 6 um TopMetal2 strap and crossed the
+engines on 2.2 um TopMetal1 pairs, and read 2.05% at the top (run record T4).
+The measured drops of this grid are in the README and run record T6.
 
 The peak workload runs every context at 32APSK with pilots and acquisition
 bandwidth, with every sample lane valid in every cycle. It is the
@@ -949,30 +1023,72 @@ and 0.2 pF, so its RC delay is a few picoseconds and one strong buffer drives
 it. The margins leave room for the skew between the top's clock tree and the
 engines' trees, which is checked at the port registers.
 
-.. list-table:: Cell budgets and the first synthesis
+Clock at the engines' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths between the levels run flop to flop, and each level's sign-off
+holds its own port registers within 0.5 ns of its mean clock arrival. The
+boundary is timed like the inside of one level when each engine's registers
+see the clock when the top's registers do on average. With ``T`` the mean
+clock arrival at the top's own registers and ``L`` the mean insertion from an
+engine's ``clk`` pin to its registers, the targets are:
+
+.. list-table:: Clock targets at the engines' pins
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 52 48
+
+   * - Figure
+     - Target
+   * - arrival at each engine's ``clk`` pin
+     - ``T - L``, with ``L`` = 2.08 ns at the slow corner (run E4, flat)
+   * - spread of the four pins
+     - at most 0.2 ns
+   * - each engine's mean register arrival against ``T``
+     - within 0.25 ns, half the port skew of 0.5 ns that sign-off allows a
+       level, at the slow and fast corners
+
+The die is 4.8 mm wide and the clock enters on the west edge, so engine 3's
+pin is about 4 mm from the port, and 1.6 mm of that crosses engine 2 where no
+row can take a buffer. The tree builder balances the engines' pins by the
+longest insertion in their Liberty view, with placement parasitics, through
+the tree's long-wire buffers, and left them 0.5 to 2.4 ns apart once
+extracted (run record T6). The top therefore builds the tree for its own
+registers and feeds each engine's pin by a trunk of its own: a chain of
+``sg13g2_buf_8`` from the clock port's net, one every 400 um where rows allow,
+padded at the pin until it reaches ``T - L``. ``make davos_ctr-clock``
+measures both targets in the flat design and fails outside them.
+
+.. list-table:: Cell budgets and measured sizes at ``CONTEXTS`` = 2
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
    * - Level
-     - Planned
-     - ``CONTEXTS`` = 4
-     - ``CONTEXTS`` = 2
+     - Estimate
+     - Synthesis
+     - Placed (run E4, T6)
+     - Placed over synthesis
    * - engine
      - 18,000
-     - 25,265
-     - 24,052
+     - 25,478
+     - 32,678
+     - 1.28
    * - top
      - 13,000
-     - 19,043
-     - 15,000
+     - 14,941
+     - 29,563
+     - 1.98
    * - bank (4 x engine + top)
      - 85,000
-     - 120,100
-     - 111,200
+     - 116,853
+     - 160,275
+     -
 
-``CONTEXTS`` was set to 2 because it comes nearest the planned 85,000 cells.
-Both levels stay above their estimates at that setting, and the engine's
-outline is sized from its own synthesis (see `Floorplan`_).
+Placed counts include decap and spares and leave filler out. ``CONTEXTS`` was
+set to 2 because it comes nearest the estimate of 85,000 cells. Both levels
+stay above the estimate at that setting, and the plan now uses the measured
+size. The census by class is in run record T6. At the top, almost half of the
+growth is hold cells and antenna diodes: the hold margin of the flow (0.2 ns)
+and the diodes at the engines' pins and on long nets.
 
 Decap cells take at least 5% of the placed standard-cell area and spare
 cells about 1% of instances at each level, with no row more than 100 um from

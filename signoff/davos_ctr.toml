@@ -8,7 +8,7 @@ synth = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/base/1_2_yosys.v"
 def = "build/davos_ctr/final.def"
 gds = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/base/6_final.gds"
 
-# The die spans 4.8 by 3.2 mm, on which the kit's extra rules take over an hour on one core.
+# The die spans 4.8 by 3.4 mm, on which the kit's extra rules take over an hour on one core.
 [decks]
 extra_rules = false
 

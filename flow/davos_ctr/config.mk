@@ -78,13 +78,14 @@ export TOP_ENGINE_INSERTION ?= 2.08
 export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
 export TOP_TRUNK_STEP ?= 400
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-# The flow times both corners in one session, where the fast corner sees the slow latency behind the clock gates
-# of the lane queues. Sign-off, one corner at a time, read hold 0.2 ns worse there, so the margin covers it.
+# Hold is repaired with 0.1 ns in hand. With the engines on their own clock trunk, sign-off read +0.085 ns of hold
+# with this margin and 381 hold cells, where a margin of 0.2 ns took 4,230 and bought nothing (run record T6).
 # Setup met with no margin in the flow read -0.05 ns at sign-off on the symbol-lane inputs, so it gets one too.
-export HOLD_SLACK_MARGIN = 0.2
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance, so repair keeps 15% of each limit in hand.
-# Without it one lane register drove 613 fF against its 600 fF limit at sign-off (run record T6).
-export CAP_MARGIN = 15
+export HOLD_SLACK_MARGIN = 0.1
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, and detailed routing lengthens the long
+# lane nets beyond their global routes, so repair keeps 30% of each capacitance limit in hand.
+# With 0 and with 15% a lane register drove 613 fF against its 600 fF limit at sign-off (run record T6).
+export CAP_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0.15
 
 # routing

@@ -143,6 +143,44 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
   }
 }
 
+# Port registers near the mean
+# Sign-off holds the registers at the ports within 0.5 ns of the mean clock arrival, and the tree left a few of
+# the symbol arbiter's output registers 0.54 ns early (run record T6). Each port register more than 0.3 ns early
+# gets buffers at its clock pin until it is within 0.3 ns.
+estimate_parasitics -placement
+set mean [top_mean_arrival]
+set port_registers [concat \
+  [get_fanout -from [get_ports -quiet {smp* frm_* sym* reg_* tms tdi}] -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set core_registers [dict create]
+foreach cell [all_registers -clock clk -edge_triggered] {
+  dict set core_registers [get_full_name $cell] 1
+}
+set padded 0
+foreach cell [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+  if {$cell eq ""} continue
+  set clock_pin [get_pins -quiet $cell/CLK]
+  if {$clock_pin eq "" || ![dict exists $core_registers $cell]} continue
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set inst [[ord::get_db_block] findInst $cell]
+  lassign [$inst getLocation] x y
+  set added 0
+  while {[get_property $clock_pin arrival_max_rise] < $mean - 0.3 && $added < 4} {
+    insert_buffer -buffer_cell $trunk_buffer -load_pins [list $clock_pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_clock_delay -net_name port_clock_delay
+    incr added
+    estimate_parasitics -placement
+  }
+  if {$added > 0} {
+    incr padded
+    puts [format "post_cts.tcl: %s clock from %.3f to %.3f ns, mean %.3f ns" $cell $arrival \
+      [get_property $clock_pin arrival_max_rise] $mean]
+  }
+}
+puts "post_cts.tcl: $padded port registers padded toward the mean"
+
 # free the weak buffers for timing repair
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 

@@ -1,0 +1,239 @@
+Davos-CTR integration notes
+===========================
+
+Davos-CTR is delivered as one hardened block, ``davos_ctr``, in IHP SG13G2. It
+contains four copies of the hardened partition ``ctr_engine``, which are
+merged into the block's GDS. These notes are for the engineer who places the
+block in the chip. The ports, registers and handshakes are specified in the
+Davos-CTR interface, and the sizes and budgets behind the figures below in
+the Davos-CTR specification. The figures come from the layouts of the
+release commit named in the README, with the runs named in each table.
+
+Outline and pins
+----------------
+
+The block is an L: a rectangle of 4,801.92 by 3,371.76 um less its northeast
+corner, which the channelizer takes. The notch is everything with
+``x > 1,603.36 um`` and ``y > 1,155.10 um``, in the block's own coordinates
+with the origin at the southwest corner. The block draws nothing in the
+notch, and its GDS and DEF hold the L as a polygon. The channelizer may
+use every layer in the notch.
+
+.. list-table:: Pin places
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Pins
+     - Edge
+     - Layer and pitch
+   * - sample lanes 0 and 1 (``smp0_*``, ``smp1_*``)
+     - notch's west edge (``x`` = 1,603.36), next to its inner corner
+     - Metal3, 0.84 um, pins 0.25 um inside the edge
+   * - sample lanes 2 and 3
+     - notch's south edge (``y`` = 1,155.10), next to its inner corner
+     - Metal4, 0.96 um, pins 0.25 um inside the edge
+   * - symbol lanes, frame-start message
+     - south edge, under the elbow
+     - Metal4
+   * - register port, TAP, test ports, ``clk``, ``rst_n``
+     - west edge, centred on the elbow
+     - Metal3
+   * - ``VDD``, ``VSS``
+     - north edge of the west arm and south edge
+     - TopMetal2, see `Supply`_
+
+The sample-lane pins stand 0.25 um inside the notch's edges, because the
+router treats the area outside the die as an obstruction. The channelizer's
+wires must reach them there. The block routes signals on Metal2 to
+TopMetal2. Over the engines only TopMetal1 (in a corridor) and TopMetal2 (in
+a signal band) carry the top's nets, and ``ctr_engine`` itself routes on
+Metal2 to Metal5 with its supply on Metal1 to TopMetal1.
+
+Supply
+------
+
+The chip's core ring must feed each rail at six taps on TopMetal2, on the
+die's edge. The taps are pins of the block (``VDD`` and ``VSS``) 4 um deep.
+
+.. list-table:: Supply taps (x of the pin's centre, um)
+   :header-rows: 1
+   :widths: 14 16 34 36
+
+   * - Tap
+     - Edge
+     - VDD
+     - VSS
+   * - north1
+     - north
+     - 423.28 (one 30 um pin)
+     - 388.28 and 458.28 (two 30 um pins)
+   * - north2
+     - north
+     - 1,128.88
+     - 1,093.88 and 1,163.88
+   * - south1
+     - south
+     - 388.28 and 458.28
+     - 423.28
+   * - south2
+     - south
+     - 1,093.88 and 1,163.88
+     - 1,128.88
+   * - south3
+     - south
+     - 2,344.92 and 2,414.92
+     - 2,379.92
+   * - south4
+     - south
+     - 3,940.44 and 4,010.44
+     - 3,975.44
+
+Each band along an edge holds two TopMetal2 landing straps, 33 um wide in
+the south band and 20 um in the north band. VDD is the outer strap in the
+south and VSS in the north. At each tap the inner strap's rail reaches the
+edge through a 40 um gap in the outer strap, and the outer strap's rail has a
+pin on either side of the gap. The ring must join both pins of such a tap.
+
+.. list-table:: Supply current and drop at the peak workload (190.9 mW, 1.2 V)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Figure
+     - Source
+   * - current per rail
+     - 159 mA
+     - sign-off power, run T6
+   * - current of taps south3 and south4
+     - about 35 mA each
+     - specification's estimate
+   * - current of taps south1 and south2
+     - about 21 mA each
+     - specification's estimate
+   * - current of taps north1 and north2
+     - about 23 mA each
+     - specification's estimate
+   * - drop inside ``ctr_engine``
+     - see README (limit 0.3%)
+     - sign-off ``ir``, run E4
+   * - drop of ``davos_ctr`` from the taps
+     - see README (limit 1.3%)
+     - sign-off ``ir``, run T6
+
+The block's drop limit is 1.6% at the workload's power (2% at 1.25 times
+it), shared as 0.3% inside each engine and 1.3% at the top. The core ring
+and the chip's package must hold their own drop at the taps within what is
+left of the chip's budget. The static analysis takes each tap as an ideal
+source, so the ring must feed the taps of one rail at one potential.
+
+Clocks
+------
+
+``clk`` (137.5 MHz), ``reg_clk`` (27 MHz) and ``tck`` (20 MHz) are
+asynchronous to each other, and the block has no generated clock. In the
+shift mode ``clk`` and ``reg_clk`` run at 25 MHz.
+
+Every port budget is given against one reference in each clock: the clock
+pin of the top-level register nearest the mean clock arrival of the block's
+own registers (the engines' registers and the macros are not counted), at
+each corner. The plain SDC views name that pin for each clock (``-clock
+clk -reference_pin ...``), and their header gives the mean arrival. A chip
+timer that reads the views with the block's SPEF times the ports against
+the same reference as the block's sign-off. The mean arrivals at the slow
+corner are in the SDC views' headers and in the release record.
+
+The engines' clock pins are fed by a trunk of their own and padded so that
+each engine's registers see ``clk`` within 0.25 ns of the top's registers'
+mean. The flat measurement of every ``clk`` register is made by ``make
+davos_ctr-clock`` and is in the README.
+
+The crossings are the register-port handshake between ``reg_clk`` and
+``clk``, the RUNBIST start and result between ``tck`` and ``clk``, and the
+three resets. Each is synchronized inside the block and bounded with a
+``set_max_delay`` in the SDC views. The chip needs no constraint of its own
+between the three clocks.
+
+Resets, test and the TAP
+------------------------
+
+``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and asserted
+asynchronously. ``rst_n`` and ``reg_rst_n`` are released through
+synchronizers inside the block, and their minimum lengths are in the
+interface (Resets). ``trst_n`` resets the TAP's flops directly, so ``tms``
+must be 1 while ``trst_n`` rises.
+
+In normal operation ``test_mode`` and ``scan_en`` must be low. For scan
+test, raise ``test_mode`` first, which bypasses every reset synchronizer,
+hold the resets inactive, then shift with ``scan_en`` = 1 at up to 25 MHz on
+``clk`` and ``reg_clk``. There are 20 chains. Chains 0 to 15 run in the
+engines (``scan_in[4e+3:4e]`` for engine ``e``), chains 16 to 18 in the top
+on ``clk``, and chain 19 in the top on ``reg_clk``. ``scan_out`` of every
+chain is a plain port. The TAP is not scanned.
+
+The TAP has BYPASS, IDCODE and RUNBIST, and can stand in a board chain like
+any IEEE 1149.1 device. ``tdo`` changes on the falling edge of ``tck``.
+RUNBIST takes the bank out of service: the sample lanes stop, the engines
+drain, March C- runs on all 16 SRAMs, and every context reacquires
+afterwards. The order of operations is in the specification (Memory BIST).
+
+Fill and density
+----------------
+
+The block's GDS holds its own metal fill on Metal1 to TopMetal2 and Activ
+and GatPoly fill beside the cells, and the engines' GDS hold theirs. The
+chip must not fill over the block. The kit's density rules are met over the
+die outline (``make davos_ctr-density``). The kit's deck measures the global
+densities and its windows over the layout's bounding box, which includes
+the empty notch, so the block alone fails those rules there. Density must be
+judged with the channelizer in the notch.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff`` from the final
+databases and the sign-off runs of ``make signoff``, and writes
+``MANIFEST.txt`` with each file's size, sha256, commit and source run.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - What it is
+   * - ``ctr_engine/ctr_engine.gds``
+     - the routed, filled partition
+   * - ``ctr_engine/ctr_engine.lef``
+     - its abstract, with every TopMetal1 and TopMetal2 shape it draws as an
+       obstruction and its supply pins on TopMetal1
+   * - ``ctr_engine/ctr_engine_{slow,typ,fast}.lib``
+     - its timing model at each corner, each written in a session of its
+       own
+   * - ``ctr_engine/ctr_engine.v``
+     - its final netlist, as signed off
+   * - ``ctr_engine/ctr_engine_{slow,typ,fast}.spef``
+     - its parasitics at each corner
+   * - ``ctr_engine/ctr_engine_{func,shift,bist}.sdc``
+     - its constraints in each mode, plain SDC
+   * - ``ctr_engine/ctr_engine_spares.txt``
+     - its spare-cell groups with their places and instance names
+   * - ``davos_ctr/davos_ctr.gds``
+     - the routed, filled block with the four engines merged
+   * - ``davos_ctr/davos_ctr.v``
+     - the final netlist, with ``ctr_engine`` as a module reference
+   * - ``davos_ctr/davos_ctr_{slow,typ,fast}.spef``
+     - the top's parasitics at each corner
+   * - ``davos_ctr/davos_ctr_{func,shift,bist}.sdc``
+     - the constraints in each mode, plain SDC
+   * - ``davos_ctr/davos_ctr_spares.txt``
+     - the top's spare-cell groups
+   * - ``davos_ctr/davos_ctr.def``
+     - the top's final DEF
+
+The release record in ``runs/`` lists the manifest of the release commit.
+
+What is open
+------------
+
+The README's status says what is signed off and lists every open item with
+its figure. At this writing the open items of ``davos_ctr`` are the kit's
+density rules measured over the bounding box, as above.
