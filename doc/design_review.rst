@@ -284,7 +284,10 @@ plan's budgets by reading only, before layout.
        about 15 mA of engine 0's current as well as their own, about 6 mV
        across engine 1.
      - minor
-     - Every strap stays under 35 um (landing straps 33 and 20 um, engine
-       straps 14 um, elbow straps 20 um). The west arm is worked as one line
-       fed from both bands in the specification (4.5 mV worst, in engine 0).
-     - the top's ``drc`` with the density deck, ``ir`` (T6)
+     - The kit's extra rules hold TopMetal2 to 30 um without slits
+       (Slt.c.TM2), which the first release's 33 um landing straps broke
+       (release record R1). Every strap now stays under 30 um (landing
+       straps 29 and 20 um, tap pins 28 um, engine straps 14 um, elbow
+       straps 20 um). The west arm is worked as one line fed from both bands
+       in the specification (4.5 mV worst, in engine 0).
+     - the kit's extra rules on the top (release record R2), ``ir`` (R2)

@@ -65,30 +65,30 @@ die's edge. The taps are pins of the block (``VDD`` and ``VSS``) 4 um deep.
      - VSS
    * - north1
      - north
-     - 423.28 (one 30 um pin)
-     - 388.28 and 458.28 (two 30 um pins)
+     - 423.28 (one 28 um pin)
+     - 389.28 and 457.28 (two 28 um pins)
    * - north2
      - north
      - 1,128.88
-     - 1,093.88 and 1,163.88
+     - 1,094.88 and 1,162.88
    * - south1
      - south
-     - 388.28 and 458.28
+     - 389.28 and 457.28
      - 423.28
    * - south2
      - south
-     - 1,093.88 and 1,163.88
+     - 1,094.88 and 1,162.88
      - 1,128.88
    * - south3
      - south
-     - 2,344.92 and 2,414.92
+     - 2,345.92 and 2,413.92
      - 2,379.92
    * - south4
      - south
-     - 3,940.44 and 4,010.44
+     - 3,941.44 and 4,009.44
      - 3,975.44
 
-Each band along an edge holds two TopMetal2 landing straps, 33 um wide in
+Each band along an edge holds two TopMetal2 landing straps, 29 um wide in
 the south band and 20 um in the north band. VDD is the outer strap in the
 south and VSS in the north. At each tap the inner strap's rail reaches the
 edge through a 40 um gap in the outer strap, and the outer strap's rail has a
@@ -114,11 +114,14 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - about 23 mA each
      - specification's estimate
    * - drop inside ``ctr_engine``
-     - see README (limit 0.3%)
-     - sign-off ``ir``, run E4
+     - 0.158%, 1.90 mV (limit 0.3%)
+     - sign-off ``ir``, release record R1
    * - drop of ``davos_ctr`` from the taps
-     - see README (limit 1.3%)
-     - sign-off ``ir``, run T6
+     - VDD 0.493%, VSS 0.557%, 6.69 mV (limit 1.3%)
+     - sign-off ``ir``, release record R1
+   * - both levels at 1.25 times the peak power
+     - 0.89% (limit 2%)
+     - sum of the two rows above
 
 The block's drop limit is 1.6% at the workload's power (2% at 1.25 times
 it), shared as 0.3% inside each engine and 1.3% at the top. The core ring
@@ -145,7 +148,24 @@ corner are in the SDC views' headers and in the release record.
 The engines' clock pins are fed by a trunk of their own and padded so that
 each engine's registers see ``clk`` within 0.25 ns of the top's registers'
 mean. The flat measurement of every ``clk`` register is made by ``make
-davos_ctr-clock`` and is in the README.
+davos_ctr-clock``.
+
+.. list-table:: ``clk`` at the block's registers, flat, release record R1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - mean arrival, top-level registers
+     - 3.783 ns (skew 0.851 ns)
+     - 1.561 ns (skew 0.343 ns)
+   * - spread of the engines' clock pins
+     - 0.177 ns
+     - 0.079 ns
+   * - engines' registers against the top's mean
+     - +0.048 to +0.225 ns
+     - +0.094 to +0.172 ns
 
 The crossings are the register-port handshake between ``reg_clk`` and
 ``clk``, the RUNBIST start and result between ``tck`` and ``clk``, and the

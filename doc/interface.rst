@@ -253,6 +253,43 @@ the valid of the same cycle. ``symN_valid`` and the symbol data come from the
 lane's output register, and a new symbol follows in the next cycle without a
 bubble.
 
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Each port's timing is a budget of the clock period that the sender or the
+receiver outside the block may use. Every budget is given against one
+reference for each clock: the clock pin of the top-level register whose
+clock arrival is nearest the mean arrival of the block's own registers in
+that clock. The engines' registers and the macros do not count toward that
+mean. The plain SDC views of the block name the pin for each clock, and
+their header gives the mean arrival at the slow corner.
+
+.. list-table:: Port budgets at 137.5 MHz (``clk``), 27 MHz (``reg_clk``) and 20 MHz (``tck``)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Clock
+     - Budget outside the block, after the reference edge
+   * - ``smpN_*`` inputs, ``smpN_ready``
+     - ``clk``
+     - 2.9 ns
+   * - ``frm_*`` inputs, ``frm_ready``
+     - ``clk``
+     - 3.3 ns
+   * - ``symN_*`` outputs, ``symN_ready``
+     - ``clk``
+     - 3.6 ns
+   * - register port
+     - ``reg_clk``
+     - half the period
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - half the period, after the rising edge
+   * - ``tdo``, ``tdo_en``
+     - ``tck``
+     - half the period, after the falling edge
+
 Sample lanes
 ~~~~~~~~~~~~
 

@@ -869,9 +869,10 @@ under the corridor, where there is no TopMetal1.
 
 The top feeds the grid from two supply bands, one along the whole south edge
 and one along the north edge of the west arm. Each band holds a pair of
-TopMetal2 landing straps, 6 um apart: 33 um straps in the south band and 20 um
+TopMetal2 landing straps, 6 um apart: 29 um straps in the south band and 20 um
 straps in the north band, VDD outer in the south band and VSS outer in the
-north band. The engines' TopMetal2 is left as it is (fill, signal band and
+north band. Every TopMetal2 strap stays under 30 um, above which the kit's rule
+Slt.c.TM2 asks for slits. The engines' TopMetal2 is left as it is (fill, signal band and
 strap channels), because landing channels cut out of it would bring its
 density from 26.3% to about 19%, under the 25% minimum. The other way to make
 room, freeing the engine's TopMetal2 signal band by moving the south arm's
@@ -905,8 +906,8 @@ The chip's core ring feeds each rail at six taps on TopMetal2 at the die's
 edge: two on the north edge of the west arm, at a quarter and three quarters
 of engine 1's width, and four on the south edge, at a quarter and three
 quarters of engine 0's width (under the elbow) and at the middle of engines 2
-and 3. At each tap the inner strap's rail reaches the edge by a 30 um finger
-through a 40 um gap in the outer strap, and the outer strap's rail has a 30 um
+and 3. At each tap the inner strap's rail reaches the edge by a 28 um finger
+through a 40 um gap in the outer strap, and the outer strap's rail has a 28 um
 pin on either side of the gap, so the ring joins both of its pieces. A tap
 moves to the middle of the nearest span that no TopMetal1 strap crosses, so
 that the gap cuts no vias. ``make davos_ctr-sources`` writes the pins' places
@@ -924,8 +925,8 @@ the configuration and the layout differ.
      - 34.6 mA, 1,028 um, 154 um per rail
      - 2.4 mV
    * - south landing strap, from a tap at an engine's middle
-     - 17.3 mA each way, 778 um, 33 um
-     - 3.0 mV
+     - 17.3 mA each way, 778 um, 29 um
+     - 3.4 mV
    * - west arm, engine 1, engine 0 and the elbow fed from both bands
      - 89.4 mA, 3,204 um of TopMetal1, 154 to 220 um per rail
      - 4.5 mV (in engine 0)
@@ -933,11 +934,11 @@ the configuration and the layout differ.
      - 11.7 mA each way, 389 um, 20 um
      - 1.7 mV
    * - south landing strap under the elbow, two taps
-     - 10.7 mA each way, 389 um, 33 um
-     - 0.9 mV
+     - 10.7 mA each way, 389 um, 29 um
+     - 1.0 mV
    * - worst, engine 0 or engines 2 and 3
      -
-     - about 6 mV (0.5%)
+     - about 6 to 7 mV (0.5%)
 
 The west arm is worked as one line from band to band with each load spread
 along its length (42.8 mA from the south and 46.8 mA from the north), which

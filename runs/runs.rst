@@ -108,3 +108,23 @@ clocks. Area is the standard-cell area without the macros.
      - 1,182 tracks on 997 edges, all with free tracks
      - density rules over the bounding box only
      - 509,890 (placed, sign-off)
+   * - E4
+     - ctr_engine
+     - ddcf798 (flow of 7194784)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +0.596 (sign-off)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0
+     - 447,667 (placed, sign-off)
+   * - T6
+     - davos_ctr
+     - ddcf798 (flows of 0306185 to ebd53d8)
+     - GDS, sign-off by check (``--only``), one whole run
+     - +0.199 (sign-off, final flow)
+     - 0
+     - +0.067 (sign-off, final flow)
+     - 1,544 tracks on 1,415 edges at first, then 0
+     - density rules over the bounding box only
+     - 481,847 (placed, sign-off, final flow)

@@ -13,7 +13,7 @@ Static drop
 -----------
 
 T5 fed each tap onto a 6 um TopMetal2 strap over the engines and crossed each engine on 2.2 um
-TopMetal1 pairs. The new supply puts two landing straps in a band along the south edge (33 um) and
+TopMetal1 pairs. The new supply puts two landing straps in a band along the south edge (29 um) and
 along the north edge of the west arm (20 um), joins them by TopMetal1 stubs and bridges to the ends
 of the engines' 14 um straps, and feeds each rail at six taps at the die's edge (two north, four
 south). The specification works the estimate through at about 6 mV (0.5%).
@@ -132,3 +132,56 @@ Figures
 
 The density rules of the kit's deck, measured over the L's bounding box, were run again in the whole
 sign-off of this pass, as the release record shows.
+
+Census of the top
+-----------------
+
+The placed top of the final flow by class (``make davos_ctr-census``), against the layout with the
+0.2 ns hold margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold margin 0.2 ns
+     - Final flow (0.1 ns)
+   * - logic
+     - 9,185
+     - 9,170
+   * - flops
+     - 4,701
+     - 4,701
+   * - repair buffers
+     - 3,408
+     - 3,685
+   * - hold cells
+     - 4,230
+     - 506
+   * - antenna diodes
+     - 2,249
+     - 2,268
+   * - decap
+     - 2,318
+     - 2,144
+   * - clock tree, trunks included
+     - 1,797
+     - 1,633
+   * - port buffers
+     - 707
+     - 706
+   * - tie cells
+     - 470
+     - 470
+   * - spares
+     - 354
+     - 354
+   * - clock gates
+     - 144
+     - 144
+   * - total, filler left out
+     - 29,563
+     - 25,781
+
+Synthesis gives 14,941 cells. The growth is the diodes at the engines' pins and on long nets
+(2,268), repair buffers on the long nets between the elbow and the engines (3,685), decap, the
+clock tree with the engines' trunks, the pin buffers and the hold cells.

@@ -30,8 +30,8 @@ vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
 # The chip's core ring feeds each rail at six taps on TopMetal2, three on the north strap of the west arm and three
 # on the south strap. scripts/power_sources.py writes both lines from the floorplan's supply_taps.txt.
 [power]
-sources.VDD = [["TopMetal2", 388.28, 2.00], ["TopMetal2", 458.28, 2.00], ["TopMetal2", 1093.88, 2.00], ["TopMetal2", 1163.88, 2.00], ["TopMetal2", 2344.92, 2.00], ["TopMetal2", 2414.92, 2.00], ["TopMetal2", 3940.44, 2.00], ["TopMetal2", 4010.44, 2.00], ["TopMetal2", 423.28, 3369.76], ["TopMetal2", 1128.88, 3369.76]]
-sources.VSS = [["TopMetal2", 423.28, 2.00], ["TopMetal2", 1128.88, 2.00], ["TopMetal2", 2379.92, 2.00], ["TopMetal2", 3975.44, 2.00], ["TopMetal2", 388.28, 3369.76], ["TopMetal2", 458.28, 3369.76], ["TopMetal2", 1093.88, 3369.76], ["TopMetal2", 1163.88, 3369.76]]
+sources.VDD = [["TopMetal2", 389.28, 2.00], ["TopMetal2", 457.28, 2.00], ["TopMetal2", 1094.88, 2.00], ["TopMetal2", 1162.88, 2.00], ["TopMetal2", 2345.92, 2.00], ["TopMetal2", 2413.92, 2.00], ["TopMetal2", 3941.44, 2.00], ["TopMetal2", 4009.44, 2.00], ["TopMetal2", 423.28, 3369.76], ["TopMetal2", 1128.88, 3369.76]]
+sources.VSS = [["TopMetal2", 423.28, 2.00], ["TopMetal2", 1128.88, 2.00], ["TopMetal2", 2379.92, 2.00], ["TopMetal2", 3975.44, 2.00], ["TopMetal2", 389.28, 3369.76], ["TopMetal2", 457.28, 3369.76], ["TopMetal2", 1094.88, 3369.76], ["TopMetal2", 1162.88, 3369.76]]
 
 # the hardened partition, from its own run
 [[macro]]

@@ -60,7 +60,7 @@ export TAPCELL_TCL = $(ENGINE_DIR)/rows.tcl
 # supply grid
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
 # TopMetal1 straps of 14 um in pairs at 100.8 um, 154 um of metal per rail outside the corridor, carry the
-# engine's current across its height to the top's supply at either end (doc/plan.rst, Supply).
+# engine's current across its height to the top's supply at either end (specification, Power grid).
 export ENGINE_TM1_WIDTH ?= 14.0
 export ENGINE_TM1_PITCH ?= 100.8
 export ENGINE_TM1_CORRIDOR ?= 40 560

@@ -46,10 +46,10 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_TM2_STRAP_INSET ?= 2.0
-# TopMetal2 landing straps in the supply bands, and the taps on them, in um from the die's west edge: two on the north
+# TopMetal2 landing straps in the supply bands, and the taps on them: two on the north
 # edge of the west arm and four on the south edge, each at a share of an engine's width, chosen from the drop
-# estimate in doc/plan.rst (Supply).
-export TOP_LANDING_WIDTH ?= 33.0
+# estimate in the specification (Power grid).
+export TOP_LANDING_WIDTH ?= 29.0
 export TOP_LANDING_WIDTH_NORTH ?= 20.0
 export TOP_TAPS_NORTH ?= u_engine1 0.25 u_engine1 0.75
 export TOP_TAPS_SOUTH ?= u_engine0 0.25 u_engine0 0.75 u_engine2 0.5 u_engine3 0.5

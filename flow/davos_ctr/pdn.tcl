@@ -129,9 +129,10 @@ foreach pair [concat $channels(2) $channels(0) $channels(1)] {
 }
 
 # Landing straps: two TopMetal2 straps in each supply band, 6 um apart, VDD outer in the south band and VSS in the
-# north band, so that each rail has half its taps on its outer strap. The south straps are 33 um wide, 1 um inside
-# the core's edge, and the north ones 20 um, since each north tap spreads half the current over half the length
-# (doc/plan.rst, Supply); the grid builder places a strap only where its offset plus its width fits in the core,
+# north band, so that each rail has half its taps on its outer strap. The south straps are 29 um wide, 1 um inside
+# the core's edge, under the 30 um above which the kit's rule Slt.c.TM2 asks for slits, and the north ones 20 um,
+# since each north tap spreads half the current over half the length
+# (specification, Power grid); the grid builder places a strap only where its offset plus its width fits in the core,
 # which puts the north outer strap 10 um inside the core's edge. Every TopMetal1 strap or stub that crosses them
 # is joined to its own rail.
 set south_width $::env(TOP_LANDING_WIDTH)

@@ -90,13 +90,13 @@ foreach net_name {VDD VSS} {
 
 # Taps. The chip's core ring feeds each rail at six taps on TopMetal2, on the die's edge at the supply bands: two
 # on the north edge of the west arm and four on the south edge (TOP_TAPS_NORTH and TOP_TAPS_SOUTH, each an engine
-# and a share of its width). At each tap site the inner strap's rail reaches the edge by a finger 30 um wide
-# through a 40 um gap in the outer strap, and the outer strap's rail has a pin 30 um wide on either side of the
+# and a share of its width). At each tap site the inner strap's rail reaches the edge by a finger 28 um wide
+# through a 40 um gap in the outer strap, and the outer strap's rail has a pin 28 um wide on either side of the
 # gap, so the ring joins both of its pieces. A site moves to the middle of the nearest span of the band that no
 # TopMetal1 strap or stub crosses, so that the gap cuts no stub's vias.
-set finger_half [expr {round(15.0 * $dbu)}]
+set finger_half [expr {round(14.0 * $dbu)}]
 set gap_half [expr {round(20.0 * $dbu)}]
-set tap_width [expr {round(30.0 * $dbu)}]
+set tap_width [expr {round(28.0 * $dbu)}]
 set die_top [expr {round($die_height * $dbu)}]
 
 # the landing strap of a net in a band: the TopMetal2 box within the band's y range that spans x, or failing that
