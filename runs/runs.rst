@@ -128,3 +128,23 @@ clocks. Area is the standard-cell area without the macros.
      - 1,544 tracks on 1,415 edges at first, then 0
      - density rules over the bounding box only
      - 481,847 (placed, sign-off, final flow)
+   * - R1
+     - both
+     - ddcf798 (flow of ebd53d8)
+     - clean-checkout make signoff and --release: engine PASS, top OPEN
+     - +0.596 / +0.199
+     - 0
+     - +0.042 / +0.067
+     - 0
+     - density over the bounding box; extra rules: Slt.c.TM2 (6)
+     - 447,667 / 481,847 (placed, sign-off)
+   * - R2 (release 1.0)
+     - both
+     - ddcf798 (flow of acaffd0)
+     - clean-checkout make signoff and --release: engine PASS, top OPEN
+     - +0.596 / +0.199
+     - 0
+     - +0.042 / +0.067
+     - 0
+     - density over the bounding box only, extra rules included
+     - 447,667 / 481,847 (placed, sign-off)

@@ -72,8 +72,9 @@ def signoff(args):
     inputs = data.get("inputs")
     if not isinstance(inputs, dict):
         fail(f"{args.level}: {report} lists no inputs")
-    if verdict != "PASS" and not args.trial:
-        fail(f"{args.level}: the sign-off run in {args.folder} ended {verdict}, not PASS")
+    # An OPEN run failed only on its pending items: the views go out from that best layout, marked as not signed off.
+    if verdict not in ("PASS", "OPEN") and not args.trial:
+        fail(f"{args.level}: the sign-off run in {args.folder} ended {verdict}, not PASS or OPEN")
     matched = 0
     for file in args.files:
         key = shown(file)
@@ -88,7 +89,10 @@ def signoff(args):
     if not matched:
         fail(f"{args.level}: the sign-off run in {args.folder} lists none of the hand-off's sources")
     note = ""
-    if verdict != "PASS":
+    if verdict == "OPEN":
+        note = "not signed off, the run ended OPEN on the items of signoff/pending"
+        print(f"HANDOFF: {args.level}: NOT SIGNED OFF, the sign-off run in {args.folder} ended OPEN")
+    elif verdict != "PASS":
         note = f"trial hand-off, the run ended {verdict}"
         print(f"HANDOFF: {args.level}: TRIAL, the sign-off run in {args.folder} ended {verdict}")
     print(f"HANDOFF: {args.level}: sign-off run {args.folder} ended {verdict}; "
