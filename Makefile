@@ -49,15 +49,23 @@ ctr_engine-cts: $(ENGINE_RESULTS)/1_2_yosys.v
 ctr_engine-route: $(ENGINE_RESULTS)/1_2_yosys.v
 	$(ENGINE_FLOW) route
 
-# The final GDS is the merged one with Activ fill added beside the cells, which the flow's fill leaves out.
+# The final GDS is the merged one with Activ fill added beside the cells, which the flow's fill leaves out, and
+# the die outline on prBoundary.
 ctr_engine-finish: $(ENGINE_RESULTS)/1_2_yosys.v
 	$(ENGINE_FLOW) finish
-	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/6_2_activ_fill.gds
-	cmp -s $(ENGINE_RESULTS)/6_2_activ_fill.gds $(ENGINE_RESULTS)/6_final.gds || \
-	    cp $(ENGINE_RESULTS)/6_2_activ_fill.gds $(ENGINE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(ENGINE_RESULTS)/6_3_boundary.gds
+	cmp -s $(ENGINE_RESULTS)/6_3_boundary.gds $(ENGINE_RESULTS)/6_final.gds || \
+	    cp $(ENGINE_RESULTS)/6_3_boundary.gds $(ENGINE_RESULTS)/6_final.gds
 
 $(ENGINE_RESULTS)/6_2_activ_fill.gds: $(ENGINE_RESULTS)/6_1_merged.gds flow/ctr_engine/activ_fill.py
 	python3 flow/ctr_engine/activ_fill.py $< $@ ctr_engine
+
+# The die outline goes on prBoundary, read from the database by query.
+$(ENGINE_RESULTS)/6_3_boundary.gds: $(ENGINE_RESULTS)/6_2_activ_fill.gds $(ENGINE_RESULTS)/6_1_merged.gds \
+    scripts/die_outline.tcl scripts/draw_boundary.py
+	OUTLINE_ODB=$(ENGINE_RESULTS)/6_final.odb OUTLINE_FILE=$(ENGINE_RESULTS)/die_outline.txt \
+	    $(PNR_EXE) -exit scripts/die_outline.tcl
+	python3 scripts/draw_boundary.py $< $@ ctr_engine $(ENGINE_RESULTS)/die_outline.txt
 
 # views for the top: abstract, Liberty at each corner, netlist, parasitics and constraints
 ctr_engine-views: ctr_engine-finish

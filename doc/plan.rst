@@ -811,6 +811,18 @@ symbol lanes leave and the frame-start message enters on the south edge under
 the elbow. The register port, TAP, test ports, ``clk`` and ``rst_n`` are on
 the west edge, centred on the elbow.
 
+The die margin along the notch's two edges is kept free of wires on Metal1
+to Metal5, from 10 um past the sample-lane pins to the outer margins, and the
+finish stage fills it up to the outline: Activ squares of 4 um that keep
+1.1 um from the outline, and metal bars of 2 by 5 um that keep 0.6 um. The
+kit's 800 um density windows step by 400 um from the die's southwest corner,
+so the column of windows that starts at x = 1,600 um holds only the outer
+3.36 um of the west arm's margin. The chip judges those windows with the
+channelizer's shapes in them, and the block can only be held to its own
+part, which without that fill read 0% Activ and 7.6% Metal2. Both levels
+draw their die outline on prBoundary, so the kit's deck takes the L, not
+its bounding box, as the block's area.
+
 Nets to a far engine run over the near engine. In the west arm the nets of
 engine 1 run north over engine 0 on TopMetal1 (vertical, 2.28 um pitch), and
 in the south arm the nets of engine 3 run east over engine 2 on TopMetal2

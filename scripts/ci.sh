@@ -123,6 +123,9 @@ step scan-flush-engine bash tools/scanflush.sh --work build/ci/scan engine swapp
 # the strict antenna check on a wire that keeps the rule and on one that breaks it
 step antenna-check make --no-print-directory davos_ctr-antenna-test
 
+# the density check across the die outline on fill that reaches the notch edge and on fill that stops short
+step density-check make --no-print-directory davos_ctr-density-test
+
 # the project's own checks on their bad inputs: clock-tree slew, cell census and hand-off views
 step clock-slew-check make --no-print-directory clock-slew-test
 step census-check make --no-print-directory census-test

@@ -15,9 +15,13 @@ foreach inst [$block getInsts] {
 }
 set margins {Metal1 0.6 Metal2 0.6 Metal3 0.6 Metal4 0.6 Metal5 0.6 TopMetal1 3.0 TopMetal2 3.0}
 
-# Fill in the notch lies outside the die.
+# Fill in the notch lies outside the die. On Metal1 to Metal5 the die margin along the notch edges gets the
+# finish stage's fill instead (fill.py), which reaches the outline.
 set notch_left [expr {round($notch_x * $dbu)}]
 set notch_bottom [expr {round($notch_y * $dbu)}]
+set margin_left [expr {round(($notch_x - $margin_x) * $dbu)}]
+set margin_bottom [expr {round(($notch_y - $margin_y) * $dbu)}]
+set margin_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 set removed 0
 foreach fill [$block getFills] {
@@ -25,6 +29,9 @@ foreach fill [$block getFills] {
     set box [$fill getRect]
     set margin [expr {round([dict get $margins $layer] * $dbu)}]
     set drop [expr {[$box xMax] > $notch_left && [$box yMax] > $notch_bottom}]
+    if {$layer in $margin_layers && [$box xMax] > $margin_left && [$box yMax] > $margin_bottom} {
+        set drop 1
+    }
     foreach engine $keep_outs {
         if {[$box xMax] > [$engine xMin] - $margin && [$box xMin] < [$engine xMax] + $margin &&
             [$box yMax] > [$engine yMin] - $margin && [$box yMin] < [$engine yMax] + $margin} {
@@ -37,7 +44,7 @@ foreach fill [$block getFills] {
         incr removed
     }
 }
-puts "Fill: $removed shapes taken off the engines and the notch, [llength [$block getFills]] left"
+puts "Fill: $removed shapes taken off the engines, the notch and its margin, [llength [$block getFills]] left"
 
 # report the top's own fill by layer
 set areas [dict create]

@@ -78,6 +78,37 @@ foreach net_name {VDD VSS} {
 }
 puts "TM2.bR: $keep_outs keep-outs beside wide TopMetal2 straps"
 
+# Keep wires on Metal1 to Metal5 out of the die margin along the notch edges, which the router otherwise takes
+# for long runs. The kit's density windows across a notch edge are judged in the chip, and the part inside this
+# block may be no more than that margin, so the fill must reach it (fill.py). The margin stays open for 10 um past
+# the sample-lane pins next to the notch's inner corner.
+source $::env(TOP_FLOW_DIR)/outline.tcl
+set dbu [$block getDbUnitsPerMicron]
+set west_start [expr {round(($notch_y - $margin_y) * $dbu)}]
+set south_start [expr {round(($notch_x - $margin_x) * $dbu)}]
+set west_band [expr {round(($notch_x - $margin_x) * $dbu)}]
+set south_band [expr {round(($notch_y - $margin_y) * $dbu)}]
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box xMin] >= $west_band && [$box xMax] <= round($notch_x * $dbu) && [$box yMin] >= $south_band} {
+    set west_start [expr {max($west_start, [$box yMax] + round(10.0 * $dbu))}]
+  }
+  if {[$box yMin] >= $south_band && [$box yMax] <= round($notch_y * $dbu) && [$box xMin] >= $west_band} {
+    set south_start [expr {max($south_start, [$box xMax] + round(10.0 * $dbu))}]
+  }
+}
+set margins [list \
+  [list $west_band $west_start [expr {round($notch_x * $dbu)}] [expr {round(($die_height - $margin_y) * $dbu)}]] \
+  [list $south_start $south_band [expr {round(($die_width - $margin_x) * $dbu)}] [expr {round($notch_y * $dbu)}]]]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach box $margins {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+}
+puts [format "Margins: Metal1 to Metal5 kept free along the notch edges from y = %.2f and x = %.2f um" \
+  [expr {$west_start / double($dbu)}] [expr {$south_start / double($dbu)}]]
+
 # add a diode at every input port as well
 port_diodes sg13g2_antennanp A
 set_dont_touch [get_cells {engine_diode_* long_diode_* port_diode_*}]

@@ -10,7 +10,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-slew davos_ctr-census davos_ctr-clean
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-slew davos_ctr-census davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -34,11 +34,16 @@ davos_ctr-grt: $(TOP_RESULTS)/1_2_yosys.v
 davos_ctr-route: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) route
 
-# The final GDS is the merged one with Activ and GatPoly fill added beside the cells, which the flow's fill leaves out.
+# The final GDS is the merged one with Activ and GatPoly fill added beside the cells, which the flow's fill leaves out,
+# fill in the margin along the notch edges, and the die outline on prBoundary, read from the database by query.
 davos_ctr-finish: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) finish
-	python3 flow/davos_ctr/fill.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds davos_ctr \
-	    "$$(tclsh flow/davos_ctr/outline.tcl $(TOP_ENGINE_VIEWS)/ctr_engine.lef die)"
+	OUTLINE_ODB=$(TOP_RESULTS)/6_final.odb OUTLINE_FILE=$(TOP_RESULTS)/die_outline.txt \
+	    $(PNR_EXE) -exit scripts/die_outline.tcl
+	python3 flow/davos_ctr/fill.py $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_2_fill.gds davos_ctr \
+	    "$$(cat $(TOP_RESULTS)/die_outline.txt)"
+	python3 scripts/draw_boundary.py $(TOP_RESULTS)/6_2_fill.gds $(TOP_RESULTS)/6_final.gds davos_ctr \
+	    $(TOP_RESULTS)/die_outline.txt
 
 # supply sources of the sign-off configuration, from the floorplan's taps
 davos_ctr-sources:
@@ -57,10 +62,18 @@ davos_ctr-picture: davos_ctr-def
 	    PICTURE_RESOLUTION=4 $(TOP_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_final
 
-# least densities of the final GDS over the die outline, which the kit's deck takes as the bounding box
+# densities of the final GDS in the kit's windows that cross the die outline, over their part inside it
 davos_ctr-density:
-	python3 scripts/check_density.py $(TOP_RESULTS)/6_final.gds davos_ctr \
-	    "$$(tclsh flow/davos_ctr/outline.tcl $(TOP_ENGINE_VIEWS)/ctr_engine.lef die)" 4
+	python3 scripts/check_density.py $(TOP_RESULTS)/6_final.gds davos_ctr 4
+
+# the density check on a block whose fill reaches the notch edge and on one whose fill stops short of it
+davos_ctr-density-test:
+	python3 scripts/check_density.py tests/cases/density/good.gds density_case 2
+	if python3 scripts/check_density.py tests/cases/density/bad.gds density_case 2; then \
+	    echo "DENSITY: the empty notch margin passed, so the check is broken"; exit 1; \
+	else \
+	    echo "DENSITY: the empty notch margin failed as it must"; \
+	fi
 
 # strict antenna check of the final GDS, and of the check itself on one case that breaks the rule and one that keeps it
 davos_ctr-antenna:
