@@ -80,7 +80,9 @@
       "+test=reset_transfer +seed=5",
       "+test=bist +seed=6",
       "+test=bist_reset +seed=7",
-      "+test=tap"
+      "+test=tap",
+      "+test=concurrent +seed=8",
+      "+test=bist_concurrent +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

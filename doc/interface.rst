@@ -654,7 +654,7 @@ where the run makes the requests meet only at random.
        idle in ``clk``
      - The request waits inside the port and is served when the previous
        handshake is idle.
-     - not exercised by the bench
+     - ``concurrent``
    * - A write to ``LOOP`` or ``FRAME`` while a burst of that context runs
      - The running burst keeps the words it read before it started. Every
        burst whose last sample you send after the write's ``reg_ack`` rises
@@ -664,11 +664,12 @@ where the run makes the requests meet only at random.
        context waits to start
      - The order is free. If the engine read the burst's configuration before
        the write, the burst uses the old word, otherwise the new one.
-     - not exercised by the bench
+     - ``concurrent`` (the write swept cycle by cycle across the
+       configuration read, both orders reached)
    * - A configuration read between your writes to ``LOOP`` and ``FRAME``
      - The burst uses one new and one old word, as described under
        `Register port`_.
-     - not exercised by the bench
+     - ``concurrent``
    * - A write to ``LOOP`` that changes ``enable`` while samples of that
        context arrive
      - Samples accepted after the write's ``reg_ack`` rises follow the new
@@ -750,38 +751,40 @@ where the run makes the requests meet only at random.
        Symbols already made are delivered and not counted for tags. A
        message accepted before the lanes closed and not yet applied is
        dropped when the run ends, because every context reacquires.
-     - ``bist`` (a symbol lane waits for a message as the run starts). A
-       sample offered as the lanes close is not exercised by the bench.
+     - ``bist`` (a symbol lane waits for a message as the run starts),
+       ``bist_concurrent`` (a sample offered as the lanes close, swept
+       across the close)
    * - A frame-start message during the drain or the run
      - The message is accepted and discarded, also for contexts 8 to 15,
        and is not counted in ``MESSAGE_DROPS``. ``frm_ready`` stays 1, so
        a receiver that holds a symbol lane until its message is taken lets
        the drain finish.
-     - ``bist_reset``. The count for contexts 8 to 15 is not exercised by
-       the bench.
+     - ``bist_reset``, ``bist_concurrent`` (contexts 8 to 15 and the
+       ``MESSAGE_DROPS`` count)
    * - A register access during a run
      - Every register works as usual, and ``BIST_STATUS`` shows bit 17 until
        the run ends. A configuration write is kept and used by the bursts
        after the run.
-     - ``bist``, ``bist_reset`` for ``BIST_STATUS``. Other registers are
-       not exercised by the bench.
+     - ``bist``, ``bist_reset`` for ``BIST_STATUS``, ``bist_concurrent``
+       for the other registers and a configuration used after the run
    * - A BIST start from the register port
      - There is none. BIST starts only from the TAP, and a write to
        ``BIST_STATUS`` is ignored.
      - ``registers``
    * - Capture-DR of the ``RUNBIST`` result as the run completes
      - You capture either done = 0 with no fail bits or the whole result.
-     - not exercised by the bench
+     - ``bist_concurrent`` (the capture swept across the completion, both
+       outcomes reached)
    * - Entering Run-Test/Idle with ``RUNBIST`` again before a run cut short
        in its drain has drained
      - The run goes on as if you had not left, and completes.
-     - not exercised by the bench
+     - ``bist_concurrent``
    * - Entering Run-Test/Idle with ``RUNBIST`` while ``rst_n`` or
        ``reg_rst_n`` is low
      - No run starts, and you must leave Run-Test/Idle and enter it again
        after the reset. After ``reg_rst_n`` the done bit and fail flags of
        the previous run still show.
-     - not exercised by the bench
+     - ``bist_concurrent``
    * - ``rst_n`` during a transfer
      - Items in the top's queues and the engines are lost. A pending
        register request completes after the reset. A sample or message held

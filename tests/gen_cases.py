@@ -479,6 +479,19 @@ def build_cases():
         dict(peak_spec(rng), frames=[(24, True, True)], lead=90, level=0.04, esn0=12.0),
         dict(peak_spec(rng), frames=[(2, True, True)], lead=110, level=0.03, esn0=12.0),
     ]}
+
+    # requests that meet at a register: one stream under each configuration of a race, and the
+    # burst of another context that runs before each race
+    loop_new = {"carrier_kp_shift": 5, "timing_kp_shift": 7}
+    frame_new = {"lock_threshold": 255}
+    race = dict(peak_spec(rng), frames=[(24, True, True)], lead=300, stream="concurrent/race", bursts=16)
+    cases["concurrent"] = {"bursts": 24, "contexts": [
+        race,
+        dict(race, cfg=loop_new),
+        dict(race, cfg=frame_new),
+        dict(race, reconfigure={1: loop_new, 2: frame_new}),
+        dict(peak_spec(rng), frames=[(24, True, True)], lead=60, bursts=12),
+    ]}
     return cases
 
 
@@ -509,7 +522,8 @@ def message_word(message):
 def make_context(case_name, case, index, classes):
     spec = case["contexts"][index]
     bursts = spec.get("bursts", case["bursts"])
-    seed = zlib.crc32(("%s/%d" % (case_name, index)).encode())
+    # contexts that name the same stream get the same samples
+    seed = zlib.crc32(spec.get("stream", "%s/%d" % (case_name, index)).encode())
     rng = np.random.default_rng(seed)
     samples = transmit(rng, spec, bursts)
 
