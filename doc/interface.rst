@@ -677,27 +677,27 @@ where the run makes the requests meet only at random.
        already accepted stay in the engine and are processed, and the
        context keeps its loop state, so the first samples after you enable
        it again complete a burst that was partly filled before.
-     - not exercised by the bench
+     - ``concurrent``
    * - A read of ``LOCK`` as a burst status of that context completes
      - The order is free. The read returns the status of the last burst that
        was complete before the read, which is either the new or the previous
        one.
-     - not exercised by the bench
+     - ``concurrent``
    * - A read of ``EVENTS`` or ``MER_COUNT`` in the cycle in which a burst
        status of that context completes
      - The read returns the counts before the update, and the update starts
        the new window, so nothing is lost or counted twice.
-     - not exercised by the bench
+     - ``concurrent``, which meets the same cycle at random
    * - A read of another context's ``MER_COUNT`` between a ``MER_COUNT``
        read and the ``MER_SUM`` read
      - ``MER_SUM`` is shared by all contexts and then holds the sum of the
        later window. The sum of the earlier window is lost.
-     - not exercised by the bench
+     - ``concurrent``
    * - A write of 1 to ``CONTROL`` while samples or messages are dropped
      - Drops before the write are cleared, and drops from the write on are
        counted. For a drop in the same ``clk`` cycle as the write, the order
        is free.
-     - not exercised by the bench
+     - ``concurrent``, which meets the same cycle at random
    * - Samples dropped on several lanes in one cycle
      - Each one is counted in ``SAMPLE_DROPS``.
      - ``irregular`` (seed 2), at random
@@ -800,7 +800,8 @@ where the run makes the requests meet only at random.
        are dropped and counted. Bursts already in the engines still run,
        and a burst whose configuration is read during or after the reset
        uses the cleared words.
-     - not exercised by the bench
+     - ``concurrent``, which fails: a sample taken in the first ``clk``
+       cycle after the reset falls is kept (listed in ``signoff/pending``)
    * - ``trst_n`` while traffic flows
      - Only the TAP is reset. Traffic and registers carry on.
      - ``reset_domains``, ``tap``
