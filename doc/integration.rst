@@ -94,7 +94,7 @@ south and VSS in the north. At each tap the inner strap's rail reaches the
 edge through a 40 um gap in the outer strap, and the outer strap's rail has a
 pin on either side of the gap. The ring must join both pins of such a tap.
 
-.. list-table:: Supply current and drop at the peak workload (190.9 mW, 1.2 V)
+.. list-table:: Supply current and drop at the peak workload (192.2 mW, 1.2 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -102,8 +102,8 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - Figure
      - Source
    * - current per rail
-     - 159 mA
-     - sign-off power, run T6
+     - 160 mA
+     - sign-off power, release record R3
    * - current of taps south3 and south4
      - about 35 mA each
      - specification's estimate
@@ -114,13 +114,13 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - about 23 mA each
      - specification's estimate
    * - drop inside ``ctr_engine``
-     - 0.158%, 1.90 mV (limit 0.3%)
-     - sign-off ``ir``, release record R1
+     - 0.158%, 1.89 mV (limit 0.3%)
+     - sign-off ``ir``, release record R3
    * - drop of ``davos_ctr`` from the taps
-     - VDD 0.493%, VSS 0.557%, 6.69 mV (limit 1.3%)
-     - sign-off ``ir``, release record R1
+     - VDD 0.508%, VSS 0.558%, 6.69 mV (limit 1.3%)
+     - sign-off ``ir``, release record R3
    * - both levels at 1.25 times the peak power
-     - 0.89% (limit 2%)
+     - 0.90% (limit 2%)
      - sum of the two rows above
 
 The block's drop limit is 1.6% at the workload's power (2% at 1.25 times
@@ -150,7 +150,7 @@ each engine's registers see ``clk`` within 0.25 ns of the top's registers'
 mean. The flat measurement of every ``clk`` register is made by ``make
 davos_ctr-clock``.
 
-.. list-table:: ``clk`` at the block's registers, flat, release record R1
+.. list-table:: ``clk`` at the block's registers, flat, release record R3
    :header-rows: 1
    :widths: 40 30 30
 
@@ -158,14 +158,14 @@ davos_ctr-clock``.
      - Slow corner
      - Fast corner
    * - mean arrival, top-level registers
-     - 3.783 ns (skew 0.851 ns)
-     - 1.561 ns (skew 0.343 ns)
+     - 3.782 ns (skew 0.842 ns)
+     - 1.561 ns (skew 0.341 ns)
    * - spread of the engines' clock pins
-     - 0.177 ns
-     - 0.079 ns
+     - 0.167 ns
+     - 0.081 ns
    * - engines' registers against the top's mean
-     - +0.048 to +0.225 ns
-     - +0.094 to +0.172 ns
+     - +0.050 to +0.216 ns
+     - +0.085 to +0.166 ns
 
 The crossings are the register-port handshake between ``reg_clk`` and
 ``clk``, the RUNBIST start and result between ``tck`` and ``clk``, and the
@@ -201,11 +201,47 @@ Fill and density
 
 The block's GDS holds its own metal fill on Metal1 to TopMetal2 and Activ
 and GatPoly fill beside the cells, and the engines' GDS hold theirs. The
-chip must not fill over the block. The kit's density rules are met over the
-die outline (``make davos_ctr-density``). The kit's deck measures the global
-densities and its windows over the layout's bounding box, which includes
-the empty notch, so the block alone fails those rules there. Density must be
-judged with the channelizer in the notch.
+chip must not fill over the block. Both GDS carry their die outline on
+prBoundary (189/0) in their top cell, the L for ``davos_ctr`` and the
+rectangle for ``ctr_engine``, so the kit's density deck takes the outline,
+9,100,801.77 um2 for the block, as the area of the design.
+
+The die margin along the notch's two edges (7.68 um on the west arm, 7.56 um
+on the south arm) holds no wire on Metal1 to Metal5, from 10 um past the
+sample-lane pins to the outer margins. It is filled up to the outline:
+Activ squares of 4 um keep 1.1 um from it and metal bars of 2 by 5 um keep
+0.6 um, so the channelizer may draw up to the notch edges without a spacing
+conflict. Next to the sample-lane pins the margin also carries their wires,
+and the fill takes only the room that they leave, 0.6 um clear of them.
+
+The kit's density windows are 800 by 800 um, stepped by 400 um from the
+block's southwest corner. A window that crosses a notch edge is judged in
+the chip, with the channelizer's shapes in its part of the window. The
+block alone fails those windows in the deck, which counts the notch as
+empty (AFil.g2 and M1Fil.h to M5Fil.h, 103 windows in all), while over the
+block's own part each reads well above the minimum:
+
+.. list-table:: Windows across the notch edges, the block's part, release record R3
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Layer
+     - Windows with more than the margin inside, least
+     - Windows with only the 3.36 um margin inside
+   * - Activ (AFil.g2, at least 25%)
+     - 33.82%
+     - 49.3% to 53.8%
+   * - Metal1 to Metal5 (M1Fil.h to M5Fil.h, at least 25%)
+     - 38.96% (Metal2)
+     - 57.0% to 57.4%
+
+The column of windows that starts at ``x`` = 1,600 um holds only the outer
+3.36 um of the west arm's margin, 2,688 um2 of each window. The channelizer
+must bring its own part of every window that crosses a notch edge to the
+kit's window minima (25% Activ, 25% on each of Metal1 to Metal5) and keep
+it under the maxima (65% and 75%). The block's part then keeps the whole
+window within the rules. The global densities over the outline meet the
+kit's rules in the deck itself (Activ 35.93% against 35%).
 
 Hand-off views
 --------------
@@ -255,5 +291,9 @@ What is open
 ------------
 
 The README's status says what is signed off and lists every open item with
-its figure. At this writing the open items of ``davos_ctr`` are the kit's
-density rules measured over the bounding box, as above.
+its figure. At this writing the open items of ``davos_ctr`` are the density
+windows across the notch edges, as above, and one bench case: after
+``reg_rst_n`` falls, the contexts are disabled about two ``clk`` cycles late,
+so a sample taken in that time is kept and processed. Until that is
+changed, keep the sample lanes idle for two ``clk`` cycles after you assert
+``reg_rst_n`` wherever no sample may pass the reset.

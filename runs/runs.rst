@@ -148,3 +148,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density over the bounding box only, extra rules included
      - 447,667 / 481,847 (placed, sign-off)
+   * - R3 (release 1.1)
+     - both
+     - ddcf798 (flow and bench of 1d7b0ba)
+     - clean-checkout make signoff and --release: engine PASS, top OPEN
+     - +0.596 / +0.220
+     - 0
+     - +0.042 / +0.066
+     - 0
+     - density windows across the notch only, extra rules included
+     - 447,667 / 483,960 (placed, sign-off)
