@@ -1,0 +1,58 @@
+# ECO 1: the register-port reset of the lane enables, on the routed top of release 1.1
+
+ECO1_WORK = $(BUILD_DIR)/eco1
+ECO1_RTL = $(ECO1_WORK)/rtl
+ECO1_RESULTS = $(TOP_WORK)/results/$(PLATFORM_NAME)/davos_ctr/eco1
+ECO1_REPORTS = $(TOP_WORK)/reports/$(PLATFORM_NAME)/davos_ctr/eco1
+ECO1_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco1
+# the top's own units, as flow/davos_ctr/config.mk lists them
+ECO1_UNITS = ctr_pkg ctr_sync ctr_clock_gate ctr_lane_dispatch ctr_frame_dispatch ctr_symbol_arbiter \
+    ctr_reg_port ctr_regfile ctr_stats ctr_mbist ctr_tap davos_ctr
+# a buffer of the configuration reset near the synchronizer, and a spare group beside each of its stages
+ECO1_RESET_NET ?= net7028
+ECO1_SPARE_GROUPS ?= 45 46
+
+.PHONY: eco1-rtl eco1-synth eco1-route eco1-finish eco1-def eco1-picture eco1
+
+# The frozen RTL stays in rtl/, and the patch goes on a copy.
+eco1-rtl:
+	rm -rf $(ECO1_RTL)
+	mkdir -p $(ECO1_WORK)
+	cp -r rtl $(ECO1_RTL)
+	patch --no-backup-if-mismatch -d $(ECO1_WORK) -p1 < eco/eco1_rtl.patch
+	@echo "ECO1: patched copy of the RTL in $(ECO1_RTL)"
+
+# the patched top, synthesized as the frozen one was, for equivalence with the ECO's layout
+eco1-synth: eco1-rtl
+	$(ECO1_FLOW) do-synthesis VERILOG_FILES="$(foreach unit,$(ECO1_UNITS),$(ECO1_RTL)/$(unit).sv)"
+
+# rewire the routed database of release 1.1, then fill and stream it as the frozen flow does
+eco1-route:
+	test -f $(TOP_RESULTS)/5_route.odb || { echo "ECO1: no routed database of the frozen top"; exit 1; }
+	ECO_START_DIR=$(TOP_RESULTS) ECO_RESET_NET=$(ECO1_RESET_NET) ECO_SPARE_GROUPS="$(ECO1_SPARE_GROUPS)" \
+	    $(ECO1_FLOW) run-tool RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl
+
+eco1-finish:
+	test -f $(ECO1_RESULTS)/5_route.odb || { echo "ECO1: run make eco1-route first"; exit 1; }
+	$(ECO1_FLOW) do-finish
+	$(ECO1_FLOW) do-gds
+	OUTLINE_ODB=$(ECO1_RESULTS)/6_final.odb OUTLINE_FILE=$(ECO1_RESULTS)/die_outline.txt \
+	    $(PNR_EXE) -exit scripts/die_outline.tcl
+	python3 flow/davos_ctr/fill.py $(ECO1_RESULTS)/6_1_merged.gds $(ECO1_RESULTS)/6_2_fill.gds davos_ctr \
+	    "$$(cat $(ECO1_RESULTS)/die_outline.txt)"
+	python3 scripts/draw_boundary.py $(ECO1_RESULTS)/6_2_fill.gds $(ECO1_RESULTS)/6_final.gds davos_ctr \
+	    $(ECO1_RESULTS)/die_outline.txt
+
+eco1-def:
+	python3 scripts/power_sources.py --check $(TOP_REPORTS)/supply_taps.txt
+	rm -f $(TOP_WORK)/eco1_final.def
+	ODB_FILE=$(ECO1_RESULTS)/6_final.odb DEF_FILE=$(TOP_WORK)/eco1_final.def \
+	    $(ECO1_FLOW) run-tool RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_SUFFIX=_final
+
+eco1-picture: eco1-def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_WORK)/eco1_final.def PICTURE_FILE=$(TOP_WORK)/davos_ctr_eco1.png \
+	    PICTURE_RESOLUTION=4 $(ECO1_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_final
+
+# the whole ECO from the frozen top's routed database
+eco1: eco1-synth eco1-route eco1-finish eco1-def
