@@ -25,12 +25,12 @@ proc eco_inst {block name} {
     return $inst
 }
 
-# Each flop of u_enable_sync has its reset pin on a tie cell. Two spare groups beside them become buffers of the
-# configuration reset, a NAND with one input high and a NOR with one input low, one for each stage of the
-# synchronizer, so that each drives eight reset pins.
+# The first stage of u_enable_sync has its reset pins on tie cells. A spare group beside it becomes a buffer of the
+# configuration reset, a NAND with one input high and a NOR with one input low, which drives the stage's eight
+# reset pins. The output stage keeps its ties, so the lanes see the clear at a clock edge.
 set source_net [eco_net $block $::env(ECO_RESET_NET)]
 set touched [list $source_net]
-set stages {meta q}
+set stages $::env(ECO_STAGES)
 set groups $::env(ECO_SPARE_GROUPS)
 if {[llength $groups] != [llength $stages]} {
     error "ECO: give one spare group for each synchronizer stage"

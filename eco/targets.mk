@@ -8,19 +8,25 @@ ECO1_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco1
 # the top's own units, as flow/davos_ctr/config.mk lists them
 ECO1_UNITS = ctr_pkg ctr_sync ctr_clock_gate ctr_lane_dispatch ctr_frame_dispatch ctr_symbol_arbiter \
     ctr_reg_port ctr_regfile ctr_stats ctr_mbist ctr_tap davos_ctr
-# a buffer of the configuration reset near the synchronizer, and a spare group beside each of its stages
+# a buffer of the configuration reset near the synchronizer, the stage it resets and the spare group beside it
 ECO1_RESET_NET ?= net7028
-ECO1_SPARE_GROUPS ?= 45 46
+ECO1_STAGES ?= meta
+ECO1_SPARE_GROUPS ?= 45
 
-.PHONY: eco1-rtl eco1-synth eco1-route eco1-finish eco1-def eco1-picture eco1
+.PHONY: eco1-rtl eco1-synth eco1-route eco1-finish eco1-def eco1-picture eco1-fourstate eco1
 
-# The frozen RTL stays in rtl/, and the patch goes on a copy.
+# The frozen RTL stays in rtl/, and the patch goes on a copy, which is replaced only when its content changes.
 eco1-rtl:
-	rm -rf $(ECO1_RTL)
-	mkdir -p $(ECO1_WORK)
-	cp -r rtl $(ECO1_RTL)
-	patch --no-backup-if-mismatch -d $(ECO1_WORK) -p1 < eco/eco1_rtl.patch
-	@echo "ECO1: patched copy of the RTL in $(ECO1_RTL)"
+	rm -rf $(ECO1_WORK)/patch
+	mkdir -p $(ECO1_WORK)/patch
+	cp -r rtl $(ECO1_WORK)/patch/rtl
+	patch --no-backup-if-mismatch -d $(ECO1_WORK)/patch -p1 < eco/eco1_rtl.patch
+	if diff -r -q $(ECO1_WORK)/patch/rtl $(ECO1_RTL) > /dev/null 2>&1; then \
+	    echo "ECO1: the patched copy in $(ECO1_RTL) is up to date"; \
+	else \
+	    rm -rf $(ECO1_RTL) && mv $(ECO1_WORK)/patch/rtl $(ECO1_RTL) && echo "ECO1: patched copy of the RTL in $(ECO1_RTL)"; \
+	fi
+	rm -rf $(ECO1_WORK)/patch
 
 # the patched top, synthesized as the frozen one was, for equivalence with the ECO's layout
 eco1-synth: eco1-rtl
@@ -29,7 +35,7 @@ eco1-synth: eco1-rtl
 # rewire the routed database of release 1.1, then fill and stream it as the frozen flow does
 eco1-route:
 	test -f $(TOP_RESULTS)/5_route.odb || { echo "ECO1: no routed database of the frozen top"; exit 1; }
-	ECO_START_DIR=$(TOP_RESULTS) ECO_RESET_NET=$(ECO1_RESET_NET) ECO_SPARE_GROUPS="$(ECO1_SPARE_GROUPS)" \
+	ECO_START_DIR=$(TOP_RESULTS) ECO_RESET_NET=$(ECO1_RESET_NET) ECO_STAGES="$(ECO1_STAGES)" ECO_SPARE_GROUPS="$(ECO1_SPARE_GROUPS)" \
 	    $(ECO1_FLOW) run-tool RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl
 
 eco1-finish:
@@ -54,5 +60,43 @@ eco1-picture: eco1-def
 	    PICTURE_RESOLUTION=4 $(ECO1_FLOW) run-tool OPENROAD_EXE=$(VIEWER_EXE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_SUFFIX=_final
 
+# no control output unknown after the minimum resets: patched RTL, and the ECO's layout with the engine's inside
+eco1-fourstate: eco1-rtl
+	FOURSTATE_DESIGN=designs/davos_ctr_eco1.json FOURSTATE_TOP_NETLIST=$(ECO1_RESULTS)/6_final.v \
+	    FOURSTATE_ENGINE_NETLIST=$(ENGINE_RESULTS)/6_final.v \
+	    bash tools/fourstate.sh $(ECO1_WORK)/fourstate $(wildcard $(ENGINE_RESULTS)/1_2_yosys.v)
+
 # the whole ECO from the frozen top's routed database
 eco1: eco1-synth eco1-route eco1-finish eco1-def
+
+# own checks on the ECO's layout, as make signoff runs them on the frozen one
+ECO1_SIGNOFF = $(BUILD_DIR)/signoff/davos_ctr-eco1
+
+.PHONY: eco1-clock-slew eco1-flat-timing eco1-clock eco1-census eco1-scan-flush eco1-density eco1-antenna
+
+eco1-clock-slew:
+	CLOCK_SLEW_RUN_DIR=$(ECO1_SIGNOFF) CLOCK_SLEW_REPORT_DIR=$(ECO1_WORK)/clock_slew $(MAKE) --no-print-directory davos_ctr-clock-slew
+
+eco1-flat-timing:
+	$(MAKE) --no-print-directory davos_ctr-flat-timing FLAT_TOP_SIGNOFF=$(ECO1_SIGNOFF) FLAT_DIR=$(ECO1_WORK)/flat
+
+eco1-clock:
+	FLAT_TOP_DIR=$(ECO1_SIGNOFF) FLAT_REPORT_DIR=$(ECO1_WORK)/flat $(MAKE) --no-print-directory davos_ctr-clock
+
+eco1-census:
+	CENSUS_LEVEL=davos_ctr CENSUS_ODB=$(ECO1_RESULTS)/6_final.odb CENSUS_SYNTH=$(ECO1_RESULTS)/1_2_yosys.v \
+	    CENSUS_OUT=$(ECO1_WORK)/census.txt $(PNR_EXE) -exit scripts/census.tcl
+
+eco1-scan-flush:
+	bash tools/scanflush.sh --work $(ECO1_WORK)/scan --top-netlist $(ECO1_RESULTS)/6_final.v engine top swapped
+
+eco1-density:
+	python3 scripts/check_density.py $(ECO1_RESULTS)/6_final.gds davos_ctr 4
+
+eco1-antenna:
+	scripts/check_antenna.sh $(ECO1_RESULTS)/6_final.gds davos_ctr $(ECO1_WORK)/antenna
+
+# where the patched top's synthesis writes its netlist
+.PHONY: ci-eco1-netlist
+ci-eco1-netlist:
+	@echo $(ECO1_RESULTS)/1_2_yosys.v

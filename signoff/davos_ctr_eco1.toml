@@ -10,11 +10,11 @@ synth = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/eco1/1_2_yosys.v"
 def = "build/davos_ctr/eco1_final.def"
 gds = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/eco1/6_final.gds"
 
-# The ECO rewires the reset pins of the lane-enable synchronizer and two spare groups, and changes no cell.
+# The ECO rewires the first stage of the lane-enable synchronizer and one spare group, and changes no cell.
 [frozen]
 start = "build/davos_ctr/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change of release 1.1: sixteen reset pins move from tie cells to the configuration reset, through spare gates"
+reason = "a metal-only change of release 1.1: the eight reset pins of the lane-enable synchronizer's first stage move from tie cells to the configuration reset, through two spare gates"
 
 [[goal]]
 figure = "cells_added"
@@ -34,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16
+max = 12
 
 # The die spans 4.8 by 3.4 mm, on which the kit's extra rules take over an hour on one core.
 [decks]
