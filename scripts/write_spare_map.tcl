@@ -55,6 +55,7 @@ proc um {value} {
 # The table gives 0.1 um, so a cell counts as moved only beyond that.
 set missing {}
 set unplanned {}
+set used {}
 set moved_cells 0
 set moved_most 0.0
 set rows {}
@@ -109,11 +110,14 @@ foreach group [lsort -integer [dict keys [dict merge $planned $found]]] {
       incr x [$master getWidth]
     }
 
-    # every signal pin and its net
+    # every signal pin and its net, and whether an ECO has taken the cell
     set pins {}
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && ![string match *tie* [$master getName]]} {
+        lappend used $name
+      }
       lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]"
     }
     lappend rows [format "%-6d %-22s %-16s %10s %10s %-6s %8s  %s" $group $name [$master getName] \
@@ -150,6 +154,9 @@ if {[llength $missing]} {
 if {[llength $unplanned]} {
   puts $out "# in the final database but not in the table: [join $unplanned { }]"
 }
+if {[llength $used]} {
+  puts $out "# in use, with a driven output, and so no longer spare: [join $used { }]"
+}
 puts $out ""
 puts $out "# groups"
 puts $out [format "%-6s %10s %10s %10s %10s %10s %10s %8s  %s" group x_min_um y_min_um x_max_um y_max_um \
@@ -160,5 +167,5 @@ puts $out "# cells"
 puts $out [format "%-6s %-22s %-16s %10s %10s %-6s %8s  %s" group instance master x_um y_um orient moved_um pins]
 puts $out [join $rows \n]
 close $out
-puts [format "SPARES: %s, %d groups, %d cells, %d moved in legalization (at most %.2f um), %d missing, %d not in the table" \
-  $map [dict size $found] $count $moved_cells $moved_most [llength $missing] [llength $unplanned]]
+puts [format "SPARES: %s, %d groups, %d cells, %d moved in legalization (at most %.2f um), %d missing, %d not in the table, %d in use" \
+  $map [dict size $found] $count $moved_cells $moved_most [llength $missing] [llength $unplanned] [llength $used]]

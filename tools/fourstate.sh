@@ -6,6 +6,9 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "${1:?scratch folder}"
 work=$(realpath "$1")
 netlist=${2:-}
+design=${FOURSTATE_DESIGN:-design.json}
+top_layout=${FOURSTATE_TOP_NETLIST:-}
+engine_layout=${FOURSTATE_ENGINE_NETLIST:-}
 threads=4
 cd "$repo"
 
@@ -45,7 +48,7 @@ plusargs=(+rst_cycles=$rst_cycles +reg_rst_cycles=$reg_rst_cycles +reg_rst_core_
 # kit models
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
-mapfile -t macros < <(python3 -c "import json,sys; [print(m) for m in json.load(open(sys.argv[1]))['macros']]" design.json)
+mapfile -t macros < <(python3 -c "import json,sys; [print(m) for m in json.load(open(sys.argv[1]))['macros']]" "$design")
 memories=("$kit"/sg13g2_sram/verilog/*_core_behavioral_bm_bist*.v)
 # The hardened engine is a macro of the top too, but its RTL or netlist comes in below.
 for macro in "${macros[@]}"; do
@@ -54,7 +57,11 @@ for macro in "${macros[@]}"; do
 done
 
 # sources of the top, with or without the engine's RTL
-mapfile -t top_files < <(python3 -c "import json,sys; [print(f) for f in json.load(open(sys.argv[1]))['files']]" design.json)
+echo "fourstate: top sources from $design"
+mapfile -t top_files < <(python3 -c "import json,sys; [print(f) for f in json.load(open(sys.argv[1]))['files']]" "$design")
+for file in "${top_files[@]}"; do
+    [ -f "$file" ] || { echo "fourstate: FAIL, $file of $design is missing"; exit 1; }
+done
 mapfile -t engine_files < <(python3 -c "import json,sys; [print(f) for f in json.load(open(sys.argv[1]))['files']]" designs/ctr_engine.json)
 common=(rtl/ctr_pkg.sv rtl/ctr_sync.sv rtl/ctr_clock_gate.sv)
 
@@ -71,6 +78,20 @@ write_list() {
             fi
         done
         [ "$engine" = rtl ] || echo "$engine"
+        echo "$bench"
+    } > "$list"
+}
+
+# the top's and the engine's layout netlists alone
+write_layout_list() {
+    local list=$1 bench=$2
+    {
+        echo "--timescale 1ns/1ps"
+        echo "+define+FUNCTIONAL"
+        echo "-nospecify"
+        printf '%s\n' "${cells[@]}" "${memories[@]}"
+        realpath "$engine_layout"
+        realpath "$top_layout"
         echo "$bench"
     } > "$list"
 }
@@ -130,6 +151,18 @@ if [ -n "$netlist" ] && [ -f "$netlist" ]; then
     simulate netlist "$work/netlist.f" || failed=1
 else
     echo "fourstate: no synthesized engine netlist${netlist:+ at $netlist}, gate-level run left out"
+fi
+
+# check the top's layout with the engine's layout inside
+if [ -n "$top_layout" ]; then
+    if [ ! -f "$top_layout" ] || [ ! -f "$engine_layout" ]; then
+        echo "fourstate: FAIL, a layout netlist is missing: top '$top_layout', engine '$engine_layout'"
+        failed=1
+    else
+        echo "fourstate: layout netlists $top_layout and $engine_layout"
+        write_layout_list "$work/layout.f" "$repo/tests/fourstate/fourstate_tb.sv"
+        simulate layout "$work/layout.f" || failed=1
+    fi
 fi
 
 if [ $failed -ne 0 ]; then
