@@ -519,13 +519,45 @@ reset.
        registers keep their values.
    * - ``reg_rst_n``
      - Clears the register port and the configuration registers, so every
-       context is disabled. Ends a BIST run. An access in progress is
+       context is disabled, and the sample lanes drop every sample from the
+       second rising edge of ``clk`` after the fall, as described below.
+       Ends a BIST run. An access in progress is
        abandoned, and ``reg_ack`` is 0 during the reset even if it had
        already risen. If ``reg_req`` is still 1 when the reset ends, the
        request is made again as a new one.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends a
        BIST run.
+
+The configuration words clear as ``reg_rst_n`` falls, without waiting for
+a ``clk`` edge. The lanes take the context enables from a two-flop
+synchronizer in ``clk`` whose first stage clears with the words, so the
+lanes see the clear at a rising edge of ``clk``, and every lane decision in
+a ``clk`` cycle sees the same enables. Count the rising edges of ``clk``
+from the fall:
+
+- A sample accepted at the first edge is kept, as one accepted before the
+  fall.
+- A sample accepted at the second edge is dropped if the fall came at least
+  1.5 ns before the first edge. For a fall closer to the first edge the
+  order is free, and the sample is either kept or dropped.
+- Every sample accepted from the third edge on is dropped and counted in
+  ``SAMPLE_DROPS``.
+
+Each sample is decided once, at the edge that accepts it, from one flop for
+each context, so it is either kept and processed or dropped and counted,
+and ``SAMPLE_DROPS`` counts exactly the samples dropped. Samples kept are
+processed like any others. A burst that is complete, by samples accepted
+before the fall or by samples kept as above, runs, and if its
+configuration is read after the fall it uses the cleared words. A burst
+that is still partly filled stays in the engine and never runs on its own.
+If you enable its context again, the first samples that you send complete
+it, and it uses the words that it reads once it is complete. After the
+reset, write ``FRAME`` before the ``LOOP`` write that sets ``enable``,
+since a burst completed by the first samples after that write otherwise
+reads the new ``LOOP`` with the cleared ``FRAME``. A configuration read
+at the very edge at which the fall reaches the configuration can take any
+mix of old and cleared bits. That burst is one that the rules above let run.
 
 A register request whose access has not been made when ``rst_n`` falls
 stays pending. ``reg_ack`` stays 0 until the core has left reset and made the
@@ -796,12 +828,14 @@ where the run makes the requests meet only at random.
        when the reset ends is made again. A write cut by the reset is lost.
      - ``reset_transfer``
    * - ``reg_rst_n`` while samples flow
-     - Every context is disabled at once, so samples accepted from then on
-       are dropped and counted. Bursts already in the engines still run,
-       and a burst whose configuration is read during or after the reset
-       uses the cleared words.
-     - ``concurrent``, which fails: a sample taken in the first ``clk``
-       cycle after the reset falls is kept (listed in ``signoff/pending``)
+     - A sample accepted at the first rising edge of ``clk`` after the fall
+       is kept, and every sample from the third edge on is dropped and
+       counted. At the second edge the order is free for a fall less than
+       1.5 ns before the first edge. Bursts complete by then still run, and a
+       burst whose configuration is read during or after the reset uses the
+       cleared words. Partly filled bursts stay in the engines, as described
+       under `Resets`_.
+     - ``concurrent``, ``reset_sweep``
    * - ``trst_n`` while traffic flows
      - Only the TAP is reset. Traffic and registers carry on.
      - ``reset_domains``, ``tap``

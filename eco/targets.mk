@@ -72,7 +72,7 @@ eco1: eco1-synth eco1-route eco1-finish eco1-def
 # own checks on the ECO's layout, as make signoff runs them on the frozen one
 ECO1_SIGNOFF = $(BUILD_DIR)/signoff/davos_ctr-eco1
 
-.PHONY: eco1-clock-slew eco1-flat-timing eco1-clock eco1-census eco1-scan-flush eco1-density eco1-antenna
+.PHONY: eco1-clock-slew eco1-flat-timing eco1-clock eco1-census eco1-scan-flush eco1-density eco1-antenna eco1-reset-reach
 
 eco1-clock-slew:
 	CLOCK_SLEW_RUN_DIR=$(ECO1_SIGNOFF) CLOCK_SLEW_REPORT_DIR=$(ECO1_WORK)/clock_slew $(MAKE) --no-print-directory davos_ctr-clock-slew
@@ -100,3 +100,11 @@ eco1-antenna:
 .PHONY: ci-eco1-netlist
 ci-eco1-netlist:
 	@echo $(ECO1_RESULTS)/1_2_yosys.v
+
+# Time the reach of the reset's fall from the first stage of the lane-enable synchronizer: within a cycle it may
+# reach only the output stage, and the window of fall times before an edge in which that stage may take either value
+# gives the specification's rule for the second edge after the fall.
+eco1-reset-reach:
+	RESET_REACH_TOP_DIR=$(ECO1_SIGNOFF) RESET_REACH_DIR=$(ECO1_WORK)/reset_reach \
+	    RESET_REACH_SOURCE='u_enable_sync.meta[*]$$_DFF_P_/Q' RESET_REACH_QUEUE='^u_enable_sync\.q' RESET_REACH_DROPS=none \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -threads 4 scripts/reset_reach.tcl

@@ -150,7 +150,7 @@ proc class_of {name} {
   if {[regexp $::queue_pattern $name]} {
     return queue
   }
-  if {[regexp $::drop_pattern $name]} {
+  if {$::drop_pattern ne "none" && [regexp $::drop_pattern $name]} {
     return drops
   }
   return other
@@ -287,7 +287,12 @@ foreach corner $corners {
     dict lappend class_range $corner,$class,old $old
     dict lappend class_range $corner,$class,new $new
   }
-  if {$count(queue) == 0 || $count(drops) == 0} {
+  # With the pattern none, no drop-count flop may be reached, as when the source is a first synchronizer stage.
+  if {$drop_pattern eq "none"} {
+    if {$count(queue) == 0 || $count(other) != 0} {
+      fail "$corner: $count(queue) flops of $queue_pattern and $count(other) others reached, only the first are allowed"
+    }
+  } elseif {$count(queue) == 0 || $count(drops) == 0} {
     fail "$corner: $count(queue) queue flops and $count(drops) drop-count flops reached, both are needed"
   }
   if {$latest_hop > $period} {
