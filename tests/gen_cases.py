@@ -28,6 +28,9 @@ SLOT_LEN = 90
 PILOT_LEN = 36
 SLOTS = {False: (360, 240, 180, 144), True: (90, 60, 45, 36)}
 TAG_MOD = 4096
+# The engine runs at most 300 symbols ahead of the top's count, so a message that follows within
+# this many symbols replaces the pending one before its symbol T + 512.
+OVERWRITE_GAP = 200
 NO_GATE = 0xFFF
 NO_QUIET = 0xFFFF
 BOUNDARY_LSB = 8
@@ -311,6 +314,7 @@ def run_model(spec, samples, first_burst, classes):
     scheduled = {}
     headers = 0
     changes = spec.get("reconfigure", {})
+    spares = set(spec.get("overwritten", ()))
     for burst in range(first_burst, bursts):
         # apply messages held back for this burst
         for message in scheduled.pop(burst, []):
@@ -330,11 +334,24 @@ def run_model(spec, samples, first_burst, classes):
             fail("%d strobes but %d symbols in a burst" % (len(strobes), len(out)))
         burst_info.append((len(out), strobes[0][0] if out else 0, strobes[-1][0] if out else 0,
                            probe["last_sample"]))
+        start = len(symbols)
         symbols.extend(out)
         statuses.append(model.last_status)
 
+        # a message with another modulation in mid-burst, which the next message must replace
+        if burst - first_burst in spares:
+            modcod, short, pilots = spec["frames"][0]
+            wrong = 4 if modulation_of(modcod) != 0 else 13
+            count = start + len(out) // 2
+            message = {"fields": (count % TAG_MOD, wrong, short, pilots, 1), "count": count, "after": 0,
+                       "gate": NO_GATE, "spare": True}
+            model.message(*message["fields"])
+            messages.append(message)
+
         # play the header decoder on the new symbols
         found = decoder.push([complex(s["i"], s["q"]) for s in out])
+        if found and burst - first_burst in spares:
+            fail("a header is found in burst %d, which also holds a spare message" % (burst - first_burst))
         for tag, modcod, short, pilots in found:
             behaviour = spec.get("decoder", {}).get(headers, "normal")
             headers += 1
@@ -362,6 +379,13 @@ def run_model(spec, samples, first_burst, classes):
                               "count": tag, "after": target, "gate": target})
             final = {"fields": fields, "count": tag, "after": target, "gate": target}
             scheduled.setdefault(first_burst + target, []).extend(extra + [final])
+
+    # every spare message is replaced in time
+    for k, message in enumerate(messages):
+        if not message.get("spare"):
+            continue
+        if k + 1 == len(messages) or messages[k + 1]["count"] - message["count"] > OVERWRITE_GAP:
+            fail("the spare message at symbol %d is not replaced within %d symbols" % (message["count"], OVERWRITE_GAP))
     return symbols, statuses, burst_info, messages, headers, cfg
 
 
@@ -481,16 +505,18 @@ def build_cases():
     ]}
 
     # requests that meet at a register: one stream under each configuration of a race, and the
-    # burst of another context that runs before each race
+    # burst of another context that runs before each race; spare messages ahead of each header
+    # give the bursts after them an overwrite to count
     loop_new = {"carrier_kp_shift": 5, "timing_kp_shift": 7}
     frame_new = {"lock_threshold": 255}
-    race = dict(peak_spec(rng), frames=[(24, True, True)], lead=300, stream="concurrent/race", bursts=16)
+    race = dict(peak_spec(rng), frames=[(24, True, True)], lead=300, stream="concurrent/race", bursts=16,
+                overwritten=[0, 1, 2, 3, 4])
     cases["concurrent"] = {"bursts": 24, "contexts": [
         race,
         dict(race, cfg=loop_new),
         dict(race, cfg=frame_new),
         dict(race, reconfigure={1: loop_new, 2: frame_new}),
-        dict(peak_spec(rng), frames=[(24, True, True)], lead=60, bursts=12),
+        dict(peak_spec(rng), frames=[(24, True, True)], lead=60, bursts=12, overwritten=[0, 1]),
     ]}
     return cases
 
