@@ -719,7 +719,10 @@ where the run makes the requests meet only at random.
        status of that context completes
      - The read returns the counts before the update, and the update starts
        the new window, so nothing is lost or counted twice.
-     - ``concurrent``, which meets the same cycle at random
+     - ``concurrent``, which aims a read at the update of each burst of one
+       stream, overwrite counts included. A late count cannot be made from
+       the top's ports, since the top tags each message with its own count
+       of delivered symbols, so engine ``messages`` covers it.
    * - A read of another context's ``MER_COUNT`` between a ``MER_COUNT``
        read and the ``MER_SUM`` read
      - ``MER_SUM`` is shared by all contexts and then holds the sum of the
