@@ -492,6 +492,12 @@ def build_cases():
         dict(race, reconfigure={1: loop_new, 2: frame_new}),
         dict(peak_spec(rng), frames=[(24, True, True)], lead=60, bursts=12),
     ]}
+
+    # short streams on every context for engines that start together
+    start_frames = [(24, True, True), (19, True, True), (13, True, False), (7, True, True)]
+    cases["start"] = {"bursts": 12, "contexts": [
+        dict(peak_spec(rng), frames=[start_frames[k % 4]], lead=int(rng.integers(40, 120)))
+        for k in range(contexts)]}
     return cases
 
 
