@@ -82,7 +82,14 @@
       "+test=bist_reset +seed=7",
       "+test=tap",
       "+test=concurrent +seed=8",
-      "+test=bist_concurrent +seed=9"
+      "+test=bist_concurrent +seed=9",
+      "+test=start +seed=0",
+      "+test=start +seed=2",
+      "+test=start +seed=4",
+      "+test=start +seed=6",
+      "+test=start +seed=7",
+      "+test=start +seed=9",
+      "+test=start +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

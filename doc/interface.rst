@@ -752,10 +752,12 @@ where the run makes the requests meet only at random.
      - ``workload``
    * - Two engines with symbols for one symbol lane
      - The lane alternates between them, one symbol a cycle.
-     - ``workload``
+     - ``workload``, ``start`` (2, 3 or 4 engines starting their first bursts in
+       one cycle or a few cycles apart)
    * - A configuration request from each of several engines in one cycle
      - Each engine has its own answer path, so all are served at once.
-     - ``workload``
+     - ``workload``, ``start`` (2, 3 or 4 engines starting their first bursts in
+       one cycle or a few cycles apart)
    * - A frame-start message and a symbol of the same context in one cycle
      - The message is tagged with the count before that symbol.
      - ``message_order``
