@@ -317,6 +317,10 @@ def run_model(spec, samples, first_burst, classes):
             model.message(*message["fields"])
             messages.append(message)
 
+        # apply a whole configuration between bursts, as after a register port reset
+        if burst in spec.get("configure", {}):
+            model.configure(spec["configure"][burst])
+
         # apply a configuration change between bursts
         if burst in changes:
             cfg.update(changes[burst])
@@ -492,6 +496,11 @@ def build_cases():
         dict(race, reconfigure={1: loop_new, 2: frame_new}),
         dict(peak_spec(rng), frames=[(24, True, True)], lead=60, bursts=12),
     ]}
+    # streams cut by a register port reset, with the bursts that may run on the cleared words;
+    # the last context stays free for register accesses
+    cases["reset_sweep"] = {"bursts": 12, "cleared": 2, "contexts": [
+        dict(peak_spec(rng), frames=[(24, True, True)], lead=int(rng.integers(20, 90)))
+        for k in range(contexts - 1)]}
     return cases
 
 
@@ -556,10 +565,14 @@ def make_context(case_name, case, index, classes):
         else:
             fail("%s/ctx%02d has no pilot sum near an ambiguity boundary" % (case_name, index))
 
+    files = {}
+    if case.get("cleared"):
+        base = run_model(spec, samples, 0, classes)
+        files.update(make_cleared_variants(case_name, case, index, spec, samples, classes, base))
+
     epochs = [("", 0)]
     if case.get("restart"):
         epochs.append(("_restart", case["restart"]))
-    files = {}
     for suffix, first_burst in epochs:
         symbols, statuses, burst_info, messages, headers, cfg = run_model(
             spec, samples, first_burst, classes)
@@ -628,6 +641,67 @@ def make_context(case_name, case, index, classes):
               " late %d, overwrite %d" % (case_name, name, bursts - first_burst, len(symbols), headers,
                                           len(messages), locked, late, overwritten), flush=True)
     return files
+
+
+# Variant v = 2 J + c - 1 runs bursts J to J + c - 1 on the cleared words and the others on the
+# case's own. Each has the stride of a whole stream, and the addresses in the files place every
+# context's variants after those of the contexts before it, so one memory holds them all.
+CONTEXT_VARIANTS = 32
+VARIANT_SYMBOLS = 1024
+VARIANT_BURSTS = 16
+VARIANT_MESSAGES = 8
+VARIANT_INFO = 4
+
+
+def cleared_config(cfg):
+    cleared = {name: 0 for name in cfg}
+    cleared["enable"] = 0
+    return cleared
+
+
+def make_cleared_variants(case_name, case, index, spec, samples, classes, base):
+    bursts = spec.get("bursts", case["bursts"])
+    base_symbols, _, _, base_messages, _, cfg = base
+    if 2 * bursts > CONTEXT_VARIANTS or len(base_symbols) > VARIANT_SYMBOLS or bursts > VARIANT_BURSTS or len(base_messages) > VARIANT_MESSAGES:
+        fail("%s/ctx%02d is larger than a cleared variant holds" % (case_name, index))
+    info = []
+    symbol_lines = []
+    burst_lines = []
+    message_lines = []
+    for first in range(bursts):
+        for count in range(1, case["cleared"] + 1):
+            v = 2 * first + count - 1
+            at = index * CONTEXT_VARIANTS + v
+            info_v = [first, count, 0, 0]
+            if first + count <= bursts:
+                steps = {first: cleared_config(cfg)}
+                if first + count < bursts:
+                    steps[first + count] = dict(cfg)
+                symbols, _, burst_info, messages, _, _ = run_model(dict(spec, configure=steps), samples, 0, classes)
+
+                # a message sent before the first symbol that tells the variant apart must be the same in both
+                differ = next((n for n, (a, b) in enumerate(zip(symbols, base_symbols)) if a != b), len(symbols))
+                early = [m for m in messages if m["count"] <= differ]
+                if early != [m for m in base_messages if m["count"] <= differ]:
+                    fail("%s/ctx%02d variant %d changes a message before symbol %d" % (case_name, index, v, differ))
+                if len(symbols) > VARIANT_SYMBOLS or len(messages) > VARIANT_MESSAGES:
+                    fail("%s/ctx%02d variant %d is larger than its stride" % (case_name, index, v))
+                info_v = [first, count, len(symbols), len(messages)]
+                symbol_lines += ["@%x" % (at * VARIANT_SYMBOLS)] + ["%06x" % symbol_word(x) for x in symbols]
+                burst_lines += ["@%x" % (at * VARIANT_BURSTS)] + [
+                    "%08x" % (n | (a << 8) | (b << 16) | (c << 24)) for n, a, b, c in burst_info]
+                if messages:
+                    message_lines += ["@%x" % (at * VARIANT_MESSAGES)] + ["%016x" % message_word(m) for m in messages]
+                print("  %s/ctx%02d cleared in bursts %d to %d: %d symbols, first differs at %d, %d messages"
+                      % (case_name, index, first, first + count - 1, len(symbols), differ, len(messages)), flush=True)
+            info += ["@%x" % (at * VARIANT_INFO)] + ["%016x" % x for x in info_v]
+    name = "ctx%02d_cleared" % index
+    return {
+        name + ".info.hex": [STAMP] + info,
+        name + ".sym.hex": [STAMP] + symbol_lines,
+        name + ".brs.hex": [STAMP] + burst_lines,
+        name + ".msg.hex": [STAMP] + (message_lines or ["0"]),
+    }
 
 
 def context_job(job):
