@@ -12,10 +12,7 @@ shift 2 || true
 
 # make the patched copy
 if [ "$variant" = eco ] && [ "$action" = build ]; then
-    rm -rf build/eco1
-    mkdir -p build/eco1
-    cp -r rtl build/eco1/rtl
-    patch -s -d build/eco1 -p1 < eco/eco1_rtl.patch
+    make --no-print-directory -s eco1-rtl
 fi
 rtl_dir=rtl
 if [ "$variant" = eco ]; then rtl_dir=build/eco1/rtl; fi
