@@ -291,3 +291,78 @@ plan's budgets by reading only, before layout.
        straps 20 um). The west arm is worked as one line fed from both bands
        in the specification (4.5 mV worst, in engine 0).
      - the kit's extra rules on the top (release record R2), ``ir`` (R2)
+
+Review of ECO 1
+---------------
+
+ECO 1 changes the reset of the lane-enable synchronizer on the routed layout
+of release 1.1, to fix the ``reg_rst_n`` case of run ``concurrent``. Its
+plan, which reset both stages of the synchronizer with the configuration
+reset, was reviewed before the ECO was signed off, against the requirements,
+the RTL and the constraints. The plan was then changed as E1 asks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With both stages cleared asynchronously, the lane enables change
+       between clk edges. They reach a lane queue's count, write pointer,
+       entry clock gate and ``lane_ready``, and the drop count, by paths of
+       different delay. For a fall of ``reg_rst_n`` within a few hundred
+       picoseconds of an edge, ``count`` can take the push while
+       ``write_ptr`` does not, so the queue's count and pointers stay apart
+       until ``rst_n``, and later pops return stale entries for the wrong
+       context. ``scripts/reset_reach.tcl`` put that window at 1.64 to
+       3.82 ns before the edge at the slow corner.
+     - serious
+     - Only the first stage takes the configuration reset. The output stage
+       passes the clear on at a clk edge, so one flop for each context
+       decides every sample in a cycle. The interface counts the edges: the
+       first edge's sample is kept, the second is free only for a fall less
+       than 1.5 ns before the first edge, and from the third every sample
+       is dropped and counted.
+     - ``make eco1-reset-reach`` (the clear reaches only the output stage
+       within a cycle), the top's ``crossings``, top ``+test=reset_sweep``
+       and ``+test=concurrent +seed=8`` on RTL and both netlists. A
+       gate-level sweep with SDF delays was not run.
+   * - E2
+     - A sweep in zero-delay simulation, at eight phases of the clk period,
+       cannot see a window of a few hundred picoseconds, and a rule given in
+       nanoseconds cannot be checked there exactly.
+     - moderate
+     - The rule counts clk edges, which the bench checks exactly, and the
+       nanosecond bound of the second edge comes from static timing.
+     - top ``+test=reset_sweep``, ``make eco1-reset-reach``
+   * - E3
+     - After the reset, a ``LOOP`` write that sets ``enable`` opens the
+       lanes, and the first samples can complete a partly filled burst
+       before the ``FRAME`` write lands, so that burst runs with the new
+       ``LOOP`` and the cleared ``FRAME``.
+     - minor
+     - The interface tells you to write ``FRAME`` before the ``LOOP`` write
+       that sets ``enable``.
+     - top ``+test=reset_sweep`` (both orders)
+   * - E4
+     - The engines' configuration snapshot has no reset. A configuration
+       read at the edge at which the fall reaches the configuration words
+       can take a mix of old and cleared bits. This holds in release 1.1
+       too.
+     - minor
+     - None in the design. The interface says that such a burst can use any
+       mix of old and cleared bits. It is one that the rules already let
+       run.
+     - not tested, since zero-delay simulation cannot reach it
+
+The review also worked through these cases without a fault: ``rst_n`` alone
+and together with ``reg_rst_n`` in either order, ``trst_n``, the release of
+the configuration reset on the rewired flops (their input is 0 until a write
+several ``reg_clk`` cycles later), a ``LOOP`` write in the first access after
+the reset, BIST started during or just after the reset, scan shift and the
+test-mode reset bypass, and equivalence through the spare gates.
+
