@@ -29,3 +29,18 @@ davos_ctr,setup_slack_ns,0.199019
 davos_ctr,synth_cells,14941
 davos_ctr,timed_endpoints,32883
 davos_ctr,wire_length_um,2.0801e+06
+davos_ctr-eco1,bench_switch_idle_cycles,12
+davos_ctr-eco1,bench_symbol_rate_msps,251.62
+davos_ctr-eco1,cell_area_um2,483960
+davos_ctr-eco1,core_area_um2,1.03442e+07
+davos_ctr-eco1,die_area_um2,1.61909e+07
+davos_ctr-eco1,excepted_endpoints,816
+davos_ctr-eco1,exceptions,22
+davos_ctr-eco1,hold_slack_ns,0.06572
+davos_ctr-eco1,max_delays_ns,97.2727
+davos_ctr-eco1,period_ns,7.2727
+davos_ctr-eco1,power_mw,192.208
+davos_ctr-eco1,setup_slack_ns,0.219877
+davos_ctr-eco1,synth_cells,14934
+davos_ctr-eco1,timed_endpoints,32899
+davos_ctr-eco1,wire_length_um,2.12075e+06
