@@ -297,7 +297,7 @@ def config_word(cfg):
     return word
 
 
-def run_model(spec, samples, first_burst, classes):
+def run_model(spec, samples, first_burst, classes, spares_replaced=True):
     """Run one context burst by burst with the header decoder in the loop."""
     context_class, timing_class = classes
     cfg = dict(ACQUISITION)
@@ -387,7 +387,7 @@ def run_model(spec, samples, first_burst, classes):
 
     # every spare message is replaced in time
     for k, message in enumerate(messages):
-        if not message.get("spare"):
+        if not message.get("spare") or not spares_replaced:
             continue
         if k + 1 == len(messages) or messages[k + 1]["count"] - message["count"] > OVERWRITE_GAP:
             fail("the spare message at symbol %d is not replaced within %d symbols" % (message["count"], OVERWRITE_GAP))
@@ -516,8 +516,9 @@ def build_cases():
     frame_new = {"lock_threshold": 255}
     race = dict(peak_spec(rng), frames=[(24, True, True)], lead=300, stream="concurrent/race", bursts=16,
                 overwritten=[0, 1, 2, 3, 4])
+    # the race stream's burst 4 also on the cleared words, for the register port reset that completes it
     cases["concurrent"] = {"bursts": 24, "contexts": [
-        race,
+        dict(race, cleared=1, cleared_from=[4], cleared_cut=True),
         dict(race, cfg=loop_new),
         dict(race, cfg=frame_new),
         dict(race, reconfigure={1: loop_new, 2: frame_new}),
@@ -536,6 +537,9 @@ def build_cases():
     cases["reset_sweep"] = {"bursts": 12, "cleared": 2, "contexts": [
         dict(peak_spec(rng), frames=[(24, True, True)], lead=int(rng.integers(20, 90)))
         for k in range(contexts - 1)]}
+    # The held context's last burst, the only one that locks, with a new LOOP on a cleared FRAME, for
+    # LOOP written first after the reset. The cleared lock threshold keeps it unlocked.
+    cases["reset_sweep"]["contexts"][0]["loop_only"] = [11]
     return cases
 
 
@@ -601,7 +605,7 @@ def make_context(case_name, case, index, classes):
             fail("%s/ctx%02d has no pilot sum near an ambiguity boundary" % (case_name, index))
 
     files = {}
-    if case.get("cleared"):
+    if spec.get("cleared", case.get("cleared")):
         base = run_model(spec, samples, 0, classes)
         files.update(make_cleared_variants(case_name, case, index, spec, samples, classes, base))
 
@@ -679,13 +683,15 @@ def make_context(case_name, case, index, classes):
 
 
 # Variant v = 2 J + c - 1 runs bursts J to J + c - 1 on the cleared words and the others on the
-# case's own. Each has the stride of a whole stream, and the addresses in the files place every
+# case's own. Variant LOOP_ONLY_FIRST + k runs the k-th burst of the context's loop_only list on its
+# own LOOP with a cleared FRAME. Each has the stride of a whole stream, and the addresses in the files place every
 # context's variants after those of the contexts before it, so one memory holds them all.
 CONTEXT_VARIANTS = 32
 VARIANT_SYMBOLS = 1024
 VARIANT_BURSTS = 16
 VARIANT_MESSAGES = 8
 VARIANT_INFO = 4
+LOOP_ONLY_FIRST = 24
 
 
 def cleared_config(cfg):
@@ -694,47 +700,70 @@ def cleared_config(cfg):
     return cleared
 
 
+def loop_only_config(cfg):
+    kept = dict(cfg)
+    kept["scramble_x_start"] = 0
+    kept["lock_threshold"] = 0
+    return kept
+
+
 def make_cleared_variants(case_name, case, index, spec, samples, classes, base):
     bursts = spec.get("bursts", case["bursts"])
+    counts = spec.get("cleared", case.get("cleared"))
     base_symbols, _, _, base_messages, _, cfg = base
+    if spec.get("loop_only") and (bursts > LOOP_ONLY_FIRST // 2 or LOOP_ONLY_FIRST + len(spec["loop_only"]) > CONTEXT_VARIANTS):
+        fail("%s/ctx%02d has no room for its LOOP-only variants" % (case_name, index))
     if 2 * bursts > CONTEXT_VARIANTS or len(base_symbols) > VARIANT_SYMBOLS or bursts > VARIANT_BURSTS or len(base_messages) > VARIANT_MESSAGES:
         fail("%s/ctx%02d is larger than a cleared variant holds" % (case_name, index))
     info = []
     symbol_lines = []
     burst_lines = []
+    status_lines = []
     message_lines = []
+    plan = []
     for first in range(bursts):
-        for count in range(1, case["cleared"] + 1):
-            v = 2 * first + count - 1
-            at = index * CONTEXT_VARIANTS + v
-            info_v = [first, count, 0, 0]
-            if first + count <= bursts:
-                steps = {first: cleared_config(cfg)}
-                if first + count < bursts:
-                    steps[first + count] = dict(cfg)
-                symbols, _, burst_info, messages, _, _ = run_model(dict(spec, configure=steps), samples, 0, classes)
+        for count in range(1, counts + 1):
+            plan.append((2 * first + count - 1, first, count, cleared_config(cfg)))
+    for k, first in enumerate(spec.get("loop_only", [])):
+        plan.append((LOOP_ONLY_FIRST + k, first, 1, loop_only_config(cfg)))
+    for v, first, count, step_cfg in plan:
+        at = index * CONTEXT_VARIANTS + v
+        info_v = [first, count, 0, 0]
+        if first + count <= bursts and first in spec.get("cleared_from", range(bursts)):
+            steps = {first: step_cfg}
+            if first + count < bursts:
+                steps[first + count] = dict(cfg)
+            # The header after a spare message may be lost on the cleared words, so its replacement is not required.
+            # a stream that the bench cuts after the cleared bursts is modelled only that far
+            cut = samples[:(first + count) * BURST] if spec.get("cleared_cut") else samples
+            symbols, statuses, burst_info, messages, _, _ = run_model(dict(spec, configure=steps), cut, 0, classes,
+                                                               spares_replaced=False)
 
-                # a message sent before the first symbol that tells the variant apart must be the same in both
-                differ = next((n for n, (a, b) in enumerate(zip(symbols, base_symbols)) if a != b), len(symbols))
-                early = [m for m in messages if m["count"] <= differ]
-                if early != [m for m in base_messages if m["count"] <= differ]:
-                    fail("%s/ctx%02d variant %d changes a message before symbol %d" % (case_name, index, v, differ))
-                if len(symbols) > VARIANT_SYMBOLS or len(messages) > VARIANT_MESSAGES:
-                    fail("%s/ctx%02d variant %d is larger than its stride" % (case_name, index, v))
-                info_v = [first, count, len(symbols), len(messages)]
-                symbol_lines += ["@%x" % (at * VARIANT_SYMBOLS)] + ["%06x" % symbol_word(x) for x in symbols]
-                burst_lines += ["@%x" % (at * VARIANT_BURSTS)] + [
-                    "%08x" % (n | (a << 8) | (b << 16) | (c << 24)) for n, a, b, c in burst_info]
-                if messages:
-                    message_lines += ["@%x" % (at * VARIANT_MESSAGES)] + ["%016x" % message_word(m) for m in messages]
-                print("  %s/ctx%02d cleared in bursts %d to %d: %d symbols, first differs at %d, %d messages"
-                      % (case_name, index, first, first + count - 1, len(symbols), differ, len(messages)), flush=True)
-            info += ["@%x" % (at * VARIANT_INFO)] + ["%016x" % x for x in info_v]
+            # a message sent before the first symbol that tells the variant apart must be the same in both
+            differ = next((n for n, (a, b) in enumerate(zip(symbols, base_symbols)) if a != b), len(symbols))
+            early = [m for m in messages if m["count"] <= differ]
+            if early != [m for m in base_messages if m["count"] <= differ]:
+                fail("%s/ctx%02d variant %d changes a message before symbol %d" % (case_name, index, v, differ))
+            if len(symbols) > VARIANT_SYMBOLS or len(messages) > VARIANT_MESSAGES:
+                fail("%s/ctx%02d variant %d is larger than its stride" % (case_name, index, v))
+            info_v = [first, count, len(symbols), len(messages)]
+            symbol_lines += ["@%x" % (at * VARIANT_SYMBOLS)] + ["%06x" % symbol_word(x) for x in symbols]
+            burst_lines += ["@%x" % (at * VARIANT_BURSTS)] + [
+                "%08x" % (n | (a << 8) | (b << 16) | (c << 24)) for n, a, b, c in burst_info]
+            status_lines += ["@%x" % (at * VARIANT_BURSTS)] + ["%016x" % x for x in statuses]
+            if messages:
+                message_lines += ["@%x" % (at * VARIANT_MESSAGES)] + ["%016x" % message_word(m) for m in messages]
+            what = "LOOP only in burst %d" % first if v >= LOOP_ONLY_FIRST else "cleared in bursts %d to %d" % (
+                first, first + count - 1)
+            print("  %s/ctx%02d %s: %d symbols, first differs at %d, %d messages"
+                  % (case_name, index, what, len(symbols), differ, len(messages)), flush=True)
+        info += ["@%x" % (at * VARIANT_INFO)] + ["%016x" % x for x in info_v]
     name = "ctx%02d_cleared" % index
     return {
         name + ".info.hex": [STAMP] + info,
         name + ".sym.hex": [STAMP] + symbol_lines,
         name + ".brs.hex": [STAMP] + burst_lines,
+        name + ".sts.hex": [STAMP] + status_lines,
         name + ".msg.hex": [STAMP] + (message_lines or ["0"]),
     }
 
