@@ -103,7 +103,7 @@ First review
      - The output delay of ``tdo`` and ``tdo_en`` is given against the
        falling edge, keeping 50% of the period, and the specification
        states the time to valid ``tdo``.
-     - top ``+test=tap`` and the top bench's check in every run that
+     - top ``+test=reset_domains`` and the top bench's check in every run that
        ``tdo`` moves only after a falling edge, and the top's sign-off
        timing in the three modes (run record T5, ``tdo`` output hold
        +0.17 ns at the fast corner).
@@ -157,7 +157,7 @@ First review
      - minor
      - A fresh flag per context, set by ``rst_n`` and after BIST, loads
        reset values.
-     - engine ``+test=reset``, top ``+test=reset_core``, the four-state
+     - engine ``+test=reset``, top ``+test=bist`` (its core resets), the four-state
        check of the top after the minimum resets (``make fourstate``, in CI)
    * - R13
      - The engine units add to about 19,500 cells against 18,000, with few
@@ -212,7 +212,7 @@ Second review
      - serious
      - The TAP's flops reset straight from ``trst_n``. ``tms`` must be 1
        while ``trst_n`` rises.
-     - top ``+test=tap``
+     - top ``+test=reset_domains``
    * - S5
      - TopMetal1 fill in the engine collides with the top's nets that run
        over it.

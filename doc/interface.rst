@@ -827,7 +827,7 @@ where the run makes the requests meet only at random.
        register request completes after the reset. A sample or message held
        over the reset is taken in the first cycle in which its port is
        ready.
-     - ``reset_core``, ``reset_transfer``
+     - ``bist`` (core resets after the BIST run), ``reset_transfer``
    * - ``reg_rst_n`` during a register access
      - The access is abandoned and ``reg_ack`` is 0. A request still held
        when the reset ends is made again. A write cut by the reset is lost.
@@ -843,7 +843,7 @@ where the run makes the requests meet only at random.
      - ``concurrent``, ``reset_sweep``
    * - ``trst_n`` while traffic flows
      - Only the TAP is reset. Traffic and registers carry on.
-     - ``reset_domains``, ``tap``
+     - ``reset_domains`` (the TAP checks follow its resets)
    * - ``rst_n``, ``reg_rst_n`` and ``trst_n`` together
      - Each has its own effect as listed under `Resets`_.
      - ``reset_domains``, ``reset_transfer``
