@@ -182,6 +182,14 @@ synchronizers inside the block, and their minimum lengths are in the
 interface (Resets). ``trst_n`` resets the TAP's flops directly, so ``tms``
 must be 1 while ``trst_n`` rises.
 
+``reg_rst_n`` disables every context. The sample lanes keep a sample accepted
+at the first rising edge of ``clk`` after the fall, and drop and count every
+sample from the third edge on. The second edge's sample is dropped when the
+fall comes at least 1.5 ns before the first edge. If no sample may pass the
+reset at all, keep the sample lanes idle for two ``clk`` cycles after you
+assert ``reg_rst_n``. After the reset, write each context's ``FRAME`` before
+the ``LOOP`` write that enables it.
+
 In normal operation ``test_mode`` and ``scan_en`` must be low. For scan
 test, raise ``test_mode`` first, which bypasses every reset synchronizer,
 hold the resets inactive, then shift with ``scan_en`` = 1 at up to 25 MHz on
@@ -247,7 +255,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases and the sign-off runs of ``make signoff``, and writes
+databases and the sign-off runs of ``make signoff``, the top's from the
+database of ECO 1 (``davos_ctr-eco1``), and writes
 ``MANIFEST.txt`` with each file's size, sha256, commit and source run.
 
 .. list-table:: Views
@@ -281,7 +290,8 @@ databases and the sign-off runs of ``make signoff``, and writes
    * - ``davos_ctr/davos_ctr_{func,shift,bist}.sdc``
      - the constraints in each mode, plain SDC
    * - ``davos_ctr/davos_ctr_spares.txt``
-     - the top's spare-cell groups
+     - the top's spare-cell groups, with the cells that ECO 1 took listed
+       as in use
    * - ``davos_ctr/davos_ctr.def``
      - the top's final DEF
 
@@ -291,9 +301,5 @@ What is open
 ------------
 
 The README's status says what is signed off and lists every open item with
-its figure. At this writing the open items of ``davos_ctr`` are the density
-windows across the notch edges, as above, and one bench case: after
-``reg_rst_n`` falls, the contexts are disabled about two ``clk`` cycles late,
-so a sample taken in that time is kept and processed. Until that is
-changed, keep the sample lanes idle for two ``clk`` cycles after you assert
-``reg_rst_n`` wherever no sample may pass the reset.
+its figure. At this writing the only open items of ``davos_ctr`` are the
+density windows across the notch edges, as above.
