@@ -140,7 +140,9 @@ First review
        a context slices as QPSK.
      - engine ``+test=vcm``, engine ``+test=messages``, top
        ``+test=message_order`` (a message and a symbol of one context in
-       one cycle)
+       one cycle), top ``+test=registers`` (three frames of context 5, so
+       the coast of the third frame starts from a count cleared by the
+       second frame's message)
    * - R11
      - At ``CONTEXTS`` = 3 the loop-state macro has no layout (64 words over
        three contexts).

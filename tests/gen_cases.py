@@ -540,6 +540,13 @@ def build_cases():
     # The held context's last burst, the only one that locks, with a new LOOP on a cleared FRAME, for
     # LOOP written first after the reset. The cleared lock threshold keeps it unlocked.
     cases["reset_sweep"]["contexts"][0]["loop_only"] = [11]
+
+    # Three short 32APSK frames, each header's message applied while the tracker coasts, so the
+    # coast count must restart at every applied message and every predicted header. Its own
+    # generator keeps the draws of the cases above.
+    coast_rng = np.random.default_rng(20261225)
+    cases["coast"] = {"bursts": 124, "contexts": [
+        dict(peak_spec(coast_rng), frames=[(24, True, True)], lead=100)]}
     return cases
 
 
