@@ -103,7 +103,7 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - Source
    * - current per rail
      - 160 mA
-     - sign-off power, release record R3
+     - sign-off power, release record R4
    * - current of taps south3 and south4
      - about 35 mA each
      - specification's estimate
@@ -115,10 +115,10 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - specification's estimate
    * - drop inside ``ctr_engine``
      - 0.158%, 1.89 mV (limit 0.3%)
-     - sign-off ``ir``, release record R3
+     - sign-off ``ir``, release record R4
    * - drop of ``davos_ctr`` from the taps
      - VDD 0.508%, VSS 0.558%, 6.69 mV (limit 1.3%)
-     - sign-off ``ir``, release record R3
+     - sign-off ``ir``, release record R4
    * - both levels at 1.25 times the peak power
      - 0.90% (limit 2%)
      - sum of the two rows above
@@ -150,7 +150,7 @@ each engine's registers see ``clk`` within 0.25 ns of the top's registers'
 mean. The flat measurement of every ``clk`` register is made by ``make
 davos_ctr-clock``.
 
-.. list-table:: ``clk`` at the block's registers, flat, release record R3
+.. list-table:: ``clk`` at the block's registers, flat, release record R4
    :header-rows: 1
    :widths: 40 30 30
 
@@ -229,7 +229,7 @@ block alone fails those windows in the deck, which counts the notch as
 empty (AFil.g2 and M1Fil.h to M5Fil.h, 103 windows in all), while over the
 block's own part each reads well above the minimum:
 
-.. list-table:: Windows across the notch edges, the block's part, release record R3
+.. list-table:: Windows across the notch edges, the block's part, release record R4
    :header-rows: 1
    :widths: 34 33 33
 

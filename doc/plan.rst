@@ -420,8 +420,11 @@ symbols between its frame tracker and the symbol lanes:
   arbiter's queue for the engine, and the lane register.
 
 That is fewer than 300 symbols, which leaves more than 200 symbols of margin
-to ``T + 512`` and covers the few cycles of the message path. A message is
-therefore late only when the sender breaks the ordering rule above. Because
+to ``T + 512`` and covers the few cycles of the message path. A message that
+reaches the engine through the top is therefore never late, whatever the
+sender's order, because the top tags it with its count at arrival. Only an
+engine driven on its own ports, with a tag that has passed, sees a late
+message, so the engine bench covers the late flag. Because
 a late message cannot restart the descrambler in mid-frame, the pilot
 estimate skips the rest of that frame.
 

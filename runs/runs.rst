@@ -158,3 +158,23 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only, extra rules included
      - 447,667 / 483,960 (placed, sign-off)
+   * - X1 (ECO 1)
+     - davos_ctr
+     - ddcf798 with eco/eco1_rtl.patch
+     - ECO on the routed top of release 1.1, signed off as davos_ctr-eco1
+     - +0.220
+     - 0
+     - +0.066
+     - 0
+     - density windows across the notch only
+     - 483,960 (sign-off); 0 cells added, 9 nets rerouted
+   * - R4 (release 1.2)
+     - both
+     - ddcf798 with eco/eco1_rtl.patch (bench and flow of 4ceaa09)
+     - clean-checkout make signoff and --release: engine PASS, ECO top OPEN
+     - +0.596 / +0.220
+     - 0
+     - +0.042 / +0.066
+     - 0
+     - density windows across the notch only
+     - 447,667 / 483,960 (placed, sign-off)

@@ -96,22 +96,22 @@ reset is timed from ``u_cfg_reset_sync`` like that of the configuration register
      - ECO 1 (R4)
    * - setup slack, slow corner
      - +0.220 ns
-     - SETUP
+     - +0.220 ns
    * - hold slack, fast corner
      - +0.066 ns
-     - HOLD
+     - +0.066 ns
    * - flat timing, setup and hold
      - +0.219 ns, +0.046 ns
-     - FLAT
+     - +0.219 ns, +0.046 ns
    * - static drop, worst rail
      - 0.558% (VSS)
-     - DROP
+     - 0.558% (VSS)
    * - bench runs
      - 11 of 12 (``concurrent`` failed)
      - 12 of 12
    * - lines and branches, mutants
      - not measured
-     - COVER
+     - 97.11%, 95.68%, 86.7%, 100%
 
 The bench of the ECO's design file (``designs/davos_ctr_eco1.json``) has twelve runs, the most
 that sign-off takes. It gained ``reset_sweep`` (the register-port reset at its minimum length,
