@@ -82,8 +82,8 @@ census of both levels by class is in run records E4 and T6.
 
 - Both levels at full size, routed to filled, merged GDS on the designed floorplans, with timing in
   every mode and corner, equivalence, crossings, electrical rules, LVS, routing and antennas, and
-  every DRC rule of the kit's decks, extra rules included, but the density windows across the
-  notch.
+  every DRC rule of the kit's decks but the density windows across the notch (release record R4;
+  the extra rules ran on the top of release 1.1, release record R3).
 - The die outline on prBoundary at both levels, so the kit's deck measures the L: every global
   density rule passes, and fill reaches the die margin along the notch edges (release record R3).
 - The static drop at the top, on landing straps in bands along the south edge and the north edge
@@ -122,7 +122,9 @@ census of both levels by class is in run records E4 and T6.
 
 ### RTL freeze
 
-The RTL is frozen at commit ddcf798. No file under `rtl/` has changed since; a later RTL change
+The RTL is frozen at commit ddcf798. No file under `rtl/` has changed since. ECO 1's change is the
+patch `eco/eco1_rtl.patch` on a copy, whose commits name the failing bench case of release 1.1
+and the review finding E1 behind it; a later RTL change
 must name, in its commit, the report, review or failing test that calls for it.
 
 ## Documents
