@@ -2,7 +2,8 @@
 
 module ctr_sync #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit RESET_OUTPUT = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,13 +14,23 @@ module ctr_sync #(
   logic [WIDTH-1:0] meta;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       meta <= RESET_VALUE;
-      q <= RESET_VALUE;
-    end else begin
+    else
       meta <= d;
-      q <= meta;
+  end
+
+  // An output stage without reset passes an asynchronous clear of the first stage on at a clock edge.
+  if (RESET_OUTPUT) begin : g_output_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        q <= RESET_VALUE;
+      else
+        q <= meta;
     end
+  end else begin : g_output_free
+    always_ff @(posedge clk)
+      q <= meta;
   end
 
 endmodule

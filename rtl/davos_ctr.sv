@@ -417,14 +417,17 @@ module davos_ctr
   logic [ENGINES*CONTEXTS-1:0] lane_enable;
 
   // The enables clear asynchronously with the register port reset, so they are synchronized
-  // before they steer the lanes. The synchronizer has no reset of its own, which keeps the
-  // enables valid through a core reset, so the lanes can open as soon as it ends.
+  // before they steer the lanes. The first stage clears with the configuration, and the output
+  // stage passes that on at the next clk edge, so the lanes close one edge after the reset falls
+  // and every lane decision in a cycle sees one value. Neither stage takes the core reset, which
+  // keeps the enables valid through it, so the lanes can open as soon as it ends.
   ctr_sync #(
     .WIDTH(ENGINES * CONTEXTS),
-    .RESET_VALUE('0)
+    .RESET_VALUE('0),
+    .RESET_OUTPUT(1'b0)
   ) u_enable_sync (
     .clk(clk),
-    .rst_n(1'b1),
+    .rst_n(cfg_rst_n),
     .d(context_enable),
     .q(lane_enable)
   );
