@@ -544,6 +544,132 @@ delay is therefore given against the falling edge, and they are valid at most
 25 ns (half the period) after it. Counted from the rising edge, the same 50%
 budget would leave no time for the clock to output.
 
+Clock gating and power
+----------------------
+
+At the peak workload, most of the engine's power is the clock pins of flops that hold their
+value. Run record P1 measured release 1.2 at 41.5 mW for ``ctr_engine`` and 192.2 mW for
+``davos_ctr`` (typical corner, 1.2 V, 137.5 MHz, activity from the workload run on the layout's
+netlist), of which 26.2 mW is the top's own logic. A flop of ``sg13g2_sdfrbpq_1`` draws about
+5.3 uW with its data constant, and the clock tree adds about 2.1 uW a sink. The engine therefore
+clocks each register bank only in the cycles that can load it. The gates are listed below with
+the cause of P1 that calls for each. P1 bounds the saving of its three causes at 12.6 mW, and
+the bound counts the Gardner and timing-loop stages, which keep their clock. The banks below
+hold about 1,640 flops, 1,180 of them in banks that load in under a tenth of the cycles and 460
+in symbol-rate stages that load in 43% of them. Less the cost of the 38 new gates and 22 new
+enable flops, about 0.4 mW, the saving is predicted at about 9 mW an engine.
+
+Every gate is a ``ctr_clock_gate`` (``sg13g2_slgcp_1``). Its enable comes straight from a flop,
+which is loaded one cycle ahead with a decode that covers every cycle in which the bank can
+load. The bank keeps its own load condition, so a gate that opens more often than needed costs
+power but never changes a value. Each enable has an assertion in the RTL that the bank never
+loads with its gate closed. ``scan_en`` opens every gate, so scan shift clocks every flop. In
+capture the gates follow their enable flops, which the scan chains load.
+
+.. list-table:: Engine clock gates
+   :header-rows: 1
+   :widths: 26 22 34 18
+
+   * - Bank
+     - Gate
+     - Enable flop, loaded with
+     - P1 cause
+   * - loop-state shadow (448 flops)
+     - ``u_context_ctrl.u_shadow_gate``
+     - ``shadow_load``: write-back or prefetch phase, a read in flight, a first sample free to
+       go, or a carrier swap one cycle away
+     - 1
+   * - configuration words (46)
+     - ``u_context_ctrl.u_cfg_gate``
+     - ``cfg_wait``, set from the request until the sixth beat
+     - 1
+   * - carrier context and configuration (41)
+     - ``u_carrier_path.u_cfg_gate``
+     - ``c_swap``, the last flop of the swap delay line
+     - 1
+   * - SRAM read data (32 or 64 per macro)
+     - ``u_read_gate`` of each SRAM wrapper
+     - the port's MEN, functional or BIST, of the cycle before
+     - 1
+   * - burst and symbol buffer queue entries (18 and 24 bits, 6 each)
+     - ``g_entry[e].u_entry_gate``
+     - a read two cycles ahead and the tail that the next cycle leaves
+     - 2
+   * - burst status word (66)
+     - ``u_engine_stats.u_status_gate``
+     - the next cycle's drain and beat decode
+     - 2
+   * - held frame-start messages (32)
+     - ``u_frame_tracker.u_entry_gate`` (ungated clock)
+     - ``frm_valid``, the message pin flop
+     - 2
+   * - late message copy (28)
+     - ``u_frame_tracker.u_late_gate``
+     - ``c_swap``
+     - 2
+   * - pilot angle stages (75) and rotation (32)
+     - ``u_pilot_estimate.u_turn_gate``, ``u_fold_gate``, ``u_compare_gate``,
+       ``u_rotation_gate``
+     - a change of the pilot sum one, two and three cycles before, and the last pilot four or
+       five cycles before
+     - 2
+   * - derotator stages and the flags beside them
+     - ``u_derotator.u_table_gate``, ``u_product_gate``, ``u_round_gate``, and
+       ``u_carrier_path.u_*_flags_gate``
+     - the valid bit of the stage before
+     - 3
+   * - slicer and phase detector stages
+     - ``u_slicer.u_fold_gate``, ``u_compare_gate``, ``u_decide_gate``,
+       ``u_phase_detector.u_product_gate``, ``u_error_gate``
+     - the valid bit of the stage before
+     - 3
+   * - carrier loop correction (32)
+     - ``u_carrier_loop.u_correction_gate``
+     - the phase detector's valid bit
+     - 3
+
+The symbol-rate gates of cause 3 let a stage hold its last symbol in the cycles without one.
+Every reader of these stages takes them only with their valid bit, so the held values are never
+used. The pilot angle stages read only the stage before, so a stage that is not clocked already
+holds what a clock would give it, and the three enable flops reset to 1 so that the stages
+settle after a reset as before.
+
+The pilot sum, the lock and frame counters, and the loop registers of the timing and carrier
+loops keep the datapath clock. They load once a symbol or once a sample, as do the Farrow and
+the Gardner stages, whose samples arrive in most cycles of a burst.
+
+The gates add no pipeline stage, so the loop latencies above, one sample a cycle per engine and
+the 12 idle cycles of a switch are unchanged. A gated bank loads in the same cycle as before, so
+a burst switch saves and restores the loop state as before, and the first sample after a gated
+stretch finds its stage's gate open, because the stage's valid flop is the enable. BIST keeps
+the datapath clock open (``bist_en``), and the read-data gates open on BIST accesses as on
+functional ones. The enable flops run on the clock that their gate receives, and each gate
+sits ahead of its bank in the tree, so the enable path has the gate's insertion delay less
+than a flop-to-flop path for setup, and the same amount more for hold.
+
+The SRAM enables are already asserted only on an access (P1), so the macros keep their control.
+No operand isolation was added: once the derotator, slicer and phase detector stages hold their
+value between symbols, their multipliers switch only once a symbol. The flow builds the tree as
+before, with each gate as a node of the tree and its bank below it, and its buffering, sizing
+and repair settings are unchanged.
+
+Valid, pending and overwrite flags, and every enable flop, stay outside the banks that their gates
+drive, on the clock that the gate receives. Each enable flop decodes flops of its own clock
+domain: the SRAM wrappers, the queues and the context controller run on the engine's ungated
+clock, and the carrier path's gates and their enable flops on the datapath clock, so no enable
+needs its parent gate open a cycle early. Registers that reset keep their reset behind a gate,
+the rotation of the pilot estimate among them.
+
+Each write-back of the loop state starts after the previous burst's carrier swap, since a new
+burst is chosen only once the swap is done. One read of the burst buffer fills one queue entry,
+so one entry gate opens for each read. At ``CONTEXTS`` = 2 the shadow never needs a prefetch
+read, because the other context's state is always in the shadow or fresh. The enable term for
+reads in flight is therefore exercised only at three or more contexts.
+
+The top's banks were already gated (see `Clocks`_), and the top is left as it is. The power
+goals are 37.3 mW for ``ctr_engine`` and 173.0 mW for ``davos_ctr``, 90% of the figures of P1.
+With the top's 26.2 mW unchanged, the top's goal needs each engine at 36.7 mW or less.
+
 Resets
 ------
 
