@@ -368,3 +368,116 @@ several ``reg_clk`` cycles later), a ``LOOP`` write in the first access after
 the reset, BIST started during or just after the reset, scan shift and the
 test-mode reset bypass, and equivalence through the spare gates.
 
+
+Review of the engine's clock gating
+-----------------------------------
+
+Release 1.3 clocks each register bank of the engine only in the cycles that
+can load it (Davos-CTR specification, Clock gating and power). The changed
+plan was reviewed with only the requirements and the plan in hand. The
+reviewer worked a burst switch with state save and restore, the first sample
+after a gated stretch, BIST start and scan shift with the gates closed, setup
+and hold at the gates' enables, and the loop latencies through it. Where a
+finding rests on a detail that the plan left open, the plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With the top unchanged, an engine exactly at its goal of 37.3 mW gives
+       4 x 37.3 + 26.2 = 175.4 mW, over the top's goal of 173.0 mW, and the
+       plan gave no baseline for either goal.
+     - minor
+     - The plan names P1's figures (41.5 and 192.2 mW, typical corner,
+       workload activity on the layout's netlist) as the base of both goals
+       and states that the top's goal needs each engine at 36.7 mW or less.
+     - the ``power`` check and the ``power_mw`` goals of both levels
+   * - G2
+     - The predicted saving of 12.6 mW could not be rebuilt from the banks
+       listed. The listed banks could save at most 9 mW, and the cost of the
+       gates and enable flops was not subtracted.
+     - minor
+     - The plan gives the gated flops by kind and predicts about 9 mW less
+       the gates' cost. P1's 12.6 mW stays as the bound of its causes.
+     - release record R5, before and after P1
+   * - G3
+     - The symbol-rate stages, the pilot angle stages and the SRAM read-data
+       flops have no load condition of their own, so the assertion that a
+       bank never loads with its gate closed cannot fail there. An enable
+       taken one stage early would shift the flags against the data
+       unseen by any assertion.
+     - minor
+     - These banks are checked by the benches' reference comparison of every
+       symbol and status word, on RTL and both netlists. Moving the round
+       stage's gate of the derotator, or of its flags, to the valid bit one
+       stage early failed engine ``+test=workload`` and ``+test=switch``
+       (symbol 1 and symbol 64 of context 0 came out zero).
+     - every engine and top run, and the mutants
+   * - G4
+     - A valid or pending flag placed inside the bank that its own gate
+       drives would stick once its gate closes, so a lone symbol would be
+       written again and again, or a held message applied again 4,096
+       symbols later.
+     - serious if built so
+     - The plan keeps every valid, pending and overwrite flag and every
+       enable flop outside the banks that its gates drive. The RTL does.
+     - engine ``+test=stall +seed=2``, ``+test=messages``, ``+test=missed``
+   * - G5
+     - The pilot rotation's gate is closed after a reset. Without a reset of
+       its own, the rotation would keep its power-up value until the first
+       pilot block, and the NCO would add it on every update.
+     - minor
+     - The rotation keeps its asynchronous reset behind the gate, and the
+       plan says that every register that resets keeps its reset.
+     - ``make davos_ctr-fourstate``, engine ``+test=workload``
+   * - G6
+     - A decoded enable behind the datapath gate needs that gate open an
+       edge earlier than its bank. If the read-data gates' enable flops ran
+       on the datapath clock, the first word read after an idle stretch
+       would be lost.
+     - minor
+     - The plan states that each enable flop decodes flops of its own
+       clock. The SRAM wrappers, queues and context controller run on the
+       ungated clock, and only the carrier path's gates sit behind the
+       datapath gate.
+     - engine ``+test=switch`` and ``+test=bist +seed=4`` (first bursts
+       after idle, reset and BIST)
+   * - G7
+     - The plan did not say whether a write-back can start before the
+       outgoing context's carrier words reach the shadow, and at
+       ``CONTEXTS`` = 2 the prefetch reads, and so the shadow enable's
+       term for reads in flight, are never exercised.
+     - minor
+     - A burst is chosen only after the previous carrier swap, so a
+       write-back starts after it. The plan states that the reads-in-flight
+       term is exercised only at three or more contexts.
+     - write-back: engine ``+test=switch``; reads in flight: open, no
+       bench run at three or more contexts
+   * - G8
+     - A burst-buffer word holds two samples. If one read filled two queue
+       entries, one entry gate would open for the two, and every second
+       sample would be lost.
+     - note
+     - One read fills one entry, and the plan says so.
+     - the queue assertion in every engine run
+
+The review also worked these cases without a fault: the shadow's captures
+for a kept, a fresh and a shadow-hit context, BIST requested in the middle of
+a switch, the first symbol after an idle stretch through every stage, BIST
+reads through the read-data gates, scan shift with every gate open and
+capture with the scan-loaded enables, setup and hold at the enables at both
+corners, and the loop latencies, one sample a cycle and the 12 idle cycles
+of a switch, which no gate changes.
+
+Each assertion of the new gates was seen to fail once. With the carrier-swap
+term left out of the shadow's enable, the current tail in place of the next
+one in a symbol-buffer entry's enable, or the last drain cycle left out of
+the status word's enable, engine ``+test=faint`` or ``+test=stall +seed=2``
+stopped on the assertion ("shadow loaded with its clock gated", "queue entry
+written with its clock gated", "status loaded with its clock gated").
