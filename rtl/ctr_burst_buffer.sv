@@ -5,6 +5,7 @@ module ctr_burst_buffer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // samples from the pin registers
   input  logic                smp_valid,
@@ -251,11 +252,46 @@ module ctr_burst_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= {read_tag_pipe[1][2], read_tag_pipe[1][1], sample_data};
+  // clock each queue entry only in the cycle that writes it
+  // A read reaches the queue two cycles after read_pending[0], and the tail then stands
+  // where the next cycle leaves it, so each entry's enable is known one cycle ahead.
+  logic [2:0]             tail_next;
+  logic [QUEUE_DEPTH-1:0] entry_load;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  always_comb begin
+    tail_next = queue_tail;
+    if (clear)
+      tail_next = '0;
+    else if (push)
+      tail_next = (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      entry_load <= '0;
+    else
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        entry_load[e] <= read_pending[0] && tail_next == 3'(e);
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    ctr_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load[e]),
+      .test_en(scan_en),
+      .gated_clk(entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (push && queue_tail == 3'(e)) begin
+        queue[e] <= {read_tag_pipe[1][2], read_tag_pipe[1][1], sample_data};
+      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !push || entry_load[queue_tail])
+    else $error("queue entry written with its clock gated");
 
   // present one sample to the Farrow
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,6 +320,7 @@ module ctr_burst_buffer
   ctr_sram_2p u_sram0 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_men(write_en && !write_macro && !mem_quiet),
     .a_wen(write_en && !write_macro && !mem_quiet),
     .a_ren(1'b0),
@@ -316,6 +353,7 @@ module ctr_burst_buffer
   ctr_sram_2p u_sram1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_men(write_en && write_macro && !mem_quiet),
     .a_wen(write_en && write_macro && !mem_quiet),
     .a_ren(1'b0),

@@ -6,6 +6,7 @@ module ctr_carrier_path
   input  logic                       clk,
   input  logic                       free_clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // strobes from the timing path
   input  logic                       sym_valid,
@@ -134,14 +135,30 @@ module ctr_carrier_path
   logic [6:0]         stats_state;
 
   // Latch context and configuration at the swap
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Their flops are clocked only at a swap, and c_swap comes straight from a flop.
+  logic cfg_clk;
+
+  ctr_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(c_swap),
+    .test_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx <= '0;
       cfg <= '0;
-      burst_first <= 1'b0;
     end else if (c_swap) begin
       ctx <= ctx_in;
       cfg <= cfg_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_first <= 1'b0;
+    end else if (c_swap) begin
       burst_first <= 1'b1;
     end else if (input_valid) begin
       burst_first <= 1'b0;
@@ -190,6 +207,7 @@ module ctr_carrier_path
     .clk              (clk),
     .free_clk         (free_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .swap             (c_swap),
     .swap_ctx         (ctx_in),
     .state_in         (state_in[FRAME_LSB +: 81]),
@@ -292,6 +310,7 @@ module ctr_carrier_path
   ctr_pilot_estimate u_pilot_estimate (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .swap        (c_swap),
     .state_in    (state_in[PILOT_LSB +: 32]),
     .state_out   (pilot_state),
@@ -329,6 +348,7 @@ module ctr_carrier_path
   ctr_engine_stats u_engine_stats (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .swap           (c_swap),
     .state_in       (state_in[STATS_LSB +: 7]),
     .state_out      (stats_state),

@@ -5,6 +5,7 @@ module ctr_context_ctrl
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // burst buffer
   input  logic [CONTEXTS-1:0] slot_ready,
@@ -29,6 +30,7 @@ module ctr_context_ctrl
   input  logic                t_sym_valid,
   input  logic                t_busy,
   input  logic                c_swap,
+  input  logic                c_swap_next,
 
   // carrier path
   output logic [LCTX_W-1:0]   c_ctx,
@@ -247,7 +249,17 @@ module ctr_context_ctrl
 
   // Write each beat at a constant offset. Synthesis turns a part select at 8*cfg_count
   // into a shift by a negative amount, which the simulator reads as out of range.
-  always_ff @(posedge clk) begin
+  // clock the configuration words only while beats are awaited
+  logic cfg_clk;
+
+  ctr_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_wait),
+    .test_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     for (int beat = 0; beat < CFG_BEATS_ENGINE; beat++) begin
       if (cfg_valid && cfg_wait && cfg_count == 3'(beat)) begin
         cfg_word[8*beat +: 8] <= cfg_data;
@@ -375,7 +387,32 @@ module ctr_context_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the shadow only around a switch
+  // The enable covers every cycle that can load the shadow: the write-back and prefetch
+  // phases with the two cycles of read latency after them, and the cycle after a waiting
+  // first sample may go or a carrier swap is one cycle away.
+  logic shadow_load;
+  logic shadow_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      shadow_load <= 1'b0;
+    else
+      shadow_load <= phase == STATE_WRITEBACK || phase == STATE_PREFETCH || fetch_pending[0]
+                     || (first_waiting && first_allow) || c_swap_next;
+  end
+
+  ctr_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(shadow_load),
+    .test_en(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(shift || t_swap || c_swap) || shadow_load)
+    else $error("shadow loaded with its clock gated");
+
+  always_ff @(posedge shadow_clk) begin
     for (int k = 0; k < SAVED_WORDS; k++) begin
       if (shift) begin
         shadow[k] <= (k == SAVED_WORDS - 1) ? fill : shadow[(k + 1) % SAVED_WORDS];
@@ -508,6 +545,7 @@ module ctr_context_ctrl
   ctr_sram_1p u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .men(state_men && !mem_quiet),
     .wen(state_wen && !mem_quiet),
     .ren(state_ren && !mem_quiet),

@@ -111,6 +111,7 @@ module ctr_engine
   logic [11:0]         t_sym_q;
   logic [LCTX_W-1:0]   t_sym_ctx;
   logic                c_swap;
+  logic                c_swap_next;
   logic                c_last;
   logic                t_busy;
 
@@ -252,6 +253,7 @@ module ctr_engine
   ctr_burst_buffer u_burst_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .smp_valid(smp_valid_r),
     .smp_i(smp_i_r),
     .smp_q(smp_q_r),
@@ -285,6 +287,7 @@ module ctr_engine
   ctr_context_ctrl u_context_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .slot_ready(slot_ready),
     .reading(reading),
     .first_waiting(first_waiting),
@@ -303,6 +306,7 @@ module ctr_engine
     .t_sym_valid(t_sym_valid && datapath_clocked),
     .t_busy(t_busy),
     .c_swap(c_swap && datapath_clocked),
+    .c_swap_next(c_swap_next),
     .c_ctx(c_ctx),
     .c_cfg(c_cfg),
     .c_state_in(c_state_in),
@@ -347,6 +351,7 @@ module ctr_engine
     .sym_q(t_sym_q),
     .sym_ctx(t_sym_ctx),
     .c_swap(c_swap),
+    .c_swap_next(c_swap_next),
     .c_last(c_last),
     .busy(t_busy)
   );
@@ -356,6 +361,7 @@ module ctr_engine
     .clk(datapath_clk),
     .free_clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .sym_valid(t_sym_valid),
     .sym_i(t_sym_i),
     .sym_q(t_sym_q),
@@ -390,6 +396,7 @@ module ctr_engine
   ctr_symbol_buffer u_symbol_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(c_out_valid && datapath_clocked),
     .in_i(c_out_i),
     .in_q(c_out_q),

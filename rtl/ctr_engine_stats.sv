@@ -5,6 +5,7 @@ module ctr_engine_stats
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               swap,
   input  logic [6:0]         state_in,
   output logic [6:0]         state_out,
@@ -96,9 +97,7 @@ module ctr_engine_stats
     if (!rst_n) begin
       drain <= '0;
       beat <= '0;
-      status <= '0;
       sts_valid <= 1'b0;
-      sts_ctx <= '0;
       sts_data <= '0;
     end else begin
       if (last)
@@ -108,20 +107,51 @@ module ctr_engine_stats
       else if (drain != 4'd0)
         drain <= drain + 4'd1;
 
-      if (drain == DRAIN_CYCLES) begin
-        status <= {frequency_high, energy_sum, 2'd0, modulation, 1'b0, symbol_count,
-                   overwrite_seen, late_seen, framed, lock};
-        sts_ctx <= ctx;
+      if (drain == DRAIN_CYCLES)
         beat <= 4'd1;
-      end else if (beat != 4'd0) begin
-        status <= {8'd0, status[63:8]};
+      else if (beat != 4'd0)
         beat <= (beat == 4'd8) ? 4'd0 : beat + 4'd1;
-      end
 
       sts_valid <= beat != 4'd0;
       sts_data <= status[7:0];
     end
   end
+
+  // clock the status word only while it is captured and shifted out
+  // The enable is the next cycle's drain and beat decode, so it comes from a flop.
+  logic status_load;
+  logic status_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      status_load <= 1'b0;
+    else
+      status_load <= (!last && drain == DRAIN_CYCLES - 4'd1) || drain == DRAIN_CYCLES
+                     || (beat != 4'd0 && beat != 4'd8);
+  end
+
+  ctr_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_load),
+    .test_en(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+      sts_ctx <= '0;
+    end else if (drain == DRAIN_CYCLES) begin
+      status <= {frequency_high, energy_sum, 2'd0, modulation, 1'b0, symbol_count,
+                 overwrite_seen, late_seen, framed, lock};
+      sts_ctx <= ctx;
+    end else if (beat != 4'd0) begin
+      status <= {8'd0, status[63:8]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(drain == DRAIN_CYCLES || beat != 4'd0) || status_load)
+    else $error("status loaded with its clock gated");
 
   assign busy = last || drain != 4'd0 || beat != 4'd0 || sts_valid;
 

@@ -6,6 +6,7 @@ module ctr_frame_tracker
   input  logic                clk,
   input  logic                free_clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // context swap
   input  logic                swap,
@@ -185,9 +186,22 @@ module ctr_frame_tracker
     end
   end
 
-  always_ff @(posedge free_clk) begin
+  // clock the held messages only when a message arrives
+  logic entry_clk;
+
+  ctr_clock_gate u_entry_gate (
+    .clk(free_clk),
+    .enable(frm_valid),
+    .test_en(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     for (int c = 0; c < CONTEXTS; c++)
       entry[c] <= entry_next[c];
+  end
+
+  always_ff @(posedge free_clk) begin
     current_entry <= entry_next[ctx_next];
   end
 
@@ -214,7 +228,17 @@ module ctr_frame_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the late message copy only at a swap
+  logic late_clk;
+
+  ctr_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(swap),
+    .test_en(scan_en),
+    .gated_clk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
     if (swap) begin
       late_distance <= swap_index - entry[swap_ctx][11:0] + APPLY_DELAY;
       late_entry <= entry[swap_ctx];

@@ -3,6 +3,7 @@
 module ctr_pilot_estimate (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              swap,
   input  logic [31:0]       state_in,
   output logic [31:0]       state_out,
@@ -92,21 +93,69 @@ module ctr_pilot_estimate (
     end
   end
 
+  // clock the angle stages only in the cycles after the sum changes
+  // Each stage reads only the one before it, so a stage that is not clocked already holds
+  // what a clock would give it.
+  logic [2:0] sum_changed;
+  logic       rotation_load;
+  logic       turn_clk;
+  logic       fold_clk;
+  logic       compare_clk;
+  logic       rotation_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_changed <= '1;
+      rotation_load <= 1'b0;
+    end else begin
+      sum_changed <= {sum_changed[1:0], swap || accumulate};
+      rotation_load <= last_line[3] || last_line[4];
+    end
+  end
+
+  ctr_clock_gate u_turn_gate (
+    .clk(clk),
+    .enable(sum_changed[0]),
+    .test_en(scan_en),
+    .gated_clk(turn_clk)
+  );
+
+  ctr_clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(sum_changed[1]),
+    .test_en(scan_en),
+    .gated_clk(fold_clk)
+  );
+
+  ctr_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(sum_changed[2]),
+    .test_en(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  ctr_clock_gate u_rotation_gate (
+    .clk(clk),
+    .enable(rotation_load),
+    .test_en(scan_en),
+    .gated_clk(rotation_clk)
+  );
+
   // Turn the sum by -45 degrees so that a locked loop reads zero
-  always_ff @(posedge clk) begin
+  always_ff @(posedge turn_clk) begin
     turned_re <= 17'(sum_i) + 17'(sum_q);
     turned_im <= 17'(sum_q) - 17'(sum_i);
   end
 
   // Fold into the first octant
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fold_clk) begin
     negative_re <= turned_re[16];
     negative_im <= turned_im[16];
     magnitude_re <= turned_re[16] ? 17'(-turned_re) : 17'(turned_re);
     magnitude_im <= turned_im[16] ? 17'(-turned_im) : 17'(turned_im);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     compare_negative_re <= negative_re;
     compare_negative_im <= negative_im;
     swapped <= magnitude_im > magnitude_re;
@@ -135,7 +184,7 @@ module ctr_pilot_estimate (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
     if (!rst_n)
       rotation <= '0;
     else

@@ -3,6 +3,7 @@
 module ctr_sram_1p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // functional port
   input  logic        men,
@@ -48,7 +49,26 @@ module ctr_sram_1p (
 
   // register read data at the macro pins
   // The macro leaves about 1.3 ns of the cycle, so nothing may sit before these flops.
-  always_ff @(posedge clk) begin
+  // They are clocked only in the cycle after an access, which is when the macro's output
+  // can change.
+  logic access;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      access <= 1'b0;
+    else
+      access <= men || bist_men;
+  end
+
+  ctr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(access),
+    .test_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
 

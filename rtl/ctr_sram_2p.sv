@@ -3,6 +3,7 @@
 module ctr_sram_2p (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // port A
   input  logic        a_men,
@@ -81,8 +82,30 @@ module ctr_sram_2p (
 
   // register read data at the macro pins
   // The macro leaves about 1.3 ns of the cycle, so nothing may sit before these flops.
+  // Port B's flops are clocked only in the cycle after an access on that port, which is
+  // when the macro's output can change. Port A is never read, so its flops are dropped.
+  logic b_access;
+  logic b_read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      b_access <= 1'b0;
+    else
+      b_access <= b_men || bist_b_men;
+  end
+
+  ctr_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(b_access),
+    .test_en(scan_en),
+    .gated_clk(b_read_clk)
+  );
+
   always_ff @(posedge clk) begin
     a_rdata <= a_dout;
+  end
+
+  always_ff @(posedge b_read_clk) begin
     b_rdata <= b_dout;
   end
 

@@ -5,6 +5,7 @@ module ctr_symbol_buffer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // symbols from the carrier path
   input  logic                in_valid,
@@ -126,11 +127,44 @@ module ctr_symbol_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[queue_tail] <= symbol_rdata[ENTRY_W-1:0];
+  // clock each queue entry only in the cycle that writes it
+  // A read reaches the queue two cycles after read_pending[0], and the tail then stands
+  // where the next cycle leaves it, so each entry's enable is known one cycle ahead.
+  logic [2:0]             tail_next;
+  logic [QUEUE_DEPTH-1:0] entry_load;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+
+  always_comb begin
+    tail_next = queue_tail;
+    if (push)
+      tail_next = (queue_tail == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      entry_load <= '0;
+    else
+      for (int e = 0; e < QUEUE_DEPTH; e++)
+        entry_load[e] <= read_pending[0] && tail_next == 3'(e);
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    ctr_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load[e]),
+      .test_en(scan_en),
+      .gated_clk(entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (push && queue_tail == 3'(e)) begin
+        queue[e] <= symbol_rdata[ENTRY_W-1:0];
+      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !push || entry_load[queue_tail])
+    else $error("queue entry written with its clock gated");
 
   // drive the symbol pins
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,6 +189,7 @@ module ctr_symbol_buffer
   ctr_sram_2p u_sram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .a_men(write_en && !mem_quiet),
     .a_wen(write_en && !mem_quiet),
     .a_ren(1'b0),

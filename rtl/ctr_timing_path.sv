@@ -23,6 +23,7 @@ module ctr_timing_path
   output logic [11:0]           sym_q,
   output logic [LCTX_W-1:0]     sym_ctx,
   output logic                  c_swap,
+  output logic                  c_swap_next,
   output logic                  c_last,
 
   output logic                  busy
@@ -193,6 +194,7 @@ module ctr_timing_path
   end
 
   assign c_swap = swap_delay[FARROW_LATENCY-1];
+  assign c_swap_next = swap_delay[FARROW_LATENCY-2];
   assign c_last = last_delay[FARROW_LATENCY-1];
 
   assign busy = in_valid | loop_busy | farrow_busy | gardner_busy | (|swap_delay) | (|last_delay);
