@@ -3,6 +3,7 @@
 module ctr_carrier_loop (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               swap,
   input  logic [95:0]        state_in,
   output logic [95:0]        state_out,
@@ -44,7 +45,17 @@ module ctr_carrier_loop (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the correction only behind a valid error, since only the next update reads it
+  logic correction_clk;
+
+  ctr_clock_gate u_correction_gate (
+    .clk(clk),
+    .enable(error_valid),
+    .test_en(scan_en),
+    .gated_clk(correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
     correction <= (scaled >>> kp_shift) + integral;
   end
 

@@ -192,6 +192,7 @@ module ctr_carrier_path
   ctr_derotator u_derotator (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (input_valid),
     .in_i      (input_i),
     .in_q      (input_q),
@@ -260,11 +261,46 @@ module ctr_carrier_path
   assign flags_now = {ctx, frame_modulation == 2'd1, slice_modulation, coast, scramble_rotation,
                       pilot && sequence_valid, pilot_last, pilot_first, pilot, sof};
 
+  // clock each flag stage with the derotator stage beside it
+  logic table_flags_clk;
+  logic product_flags_clk;
+  logic round_flags_clk;
+
+  ctr_clock_gate u_table_flags_gate (
+    .clk(clk),
+    .enable(input_valid),
+    .test_en(scan_en),
+    .gated_clk(table_flags_clk)
+  );
+
+  ctr_clock_gate u_product_flags_gate (
+    .clk(clk),
+    .enable(input_history[1]),
+    .test_en(scan_en),
+    .gated_clk(product_flags_clk)
+  );
+
+  ctr_clock_gate u_round_flags_gate (
+    .clk(clk),
+    .enable(input_history[2]),
+    .test_en(scan_en),
+    .gated_clk(round_flags_clk)
+  );
+
+  always_ff @(posedge table_flags_clk) begin
+    flags[2] <= flags_now;
+  end
+
+  always_ff @(posedge product_flags_clk) begin
+    flags[3] <= flags[2];
+  end
+
+  always_ff @(posedge round_flags_clk) begin
+    flags[4] <= flags[3];
+  end
+
   // Keep only the context and the coast flag past the derotator
   always_ff @(posedge clk) begin
-    flags[2] <= flags_now;
-    flags[3] <= flags[2];
-    flags[4] <= flags[3];
     late_flags[5] <= {flags[4][FLAG_CTX +: LCTX_W], flags[4][FLAG_COAST]};
     for (int stage = 6; stage <= UPDATE_STAGE; stage++)
       late_flags[stage] <= late_flags[stage - 1];
@@ -281,6 +317,7 @@ module ctr_carrier_path
   ctr_slicer u_slicer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (symbol_valid),
     .in_i          (symbol_i),
     .in_q          (symbol_q),
@@ -295,6 +332,7 @@ module ctr_carrier_path
   ctr_phase_detector u_phase_detector (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (sliced_valid),
     .in_coast     (late_flags[7][0]),
     .in_i         (sliced_i),
@@ -329,6 +367,7 @@ module ctr_carrier_path
   ctr_carrier_loop u_carrier_loop (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .swap         (c_swap),
     .state_in     (state_in[LOOP_LSB +: 96]),
     .state_out    (loop_state),

@@ -3,6 +3,7 @@
 module ctr_derotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
@@ -43,7 +44,33 @@ module ctr_derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock each stage only behind a valid symbol
+  logic table_clk;
+  logic product_clk;
+  logic round_clk;
+
+  ctr_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_en(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  ctr_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(valid_table),
+    .test_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  ctr_clock_gate u_round_gate (
+    .clk(clk),
+    .enable(valid_product),
+    .test_en(scan_en),
+    .gated_clk(round_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     x_i <= in_i;
     x_q <= in_q;
     cosine <= in_cos;
@@ -51,7 +78,7 @@ module ctr_derotator (
   end
 
   // Multiply
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     product_ic <= x_i * cosine;
     product_qs <= x_q * sine;
     product_qc <= x_q * cosine;
@@ -64,7 +91,7 @@ module ctr_derotator (
   assign round_i = 14'(sum_i >>> SHIFT);
   assign round_q = 14'(sum_q >>> SHIFT);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge round_clk) begin
     out_i <= saturate(round_i);
     out_q <= saturate(round_q);
   end

@@ -3,6 +3,7 @@
 module ctr_phase_detector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_coast,
   input  logic signed [9:0]  in_i,
@@ -32,8 +33,26 @@ module ctr_phase_detector (
     end
   end
 
+  // clock each stage only behind a valid symbol
+  logic product_clk;
+  logic error_clk;
+
+  ctr_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_en(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  ctr_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(valid_product),
+    .test_en(scan_en),
+    .gated_clk(error_clk)
+  );
+
   // Multiply for the cross product, subtract for the miss distance
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     coast_product <= in_coast;
     product_qi <= in_q * decision_i;
     product_iq <= in_i * decision_q;
@@ -42,7 +61,7 @@ module ctr_phase_detector (
   end
 
   // Take Im(y * conj(d)); hold it at zero while coasting
-  always_ff @(posedge clk) begin
+  always_ff @(posedge error_clk) begin
     out_coast <= coast_product;
     error <= coast_product ? 19'sd0 : product_qi - product_iq;
     error_energy <= 22'(miss_i * miss_i) + 22'(miss_q * miss_q);

@@ -3,6 +3,7 @@
 module ctr_slicer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              in_valid,
   input  logic signed [9:0] in_i,
   input  logic signed [9:0] in_q,
@@ -69,7 +70,33 @@ module ctr_slicer (
   assign magnitude_i = in_i[9] ? 10'(-in_i) : 10'(in_i);
   assign magnitude_q = in_q[9] ? 10'(-in_q) : 10'(in_q);
 
-  always_ff @(posedge clk) begin
+  // clock each stage only behind a valid symbol
+  logic fold_clk;
+  logic compare_clk;
+  logic decide_clk;
+
+  ctr_clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_en(scan_en),
+    .gated_clk(fold_clk)
+  );
+
+  ctr_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(valid_fold),
+    .test_en(scan_en),
+    .gated_clk(compare_clk)
+  );
+
+  ctr_clock_gate u_decide_gate (
+    .clk(clk),
+    .enable(valid_compare),
+    .test_en(scan_en),
+    .gated_clk(decide_clk)
+  );
+
+  always_ff @(posedge fold_clk) begin
     fold_y_i <= in_i;
     fold_y_q <= in_q;
     fold_modulation <= in_modulation;
@@ -80,7 +107,7 @@ module ctr_slicer (
   end
 
   // Compare against sector and ring boundaries
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     compare_y_i <= fold_y_i;
     compare_y_q <= fold_y_q;
     compare_modulation <= fold_modulation;
@@ -136,7 +163,7 @@ module ctr_slicer (
   assign point_i = swapped ? {1'b0, point_lo} : {1'b0, point_hi};
   assign point_q = swapped ? {1'b0, point_hi} : {1'b0, point_lo};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decide_clk) begin
     out_i <= compare_y_i;
     out_q <= compare_y_q;
     decision_i <= compare_y_i[9] ? 10'(-point_i) : point_i;
