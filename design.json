@@ -75,14 +75,14 @@
       "+test=irregular +seed=2",
       "+test=message_order",
       "+test=registers",
-      "+test=reset_core +seed=3",
       "+test=reset_domains +seed=4",
       "+test=reset_transfer +seed=5",
       "+test=bist +seed=6",
       "+test=bist_reset +seed=7",
-      "+test=tap",
       "+test=concurrent +seed=8",
-      "+test=bist_concurrent +seed=9"
+      "+test=bist_concurrent +seed=9",
+      "+test=start",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/plan.rst",

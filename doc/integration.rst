@@ -255,8 +255,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff`` from the final
-databases and the sign-off runs of ``make signoff``, the top's from the
-database of ECO 1 (``davos_ctr-eco1``), and writes
+databases and the sign-off runs of ``make signoff``, and writes
 ``MANIFEST.txt`` with each file's size, sha256, commit and source run.
 
 .. list-table:: Views
@@ -290,8 +289,8 @@ database of ECO 1 (``davos_ctr-eco1``), and writes
    * - ``davos_ctr/davos_ctr_{func,shift,bist}.sdc``
      - the constraints in each mode, plain SDC
    * - ``davos_ctr/davos_ctr_spares.txt``
-     - the top's spare-cell groups, with the cells that ECO 1 took listed
-       as in use
+     - the top's spare-cell groups, with any spare cell that an ECO has
+       wired in listed as in use
    * - ``davos_ctr/davos_ctr.def``
      - the top's final DEF
 

@@ -66,16 +66,16 @@ signoff_run() {
     esac
 }
 
-# synthesize the patched top of ECO 1, which needs the engine's views
+# synthesize the top, which needs the engine's views
 top_netlist() {
-    if ! grep -q '^eco1-synth:' eco/targets.mk 2>/dev/null; then
-        echo "missing: make target eco1-synth in eco/targets.mk"
+    if ! grep -q '^davos_ctr-synth:' flow/davos_ctr/targets.mk 2>/dev/null; then
+        echo "missing: make target davos_ctr-synth in flow/davos_ctr/targets.mk"
         return 1
     fi
     make --no-print-directory ctr_engine-views || { echo "the engine's views could not be built"; return 1; }
-    make --no-print-directory eco1-synth || return 1
+    make --no-print-directory davos_ctr-synth || return 1
     local netlist
-    netlist=$(make --no-print-directory -s ci-eco1-netlist)
+    netlist=$(make --no-print-directory -s ci-top-netlist)
     if [ ! -f "$netlist" ]; then
         echo "missing: the top's synthesized netlist $netlist"
         return 1
@@ -86,20 +86,18 @@ top_netlist() {
 # sign off the top early on its synthesized netlist
 top_early() {
     local netlist
-    netlist=$(make --no-print-directory -s ci-eco1-netlist)
+    netlist=$(make --no-print-directory -s ci-top-netlist)
     if [ ! -f "$netlist" ]; then
         echo "missing: the top's synthesized netlist $netlist"
         return 1
     fi
-    signoff_run signoff/davos_ctr_eco1.toml --early "${netlist#$PWD/}" --out build/ci/davos_ctr-early
+    signoff_run signoff/davos_ctr.toml --early "${netlist#$PWD/}" --out build/ci/davos_ctr-early
 }
 
 # function checks of both levels
 step ctr_engine-function signoff_run signoff/ctr_engine.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/ctr_engine-function -j $threads
-# The top signed off is ECO 1, whose RTL is a patched copy.
-step eco1-rtl make --no-print-directory eco1-rtl
-step davos_ctr-function signoff_run signoff/davos_ctr_eco1.toml \
+step davos_ctr-function signoff_run signoff/davos_ctr.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/davos_ctr-function -j $threads
 
 # synthesis and placement of the engine

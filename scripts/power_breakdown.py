@@ -382,7 +382,8 @@ def analyse(folder, engine_power_mw=None):
                        ("A_MEN", "A_REN", "A_WEN", "B_MEN", "B_REN", "B_WEN") if f"{name}.{pin}" in activity}
             srams.append((name, cell, enables, power[name][4]))
 
-    return {"folder": folder, "figures": figures, "top_level": top_level, "classes": classes,
+    return {"folder": folder, "name": report.get("name", report["top"]), "figures": figures,
+            "top_level": top_level, "classes": classes,
             "by_unit": by_unit, "order": order, "banks": banks, "clock_pin_w": clock_pin_w,
             "quiet_flops": len(quiet), "tree_per_sink_w": tree_per_sink_w, "clocks": clocks,
             "srams": srams, "gates": gates, "by_input": by_input, "power": power, "activity": activity,
@@ -401,7 +402,7 @@ def bank_saving(flops, clock_pin_w, tree_per_sink_w, needed=0.0):
 def render(result, bank_count):
     figures = result["figures"]
     out = []
-    level = "top (davos_ctr-eco1)" if result["top_level"] else "engine (ctr_engine)"
+    level = f"{'top' if result['top_level'] else 'engine'} ({result['name']})"
     out.append(f"== {level}: {result['folder']}\n")
 
     # class table from report.json

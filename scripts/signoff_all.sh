@@ -43,22 +43,20 @@ step ctr_engine-clock-slew make ctr_engine-clock-slew
 step ctr_engine-floorplan make ctr_engine-check ENGINE_CHECKED=build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.odb
 step ctr_engine-census make ctr_engine-census
 
-# then the frozen top of release 1.1 on the partition's views, which the ECO starts from
+# then the top on the partition's views
 step davos_ctr-build make davos_ctr-synth davos_ctr-finish davos_ctr-def
+step davos_ctr-signoff signoff_level signoff/davos_ctr.toml
+step davos_ctr-clock-slew make davos_ctr-clock-slew
+step davos_ctr-census make davos_ctr-census
 
-# ECO 1 on its routed database, and the ECO's top signed off
-step eco1-build make eco1
-step davos_ctr-eco1-signoff signoff_level signoff/davos_ctr_eco1.toml
-step davos_ctr-eco1-clock-slew make eco1-clock-slew
-step davos_ctr-eco1-census make eco1-census
-
-# own checks of what the sign-off tool does not judge, on the ECO's layout
-step flat-timing make eco1-flat-timing
-step clock-tree make eco1-clock
-step scan-flush make eco1-scan-flush
-step four-state make eco1-fourstate
-step top-density make eco1-density
-step top-antenna make eco1-antenna
+# own checks of what the sign-off tool does not judge
+step flat-timing make davos_ctr-flat-timing
+step clock-tree make davos_ctr-clock
+step scan-flush make davos_ctr-scan-flush
+step four-state make davos_ctr-fourstate
+step top-density make davos_ctr-density
+step top-antenna make davos_ctr-antenna
+step reset-reach make davos_ctr-reset-reach
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

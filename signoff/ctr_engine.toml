@@ -47,3 +47,14 @@ output_pct = [0.0, 40.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 against = "mean"
+
+# peak-workload power of release 1.3, 90% of release 1.2's 41.5 mW
+[[goal]]
+figure = "power_mw"
+max = 37.3
+
+# the peak workload's symbol rate within 1% of release 1.2's 62.85 Msym/s
+[[goal]]
+figure = "bench_symbol_rate_msps"
+min = 62.22
+max = 63.48

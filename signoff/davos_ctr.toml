@@ -164,3 +164,14 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+
+# peak-workload power of release 1.3, 90% of release 1.2's 192.2 mW
+[[goal]]
+figure = "power_mw"
+max = 173.0
+
+# the peak workload's symbol rate within 1% of release 1.2's 251.62 Msym/s
+[[goal]]
+figure = "bench_symbol_rate_msps"
+min = 249.10
+max = 254.14

@@ -10,7 +10,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-slew davos_ctr-census davos_ctr-clean
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate \
+    davos_ctr-reset-reach davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -94,6 +95,11 @@ davos_ctr-census:
 	CENSUS_LEVEL=davos_ctr CENSUS_ODB=$(TOP_RESULTS)/6_final.odb CENSUS_SYNTH=$(TOP_RESULTS)/1_2_yosys.v \
 	    CENSUS_OUT=$(TOP_CENSUS) $(PNR_EXE) -exit scripts/census.tcl
 
+# no control output unknown after the minimum resets: RTL, synthesized engines, and the top's layout with the engine's
+davos_ctr-fourstate:
+	FOURSTATE_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FOURSTATE_ENGINE_NETLIST=$(ENGINE_RESULTS)/6_final.v \
+	    bash tools/fourstate.sh $(TOP_WORK)/fourstate $(wildcard $(ENGINE_RESULTS)/1_2_yosys.v)
+
 davos_ctr-clean:
 	rm -rf $(TOP_WORK)
 
@@ -102,7 +108,8 @@ davos_ctr-clean:
 # mean arrival of the top's registers, as the top's sign-off run picks it. The flat run reads the plain SDC of each
 # mode written from that run, so that the engines' registers do not move the reference.
 FLAT_DIR ?= $(BUILD_DIR)/flat
-FLAT_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr
+TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr
+FLAT_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
 davos_ctr-flat-timing:
 	mkdir -p $(FLAT_DIR)
 	status=0; for mode in func bist; do \
@@ -131,3 +138,12 @@ davos_ctr-clock-slew:
 	    FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=davos_ctr CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
 	    CLOCK_SLEW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) $(PNR_EXE) -exit -threads 4 scripts/check_clock_slew.tcl || status=1; \
 	done; done; exit $$status
+
+# Time the reach of the reset's fall from the first stage of the lane-enable synchronizer: within a cycle it may
+# reach only the output stage, and the window of fall times before an edge in which that stage may take either value
+# gives the specification's rule for the second edge after the fall. The source pattern takes the first stage's flops
+# under any register suffix that synthesis gives them.
+davos_ctr-reset-reach:
+	RESET_REACH_TOP_DIR=$(TOP_SIGNOFF) RESET_REACH_ENGINE_DIR=$(TOP_ENGINE_VIEWS) RESET_REACH_DIR=$(TOP_WORK)/reset_reach \
+	    RESET_REACH_SOURCE='u_enable_sync.meta[*]$$_DFF_*/Q' RESET_REACH_QUEUE='^u_enable_sync\.q' RESET_REACH_DROPS=none \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -threads 4 scripts/reset_reach.tcl

@@ -1,6 +1,6 @@
 # Scan flush targets
 
-.PHONY: scan-flush scan-flush-engine scan-flush-top scan-flush-swapped
+.PHONY: scan-flush scan-flush-engine scan-flush-top scan-flush-swapped davos_ctr-scan-flush
 
 # shift every chain of the engine and the top
 scan-flush:
@@ -15,3 +15,7 @@ scan-flush-top:
 # engine copy with the first links of chains 0 and 1 exchanged, which must fail
 scan-flush-swapped:
 	bash tools/scanflush.sh swapped
+
+# every chain of the engine and of the top's final netlist, and the swapped copy, as make signoff runs them
+davos_ctr-scan-flush:
+	bash tools/scanflush.sh --top-netlist $(TOP_RESULTS)/6_final.v engine top swapped
