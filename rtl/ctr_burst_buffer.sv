@@ -90,7 +90,7 @@ module ctr_burst_buffer
   logic [15:0] sample_data;
 
   // sample queue in front of the Farrow
-  logic [ENTRY_W-1:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] queue;
   logic [2:0]         queue_head;
   logic [2:0]         queue_tail;
   logic [2:0]         queue_count;
@@ -283,11 +283,15 @@ module ctr_burst_buffer
       .gated_clk(entry_clk[e])
     );
 
+    logic [ENTRY_W-1:0] value;
+
     always_ff @(posedge entry_clk[e]) begin
       if (push && queue_tail == 3'(e)) begin
-        queue[e] <= {read_tag_pipe[1][2], read_tag_pipe[1][1], sample_data};
+        value <= {read_tag_pipe[1][2], read_tag_pipe[1][1], sample_data};
       end
     end
+
+    assign queue[e] = value;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !push || entry_load[queue_tail])

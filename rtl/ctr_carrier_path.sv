@@ -110,7 +110,7 @@ module ctr_carrier_path
   logic               sequence_valid;
 
   logic [FLAG_W-1:0]  flags_now;
-  logic [FLAG_W-1:0]  flags [2:4];
+  logic [4:2][FLAG_W-1:0] flags;
   logic [LCTX_W:0]    late_flags [5:UPDATE_STAGE];
 
   logic               symbol_valid;

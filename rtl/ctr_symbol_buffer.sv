@@ -55,7 +55,7 @@ module ctr_symbol_buffer
   logic [2:0] in_flight;
 
   // output queue
-  logic [ENTRY_W-1:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0] queue;
   logic [2:0]         queue_head;
   logic [2:0]         queue_tail;
   logic [2:0]         queue_count;
@@ -156,11 +156,15 @@ module ctr_symbol_buffer
       .gated_clk(entry_clk[e])
     );
 
+    logic [ENTRY_W-1:0] value;
+
     always_ff @(posedge entry_clk[e]) begin
       if (push && queue_tail == 3'(e)) begin
-        queue[e] <= symbol_rdata[ENTRY_W-1:0];
+        value <= symbol_rdata[ENTRY_W-1:0];
       end
     end
+
+    assign queue[e] = value;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !push || entry_load[queue_tail])
