@@ -14,6 +14,7 @@ module ctr_carrier_path
   input  logic signed [11:0]         sym_q,
   input  logic [LCTX_W-1:0]          sym_ctx,
   input  logic                       c_swap,
+  input  logic                       c_swap_next,
   input  logic                       c_last,
 
   // context swap
@@ -135,15 +136,27 @@ module ctr_carrier_path
   logic [6:0]         stats_state;
 
   // Latch context and configuration at the swap
-  // Their flops are clocked only at a swap, and c_swap comes straight from a flop.
+  // Their flops are clocked only at a swap. The enable follows the swap delay line a cycle
+  // ahead and resets to 1, so the flops also see a clock edge while the reset is held.
+  logic cfg_load;
   logic cfg_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_load <= 1'b1;
+    else
+      cfg_load <= c_swap_next;
+  end
 
   ctr_clock_gate u_cfg_gate (
     .clk(clk),
-    .enable(c_swap),
+    .enable(cfg_load),
     .test_en(scan_en),
     .gated_clk(cfg_clk)
   );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !c_swap || cfg_load)
+    else $error("carrier configuration loaded with its clock gated");
 
   always_ff @(posedge cfg_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -367,6 +367,7 @@ module ctr_engine
     .sym_q(t_sym_q),
     .sym_ctx(t_sym_ctx),
     .c_swap(c_swap),
+    .c_swap_next(c_swap_next),
     .c_last(c_last),
     .ctx_in(c_ctx),
     .cfg_in(c_cfg),

@@ -118,13 +118,14 @@ module ctr_engine_stats
   end
 
   // clock the status word only while it is captured and shifted out
-  // The enable is the next cycle's drain and beat decode, so it comes from a flop.
+  // The enable is the next cycle's drain and beat decode, so it comes from a flop. It resets
+  // to 1, so the word also sees a clock edge while the reset is held.
   logic status_load;
   logic status_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      status_load <= 1'b0;
+      status_load <= 1'b1;
     else
       status_load <= (!last && drain == DRAIN_CYCLES - 4'd1) || drain == DRAIN_CYCLES
                      || (beat != 4'd0 && beat != 4'd8);

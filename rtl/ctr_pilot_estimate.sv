@@ -95,7 +95,8 @@ module ctr_pilot_estimate (
 
   // clock the angle stages only in the cycles after the sum changes
   // Each stage reads only the one before it, so a stage that is not clocked already holds
-  // what a clock would give it.
+  // what a clock would give it. The enables reset to 1, so the stages settle and the rotation
+  // takes its reset at a clock edge too, which a reset held from power-up needs in simulation.
   logic [2:0] sum_changed;
   logic       rotation_load;
   logic       turn_clk;
@@ -106,7 +107,7 @@ module ctr_pilot_estimate (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_changed <= '1;
-      rotation_load <= 1'b0;
+      rotation_load <= 1'b1;
     end else begin
       sum_changed <= {sum_changed[1:0], swap || accumulate};
       rotation_load <= last_line[3] || last_line[4];
