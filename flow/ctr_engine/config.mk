@@ -89,6 +89,8 @@ export POST_CTS_TCL = $(ENGINE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+# Extracted wires read up to 8% more slew at the slow corner than the repair's estimate.
+export SLEW_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
