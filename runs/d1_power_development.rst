@@ -85,3 +85,46 @@ flop to an SRAM's address pin at the fast corner (``u_burst_buffer.read_addr[1]`
 ``u_sram1.u_macro/B_ADDR[1]``), which no gate touches. The flow repairs hold to a margin of
 0.1 ns by its own estimate, and the macro pin's hold requirement takes the rest. The engine's
 figures were then recorded with ``--record``.
+
+D6: the top without drc
+-----------------------
+
+The top, built on D5's engine, passed every check with drc left out but three (the run was the
+``--record`` one that wrote the top's figures)::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap9802/X 633.2 fF (at most 600)
+    fail all: 83.333 % (at least 85), 25 of 30 caught (5 others proved equivalent)
+    fail ctr_engine: build/signoff/ctr_engine/report.json says PARTIAL
+
+The last, and the lvs item ``inside/ctr_engine`` with it, follow from the engine's run without
+drc and hold only in such a run. ``max_cap9802`` is an ``sg13g2_buf_2`` on a 630 um net from the
+frame dispatch to an engine pin. The repair at global route had fixed nine capacitance misses,
+and the timing repair after it left this one, so the top's flow now repairs the electrical rules
+once more after timing repair and writes the guides again (``flow/davos_ctr/post_global_route.tcl``,
+which found two capacitance misses and fixed them). A raised capacitance margin of 50% was tried
+first and stopped global routing, since the extra buffers left 24 row points over 100 um from a
+spare group. With the pass, electrical passed (``--only electrical,slack`` on a separate build):
+
+    PASS  electrical   28 of 28 items passed, 33 s
+    figures: period_ns=7.2727 setup_slack_ns=0.088892 hold_slack_ns=0.049804
+
+Power fell from 192.2 mW to 151.2 mW. Setup slack is +0.089 ns against +0.220 ns in release 1.2.
+The worst path runs from ``sym0_ready`` into the frame dispatch's delivered count, 2.5 ns of
+logic after the port's budget of 3.6 ns, which counts from a lane-dispatch entry flop behind its
+clock gate (4.14 ns of insertion at the slow corner). The top's logic did not change, and its
+placement and repair did. Hold is +0.050 ns against +0.066 ns, on a sample-lane input to a lane
+entry.
+
+Five top mutants survive, four of them release 1.2's. The fifth is bit 2 of ``-in_q`` stuck at 0
+in engine 1's pilot estimate, which serves the top's contexts 1 and 5. A first attempt gave
+context 3 of the ``reconfigure`` case set a faint signal whose pilot sum the generator moves
+within 8 LSB of an ambiguity boundary. The mutant's bench still passed run ``registers``, since
+context 3 runs on engine 3. The second gave context 1 a faint signal over 72 bursts, which the
+generator moves until one pilot block resolves to another rotation when bit 2 of the pilot values
+received with scrambling rotation 3 is lost (``pilot_bit_edge`` in ``tests/gen_cases.py``). The
+mutant's bench then failed run ``registers``::
+
+    BENCH FAIL 156864.3 ns: context 1 symbol 3157: i -6 q -2 sof 0 pilot 0, expected i -2 q 6 sof 0 pilot 0
+
+and the design's passed it. The top's mutants then came to 86.7% (26 of 30), with the four
+survivors of release 1.2, and ``python3 tests/gen_cases.py --check`` matched every file.

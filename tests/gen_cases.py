@@ -285,6 +285,37 @@ def watch_pilot_sums():
     return record, restore
 
 
+def watch_pilot_bit():
+    # record, for each resolved pilot block, whether its rotation moves when bit 2 of the
+    # descrambled I value is lost on every pilot received with rotation 3
+    import carrier
+    original_descramble = carrier.descramble
+    original_rotation = carrier.ambiguity_rotation
+    lost = [0]
+    record = []
+
+    def descramble(y_i, y_q, rotation):
+        p_i, p_q = original_descramble(y_i, y_q, rotation)
+        if rotation == 3:
+            lost[0] += p_i - (p_i & ~4)
+        return p_i, p_q
+
+    def rotation_probe(sum_i, sum_q, modulation):
+        kept = original_rotation(sum_i, sum_q, modulation)
+        record.append(kept != original_rotation(sum_i - lost[0], sum_q, modulation))
+        lost[0] = 0
+        return kept
+
+    carrier.descramble = descramble
+    carrier.ambiguity_rotation = rotation_probe
+
+    def restore():
+        carrier.descramble = original_descramble
+        carrier.ambiguity_rotation = original_rotation
+
+    return record, restore
+
+
 def config_word(cfg):
     word = cfg.get("enable", 1) & 1
     word |= (cfg["timing_kp_shift"] & 0xF) << 1
@@ -497,10 +528,13 @@ def build_cases():
         dict(peak_spec(rng), frames=[(24, True, True)], lead=130, decoder={0: ("dummy", 3)}),
     ]}
 
-    # a configuration written while the context is served
+    # a configuration written while the context is served; the second, on the top's engine 1, is
+    # faint, and one of its pilot blocks resolves to another rotation if bit 2 of the pilot values
+    # received with scrambling rotation 3 is lost
     cases["reconfigure"] = {"bursts": 24, "contexts": [
         dict(peak_spec(rng), frames=[(24, True, True)], lead=int(rng.integers(60, 120)),
-             reconfigure={12: {"carrier_kp_shift": 5, "timing_kp_shift": 7}} if k % 2 == 0 else {})
+             reconfigure={12: {"carrier_kp_shift": 5, "timing_kp_shift": 7}} if k % 2 == 0 else {},
+             **(dict(pilot_bit_edge=True, level=0.04, esn0=12.0, bursts=72) if k == 1 else {}))
         for k in range(4)]}
 
     # a faint signal, so that the pilot sums lie close to the ambiguity boundaries
@@ -610,6 +644,22 @@ def make_context(case_name, case, index, classes):
             samples = transmit(rng, spec, bursts)
         else:
             fail("%s/ctx%02d has no pilot sum near an ambiguity boundary" % (case_name, index))
+
+    # move the stream until a pilot block's rotation depends on bit 2 of a pilot value
+    if spec.get("pilot_bit_edge"):
+        for attempt in range(96):
+            moved, restore = watch_pilot_bit()
+            try:
+                run_model(spec, samples, 0, classes)
+            finally:
+                restore()
+            if any(moved):
+                break
+            spec = dict(spec, lead=spec["lead"] + 7)
+            rng = np.random.default_rng(seed + attempt + 1)
+            samples = transmit(rng, spec, bursts)
+        else:
+            fail("%s/ctx%02d has no pilot block that a pilot value's bit 2 moves" % (case_name, index))
 
     files = {}
     if spec.get("cleared", case.get("cleared")):
