@@ -74,7 +74,10 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK_WIRE ?= 500
-export TOP_ENGINE_INSERTION ?= 2.08
+# The engine's mean insertion from its clock pin to its registers, slow corner, flat: 4.540 ns at the registers
+# less 2.108 ns at the pins in the first clean build of release 1.3, whose gated branches made it 0.35 ns longer
+# than release 1.2's 2.08 ns and left the engines' registers 0.52 to 0.67 ns after the top's mean.
+export TOP_ENGINE_INSERTION ?= 2.43
 export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
 export TOP_TRUNK_STEP ?= 400
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
