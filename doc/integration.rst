@@ -94,7 +94,7 @@ south and VSS in the north. At each tap the inner strap's rail reaches the
 edge through a 40 um gap in the outer strap, and the outer strap's rail has a
 pin on either side of the gap. The ring must join both pins of such a tap.
 
-.. list-table:: Supply current and drop at the peak workload (192.2 mW, 1.2 V)
+.. list-table:: Supply current and drop at the peak workload (151.0 mW, 1.2 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -102,8 +102,8 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - Figure
      - Source
    * - current per rail
-     - 160 mA
-     - sign-off power, release record R4
+     - 126 mA
+     - sign-off power, release record R5
    * - current of taps south3 and south4
      - about 35 mA each
      - specification's estimate
@@ -114,13 +114,13 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - about 23 mA each
      - specification's estimate
    * - drop inside ``ctr_engine``
-     - 0.158%, 1.89 mV (limit 0.3%)
-     - sign-off ``ir``, release record R4
+     - 0.096%, 1.15 mV (limit 0.3%)
+     - sign-off ``ir``, release record R5
    * - drop of ``davos_ctr`` from the taps
-     - VDD 0.508%, VSS 0.558%, 6.69 mV (limit 1.3%)
-     - sign-off ``ir``, release record R4
+     - VDD 0.488%, 5.86 mV, VSS 0.479% (limit 1.3%)
+     - sign-off ``ir``, release record R5
    * - both levels at 1.25 times the peak power
-     - 0.90% (limit 2%)
+     - 0.73% (limit 2%)
      - sum of the two rows above
 
 The block's drop limit is 1.6% at the workload's power (2% at 1.25 times
@@ -147,10 +147,13 @@ corner are in the SDC views' headers and in the release record.
 
 The engines' clock pins are fed by a trunk of their own and padded so that
 each engine's registers see ``clk`` within 0.25 ns of the top's registers'
-mean. The flat measurement of every ``clk`` register is made by ``make
+mean. In release 1.3 that target holds at the fast corner and is missed at
+the slow one, where the engines' registers come up to 0.35 ns after the mean
+and their pins 0.24 ns apart (see the README's open items). Every setup and
+hold check of the block passes with it. The flat measurement of every ``clk`` register is made by ``make
 davos_ctr-clock``.
 
-.. list-table:: ``clk`` at the block's registers, flat, release record R4
+.. list-table:: ``clk`` at the block's registers, flat, release record R5
    :header-rows: 1
    :widths: 40 30 30
 
@@ -158,14 +161,14 @@ davos_ctr-clock``.
      - Slow corner
      - Fast corner
    * - mean arrival, top-level registers
-     - 3.782 ns (skew 0.842 ns)
-     - 1.561 ns (skew 0.341 ns)
+     - 3.942 ns (skew 0.238 ns)
+     - 1.669 ns (skew 0.085 ns)
    * - spread of the engines' clock pins
-     - 0.167 ns
-     - 0.081 ns
+     - 0.239 ns
+     - 0.110 ns
    * - engines' registers against the top's mean
-     - +0.050 to +0.216 ns
-     - +0.085 to +0.166 ns
+     - +0.109 to +0.349 ns
+     - +0.040 to +0.150 ns
 
 The crossings are the register-port handshake between ``reg_clk`` and
 ``clk``, the RUNBIST start and result between ``tck`` and ``clk``, and the
@@ -226,10 +229,10 @@ The kit's density windows are 800 by 800 um, stepped by 400 um from the
 block's southwest corner. A window that crosses a notch edge is judged in
 the chip, with the channelizer's shapes in its part of the window. The
 block alone fails those windows in the deck, which counts the notch as
-empty (AFil.g2 and M1Fil.h to M5Fil.h, 103 windows in all), while over the
+empty (AFil.g2 and M1Fil.h to M5Fil.h, 102 windows in all), while over the
 block's own part each reads well above the minimum:
 
-.. list-table:: Windows across the notch edges, the block's part, release record R4
+.. list-table:: Windows across the notch edges, the block's part, release record R5
    :header-rows: 1
    :widths: 34 33 33
 
@@ -237,10 +240,10 @@ block's own part each reads well above the minimum:
      - Windows with more than the margin inside, least
      - Windows with only the 3.36 um margin inside
    * - Activ (AFil.g2, at least 25%)
-     - 33.82%
+     - 33.02%
      - 49.3% to 53.8%
    * - Metal1 to Metal5 (M1Fil.h to M5Fil.h, at least 25%)
-     - 38.96% (Metal2)
+     - 40.61% (Metal2)
      - 57.0% to 57.4%
 
 The column of windows that starts at ``x`` = 1,600 um holds only the outer
@@ -249,7 +252,7 @@ must bring its own part of every window that crosses a notch edge to the
 kit's window minima (25% Activ, 25% on each of Metal1 to Metal5) and keep
 it under the maxima (65% and 75%). The block's part then keeps the whole
 window within the rules. The global densities over the outline meet the
-kit's rules in the deck itself (Activ 35.93% against 35%).
+kit's rules in the deck itself (Activ 35.95% against 35%).
 
 Hand-off views
 --------------
@@ -300,5 +303,6 @@ What is open
 ------------
 
 The README's status says what is signed off and lists every open item with
-its figure. At this writing the only open items of ``davos_ctr`` are the
-density windows across the notch edges, as above.
+its figure. At this writing the open items of ``davos_ctr`` are the
+density windows across the notch edges, as above, and the engines'
+clock-pin targets at the slow corner.

@@ -178,3 +178,83 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only
      - 447,667 / 483,960 (placed, sign-off)
+   * - P1 (release 1.2's power)
+     - both
+     - R4's sign-off folders, read again
+     - power by class, unit and bank: 41.5 mW per engine, 192.2 mW at the top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - D1
+     - ctr_engine
+     - working tree, causes 1 and 2 of P1 gated
+     - GDS, power, slack, clocks and equiv: 36.6 mW
+     - +0.361
+     - 0
+     - +0.069
+     - 0
+     - not run
+     - not recorded
+   * - D2
+     - ctr_engine
+     - working tree, every gate (later f616a7e and 384e583)
+     - GDS, power, slack, clocks, equiv, coverage, mutants: 31.47 mW
+     - +0.671
+     - 0
+     - +0.061
+     - 0
+     - not run
+     - not recorded
+   * - D3
+     - ctr_engine
+     - 384e583
+     - whole sign-off: FAIL on rtl ($mem_v2) and record
+     - +0.671
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 451,320 (sign-off)
+   * - D4
+     - davos_ctr
+     - 384e583
+     - sign-off without drc: FAIL on gatesim (random starts) and mutants
+     - +0.086
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - not recorded
+   * - D5
+     - ctr_engine
+     - f9efdab
+     - GDS, electrical: slew 1.077 ns, then SLEW_MARGIN 20: pass, 31.51 mW
+     - +0.856
+     - 0
+     - +0.036
+     - 0
+     - not run
+     - 453,710 (sign-off)
+   * - D6
+     - davos_ctr
+     - f9efdab
+     - sign-off without drc: FAIL on capacitance and mutants, then the repair pass and a case set
+     - +0.089
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 476,260 (sign-off)
+   * - R5 (release 1.3)
+     - both
+     - f9efdab (flow and bench of 2a3caf7)
+     - clean-checkout make signoff and --release: engine PASS, top OPEN; clock-pin targets missed at the slow corner
+     - +0.856 / +0.085
+     - 0
+     - +0.036 / +0.064
+     - 0
+     - density windows across the notch only, extra rules included
+     - 453,714 / 475,155 (placed, sign-off)
