@@ -71,7 +71,7 @@ their pins 0.239 ns apart. At the fast corner both targets hold (0.110 ns, +0.04
 The trunk pads each pin until its arrival, estimated on placement parasitics, reaches the top's
 mean less ``TOP_ENGINE_INSERTION``. The estimate put the four pins within 0.09 ns of the target
 (1.811 ns), while extraction put them at 1.618 to 1.858 ns, and engine 1's trunk, which took no
-padding, differs most. A value of 2.71 ns, built separately, moved the registers to -0.044 to
+padding, differs most. A value of 2.71 ns, built separately (run D7 in the runs table), moved the registers to -0.044 to
 +0.293 ns and the pins 0.340 ns apart. A third value would not remove the per-engine error of
 the estimate, so the miss is listed in ``signoff/pending`` with these figures. Padding the pins
 on the routed database against extracted arrivals is the fix still to be made. Every setup and

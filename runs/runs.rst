@@ -258,3 +258,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only, extra rules included
      - 453,714 / 475,155 (placed, sign-off)
+   * - D7
+     - davos_ctr
+     - f9efdab (flow of 2a3caf7 with TOP_ENGINE_INSERTION=2.71)
+     - separate build, parasitics, slack, electrical and make davos_ctr-clock: slow corner registers -0.044 to +0.293 ns, pins 0.340 ns apart (FAIL); not kept
+     - +0.346
+     - 0
+     - +0.036
+     - 0
+     - not run
+     - not recorded

@@ -33,6 +33,9 @@ listed in `signoff/pending`:
   read at least 33.02% Activ and 32.40% metal (Metal2), by the own check (limit 25%). These are
   `tool:` rows, and the own check passes.
 
+One own check is not met: the engines' clock-pin targets at the slow corner (`make davos_ctr-clock`,
+listed in `signoff/pending` and under Open below). Every other own check passes.
+
 `signoff run --release` passes on the engine and fails on the top for the density windows alone,
 which a release may not leave open (release record R5). The figures below come from the
 clean-checkout `make signoff` of commit 2a3caf7 (release record R5, report excerpts in
@@ -114,7 +117,7 @@ nor cut to meet the estimate.
   branches made the engine's insertion from its clock pin 0.35 ns longer, and the top pads each
   engine's pin for it (`TOP_ENGINE_INSERTION`, 2.43 ns). The padding works on placement
   estimates, which differ from the extracted arrivals by up to 0.17 ns per engine, and a value
-  of 2.71 ns, tried on a separate build, put one engine at +0.293 ns and the pins 0.34 ns apart.
+  of 2.71 ns, tried on a separate build (run record D7 in `runs/runs.rst`), put one engine at +0.293 ns and the pins 0.34 ns apart.
   The fast corner meets both targets, and every setup and hold check passes flat and in
   sign-off. Padding on the routed database with extracted arrivals is the next step (release
   record R5).
