@@ -1182,12 +1182,23 @@ engine's ``clk`` pin to its registers, the targets are:
    * - Figure
      - Target
    * - arrival at each engine's ``clk`` pin
-     - ``T - L``, with ``L`` = 2.08 ns at the slow corner (run E4, flat)
+     - ``T - L``, with ``L`` taken by query from the engine's views at each
+       build (below): 2.435 ns at the slow corner and 1.041 ns at the fast
+       one in release 1.3.1 (run R6)
    * - spread of the four pins
      - at most 0.2 ns
    * - each engine's mean register arrival against ``T``
      - within 0.25 ns, half the port skew of 0.5 ns that sign-off allows a
        level, at the slow and fast corners
+
+Every arrival here is the midpoint of a pin's early and late arrival, so that
+the 5% derates cancel, and ``T`` and ``L`` are means over register clock pins,
+as ``make davos_ctr-clock`` takes them. ``L`` is never typed in: the top's flow
+reads it from the engine's hand-off views (netlist, extracted parasitics and
+constraints) at one corner, in a run of its own, with the pin driven at the
+transition that the top's trunk gives it (``scripts/engine_insertion.tcl``).
+Releases 1.0 to 1.3 typed ``L`` into the top's configuration, and release 1.3
+left it stale after the engine's gated branches made its tree 0.35 ns longer.
 
 The die is 4.8 mm wide and the clock enters on the west edge, so engine 3's
 pin is about 4 mm from the port, and 1.6 mm of that crosses engine 2 where no
@@ -1197,8 +1208,27 @@ the tree's long-wire buffers, and left them 0.5 to 2.4 ns apart once
 extracted (run record T6). The top therefore builds the tree for its own
 registers and feeds each engine's pin by a trunk of its own: a chain of
 ``sg13g2_buf_8`` from the clock port's net, one every 400 um where rows allow,
-padded at the pin until it reaches ``T - L``. ``make davos_ctr-clock``
-measures both targets in the flat design and fails outside them.
+with delay buffers at the pin (``flow/davos_ctr/clock_balance.tcl``):
+
+- after the tree, on placement estimates, buffers are added at each pin
+  until the engine's registers land within 0.05 ns of ``T``;
+- after global routing the same figures are measured and logged, not acted on:
+  with the trunks held to TopMetal1 and TopMetal2 the global routes' estimate
+  missed the extraction by up to 0.37 ns, and with free trunks by up to
+  0.07 ns, which the trim below takes out (run records D9 and D10);
+- on the routed design, the layout is extracted as sign-off extracts it
+  (OpenROAD, the kit's rules, the technology LEF's via resistances), with the
+  capacitance of sign-off's max-RC and min-RC corners, and delay buffers are
+  added at an early pin or removed at a late one, the touched nets routed
+  again, until every engine is within 0.05 ns at the slow corner; the stage
+  then stops with an error if either target is missed at either corner.
+
+Placement estimates put ``T`` 0.1 to 0.2 ns later than extraction, and the
+trunks' long segments on TopMetal1 and TopMetal2 up to 0.1 ns slower, so the
+trim on the routed design is the step that decides (run record D8). The trim's
+figures agreed with sign-off's to 3 ps (run record D10).
+``make davos_ctr-clock`` measures both targets in the flat design from the
+sign-off run's parasitics and fails outside them.
 
 .. list-table:: Cell budgets and measured sizes at ``CONTEXTS`` = 2
    :header-rows: 1

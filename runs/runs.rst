@@ -268,3 +268,43 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - not run
      - not recorded
+   * - D8
+     - davos_ctr
+     - f9efdab (layout of R5)
+     - diagnosis of the clock-pin miss on R5's layout and sign-off parasitics, no build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - D9
+     - davos_ctr
+     - f9efdab (flow of D8's fixes with trunks held to TopMetal1-TopMetal2)
+     - separate build, parasitics, slack, electrical and make davos_ctr-clock: pins 0.259 ns apart at slow (FAIL), setup FAIL; not kept
+     - -0.128
+     - -0.292
+     - +0.048
+     - 0
+     - not run
+     - not recorded
+   * - D10
+     - davos_ctr
+     - f9efdab (free trunks, trim on OpenROAD's extraction)
+     - separate build, parasitics, slack, electrical and make davos_ctr-clock: PASS at both corners, pins 0.108 ns apart
+     - +0.072
+     - 0
+     - +0.049
+     - 0
+     - not run
+     - not recorded
+   * - D11
+     - davos_ctr
+     - f9efdab (D10 with the delay buffer at the pin removable)
+     - separate build, parasitics, slack, electrical and make davos_ctr-clock: PASS at both corners, pins 0.056 ns apart
+     - +0.072
+     - 0
+     - +0.049
+     - 0
+     - not run
+     - not recorded

@@ -126,8 +126,9 @@ step antenna-check make --no-print-directory davos_ctr-antenna-test
 # the density check across the die outline on fill that reaches the notch edge and on fill that stops short
 step density-check make --no-print-directory davos_ctr-density-test
 
-# the project's own checks on their bad inputs: clock-tree slew, cell census and hand-off views
+# the project's own checks on their bad inputs: clock-tree slew, the clock trim's judge, cell census and hand-off views
 step clock-slew-check make --no-print-directory clock-slew-test
+step clock-trim-check make --no-print-directory davos_ctr-clock-judge-test
 step census-check make --no-print-directory census-test
 step handoff-check make --no-print-directory handoff-test
 

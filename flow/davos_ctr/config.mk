@@ -18,7 +18,7 @@ export SDC_FILE = $(TOP_SDC_DIR)/func.sdc
 export TOP_SDC = $(SDC_FILE)
 
 # engine views, from the partition's flow
-ENGINE_VIEWS ?= $(REPO_DIR)/build/ctr_engine/views
+export ENGINE_VIEWS ?= $(REPO_DIR)/build/ctr_engine/views
 export ENGINE_LEF ?= $(ENGINE_VIEWS)/ctr_engine.lef
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_SLOW_LIBS = $(ENGINE_VIEWS)/ctr_engine_slow.lib
@@ -74,10 +74,16 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clusteri
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CLOCK_WIRE ?= 500
-# The engine's mean insertion from its clock pin to its registers, slow corner, flat: 4.540 ns at the registers
-# less 2.108 ns at the pins in the first clean build of release 1.3, whose gated branches made it 0.35 ns longer
-# than release 1.2's 2.08 ns and left the engines' registers 0.52 to 0.67 ns after the top's mean.
-export TOP_ENGINE_INSERTION ?= 2.43
+# The engines' clock pins are padded so that each engine's registers land on the top's mean register arrival, with
+# the engine's insertion read from its views by query (clock_balance.tcl): on placement estimates after the tree, and
+# last on the routed design's extraction, where the stage stops with an error if a target of make davos_ctr-clock is
+# missed; global routes are only measured (TOP_CLOCK_GRT_EDITS). A typed-in insertion (2.08, 2.43 and 2.71 ns in
+# release 1.3) went stale when the engine's tree changed, and placement estimates moved by up to 0.17 ns per engine
+# once extracted (run records D8 to D11).
+export TOP_CLOCK_TOLERANCE ?= 0.05
+export TOP_CLOCK_GRT_EDITS ?= 0
+# OpenROAD, for the trim's extraction (tools/tools.mk)
+export TOP_EXTRACT_EXE
 export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
 export TOP_TRUNK_STEP ?= 400
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
@@ -99,6 +105,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export TOP_LONG_NET ?= 400
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_detail_route.tcl
 export TOP_DECAP_SHARE ?= 0.055
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 

@@ -8,9 +8,9 @@ repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE)
 # The tree builder balances each engine's pin by the longest insertion in its Liberty view, through the
 # long-wire buffers of the tree, and left the pins 0.5 to 1.4 ns apart and up to 1 ns off the top's registers
 # (run record T6). Each engine's pin is taken off the tree and fed by a chain of its own from the clock port's
-# net, with a buffer every TOP_TRUNK_STEP um where rows allow, and padded at the pin until its arrival is the top's
-# mean register arrival less the engine's mean insertion (TOP_ENGINE_INSERTION). Leaf buffers left without loads
-# are removed.
+# net, with a buffer every TOP_TRUNK_STEP um where rows allow, and padded at the pin until the engine's registers
+# land on the top's mean register arrival (clock_balance.tcl). Leaf buffers left without loads are removed.
+source [file join $::env(TOP_FLOW_DIR) .. .. scripts clock_trunk.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer $::env(TOP_ENGINE_CLOCK_BUFFER)
@@ -118,30 +118,9 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
   puts "post_cts.tcl: $engine/clk fed from the clock port by [expr {[llength $points] + 1}] buffers"
 }
 
-# pad each pin to the target
-estimate_parasitics -placement
-set target [expr {[top_mean_arrival] - $::env(TOP_ENGINE_INSERTION)}]
-foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
-  set pin [get_pins $engine/clk]
-  set box [[$block findITerm $engine/clk] getBBox]
-  set place [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  set start [get_property $pin arrival_max_rise]
-  set added 0
-  while {[get_property $pin arrival_max_rise] < $target - 0.03} {
-    insert_buffer -buffer_cell $trunk_buffer -load_pins [list $pin] -location $place \
-      -buffer_name ${engine}_clock_delay -net_name ${engine}_clock_delay
-    incr added
-    estimate_parasitics -placement
-    if {$added > 30} {
-      error "post_cts.tcl: $engine/clk took 30 buffers and is still short of $target ns"
-    }
-  }
-  puts [format "post_cts.tcl: %s/clk at %.3f ns from the trunk, %.3f ns with %d more buffers, target %.3f ns" \
-    $engine $start [get_property $pin arrival_max_rise] $added $target]
-  if {[get_property $pin arrival_max_rise] > $target + 0.2} {
-    error "post_cts.tcl: $engine/clk arrives [get_property $pin arrival_max_rise] ns, over 0.2 ns after its target"
-  }
-}
+# pad each pin to the target, on placement estimates
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+top_clock_balance placement
 
 # Port registers near the mean
 # Sign-off holds the registers at the ports within 0.5 ns of the mean clock arrival, and the tree left a few of

@@ -1,4 +1,8 @@
-# Top repair after timing repair at global route
+# Top repair after global route
+
+# The engines' clock pins padded again on the global routes (clock_balance.tcl).
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+top_clock_balance global_routing
 
 # Timing repair at global route can leave a driver over its capacitance limit, which only the
 # extracted layout shows (max_cap9802, a buf_2 on a 630 um net to an engine pin, 633 fF of 600).

@@ -10,7 +10,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate \
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate \
     davos_ctr-reset-reach davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
@@ -131,6 +131,10 @@ davos_ctr-clock:
 	status=0; for corner in slow fast; do \
 	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=$$corner $(PNR_EXE) -exit -threads 4 scripts/measure_clock.tcl || status=1; \
 	done; exit $$status
+
+# the judge of the flow's clock trim (clock_balance.tcl), on figures that miss the targets and on figures that meet them
+davos_ctr-clock-judge-test:
+	tclsh tests/cases/clock_trim/judge.tcl
 
 # clock-tree slew of the top's sign-off run in every mode and corner, with the engines' clock pins among its sinks
 davos_ctr-clock-slew:
