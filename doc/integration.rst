@@ -94,7 +94,7 @@ south and VSS in the north. At each tap the inner strap's rail reaches the
 edge through a 40 um gap in the outer strap, and the outer strap's rail has a
 pin on either side of the gap. The ring must join both pins of such a tap.
 
-.. list-table:: Supply current and drop at the peak workload (151.0 mW, 1.2 V)
+.. list-table:: Supply current and drop at the peak workload (150.8 mW, 1.2 V)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -103,7 +103,7 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - Source
    * - current per rail
      - 126 mA
-     - sign-off power, release record R5
+     - sign-off power, release record R6
    * - current of taps south3 and south4
      - about 35 mA each
      - specification's estimate
@@ -115,12 +115,12 @@ pin on either side of the gap. The ring must join both pins of such a tap.
      - specification's estimate
    * - drop inside ``ctr_engine``
      - 0.096%, 1.15 mV (limit 0.3%)
-     - sign-off ``ir``, release record R5
+     - sign-off ``ir``, release records R5 and R6
    * - drop of ``davos_ctr`` from the taps
-     - VDD 0.488%, 5.86 mV, VSS 0.479% (limit 1.3%)
-     - sign-off ``ir``, release record R5
+     - VDD 0.47%, VSS 0.504%, 6.05 mV (limit 1.3%)
+     - sign-off ``ir``, release record R6
    * - both levels at 1.25 times the peak power
-     - 0.73% (limit 2%)
+     - 0.75% (limit 2%)
      - sum of the two rows above
 
 The block's drop limit is 1.6% at the workload's power (2% at 1.25 times
@@ -147,28 +147,40 @@ corner are in the SDC views' headers and in the release record.
 
 The engines' clock pins are fed by a trunk of their own and padded so that
 each engine's registers see ``clk`` within 0.25 ns of the top's registers'
-mean. In release 1.3 that target holds at the fast corner and is missed at
-the slow one, where the engines' registers come up to 0.35 ns after the mean
-and their pins 0.24 ns apart (see the README's open items). Every setup and
-hold check of the block passes with it. The flat measurement of every ``clk`` register is made by ``make
+mean, at the slow and fast corners. In release 1.3.1 every engine's registers
+are within 0.035 ns of the mean at the slow corner and 0.049 ns at the fast
+one. The flat measurement of every ``clk`` register is made by ``make
 davos_ctr-clock``.
 
-.. list-table:: ``clk`` at the block's registers, flat, release record R5
+A chip timer that reads the engines by their Liberty views (``ctr_engine_*.lib``)
+sees each engine's insertion from its ``clk`` pin in the views' clock-tree path
+arcs, which give the earliest and the latest register, not the mean. The mean
+insertion that the top pads for is read from the engine's views by
+``scripts/engine_insertion.tcl`` and given below with the figures of the flat
+check, all midpoints of the early and late arrival.
+
+.. list-table:: ``clk`` at the block's registers, flat, release record R6
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Slow corner
      - Fast corner
-   * - mean arrival, top-level registers
-     - 3.942 ns (skew 0.238 ns)
-     - 1.669 ns (skew 0.085 ns)
-   * - spread of the engines' clock pins
-     - 0.239 ns
-     - 0.110 ns
-   * - engines' registers against the top's mean
-     - +0.109 to +0.349 ns
-     - +0.040 to +0.150 ns
+   * - mean arrival, top-level registers, from the ``clk`` port
+     - 3.939 ns (skew 0.210 ns)
+     - 1.664 ns (skew 0.082 ns)
+   * - engines' ``clk`` pins, from the ``clk`` port
+     - 1.472 to 1.528 ns (spread 0.056 ns)
+     - 0.605 to 0.674 ns (spread 0.069 ns)
+   * - engine's mean insertion, ``clk`` pin to registers (its views)
+     - 2.437 ns
+     - 1.041 ns
+   * - engine's registers, earliest to latest, from the ``clk`` port
+     - 3.050 to 4.060 ns
+     - 1.284 to 1.752 ns
+   * - engines' mean register arrival against the top's mean
+     - -0.035 to +0.022 ns
+     - -0.020 to +0.049 ns
 
 The crossings are the register-port handshake between ``reg_clk`` and
 ``clk``, the RUNBIST start and result between ``tck`` and ``clk``, and the
@@ -232,7 +244,7 @@ block alone fails those windows in the deck, which counts the notch as
 empty (AFil.g2 and M1Fil.h to M5Fil.h, 102 windows in all), while over the
 block's own part each reads well above the minimum:
 
-.. list-table:: Windows across the notch edges, the block's part, release record R5
+.. list-table:: Windows across the notch edges, the block's part, release record R6
    :header-rows: 1
    :widths: 34 33 33
 
@@ -240,7 +252,7 @@ block's own part each reads well above the minimum:
      - Windows with more than the margin inside, least
      - Windows with only the 3.36 um margin inside
    * - Activ (AFil.g2, at least 25%)
-     - 33.02%
+     - 33.01%
      - 49.3% to 53.8%
    * - Metal1 to Metal5 (M1Fil.h to M5Fil.h, at least 25%)
      - 40.61% (Metal2)
@@ -252,7 +264,7 @@ must bring its own part of every window that crosses a notch edge to the
 kit's window minima (25% Activ, 25% on each of Metal1 to Metal5) and keep
 it under the maxima (65% and 75%). The block's part then keeps the whole
 window within the rules. The global densities over the outline meet the
-kit's rules in the deck itself (Activ 35.95% against 35%).
+kit's rules in the deck itself (Activ 35.94% against 35%).
 
 Hand-off views
 --------------
@@ -304,5 +316,6 @@ What is open
 
 The README's status says what is signed off and lists every open item with
 its figure. At this writing the open items of ``davos_ctr`` are the
-density windows across the notch edges, as above, and the engines'
-clock-pin targets at the slow corner.
+density windows across the notch edges, as above, and the clock-path slew
+of 0.398 ns, within its 0.4 ns limit by 2 ps, at the far end of engine 3's
+trunk over engine 2.

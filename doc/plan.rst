@@ -1183,7 +1183,7 @@ engine's ``clk`` pin to its registers, the targets are:
      - Target
    * - arrival at each engine's ``clk`` pin
      - ``T - L``, with ``L`` taken by query from the engine's views at each
-       build (below): 2.435 ns at the slow corner and 1.041 ns at the fast
+       build (below): 2.437 ns at the slow corner and 1.041 ns at the fast
        one in release 1.3.1 (run R6)
    * - spread of the four pins
      - at most 0.2 ns

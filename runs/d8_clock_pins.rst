@@ -87,10 +87,10 @@ derate of 1.05; the last two rows differ by the flat check's ``L`` of 2.433 ns.
 3. **The top's mean.** Placement estimates put it 0.107 ns later than extraction at the slow
    corner and 0.177 ns later at the fast one, the same for every engine.
 4. **The trunks.** On Metal5, each 400 um segment read 0.005 to 0.03 ns more once extracted with
-   max RC, 0.03 to 0.05 ns over a trunk. Engine 1's segment of 1,376 um over engine 0 ran on
-   TopMetal1 (1,358 um) and TopMetal2 (159 um): estimate 0.346 ns, extraction 0.261 ns. Engine 3's
-   1,602 um segment over engine 2 ran on Metal5 (1,602 um) and TopMetal1 (772 um) and agreed
-   (0.332 and 0.339 ns). The estimate prices a layer that the router may not take, and the two
+   max RC, 0.03 to 0.05 ns over a trunk. Engine 1's segment between buffers 1,376 um apart, over
+   engine 0, ran on TopMetal1 (1,358 um) and TopMetal2 (159 um): estimate 0.346 ns, extraction
+   0.261 ns. Engine 3's segment over engine 2, 2,374 um of wire on Metal5 (1,602 um) and
+   TopMetal1 (772 um), agreed (0.332 and 0.339 ns). The estimate prices a layer that the router may not take, and the two
    thick metals have about a fiftieth of Metal5's resistance, so each engine moved by a different
    amount: -0.096 to +0.052 ns at its pin.
 5. **The engine's tree.** The engine's insertion is the same in all four engines, and the targets

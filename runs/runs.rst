@@ -308,3 +308,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - not run
      - not recorded
+   * - R6 (release 1.3.1)
+     - both
+     - f9efdab (flow of 53054f1)
+     - clean-checkout make signoff and --release: engine PASS (unchanged), top OPEN on the density windows (--release FAIL on them alone); clock-pin targets met at both corners
+     - +0.856 / +0.072
+     - 0
+     - +0.036 / +0.049
+     - 0
+     - density windows across the notch only, extra rules included
+     - 453,714 / 473,816 (placed, sign-off)

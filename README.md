@@ -18,47 +18,49 @@ partition's own layout is in `doc/images/ctr_engine.png`.
 
 ## Status
 
-**Release 1.3 is commit 2a3caf7.** It recovers the peak workload's power with a clock gate for
-each register bank of the engine that loads once a burst, on configuration, at an SRAM access or
-once a symbol (specification, Clock gating and power; run record P1 for the causes). The engine
-draws 31.51 mW against 41.5 mW in release 1.2 and the top 151.0 mW against 192.2 mW, both
-under their goals of 37.3 and 173.0 mW, with the bench's symbol rate unchanged. `ctr_engine` is
-SIGNOFF PASS. `davos_ctr`, rebuilt from `rtl/` on its own flow, is SIGNOFF OPEN on one cause alone,
-listed in `signoff/pending`:
+**Release 1.3.1 is commit 53054f1.** It closes the engines' clock-pin targets, which release 1.3
+missed at the slow corner, at their cause: the top's flow reads the engine's clock insertion from
+the engine's views at each build instead of a typed-in value, and trims the delay buffers at the
+engines' pins on the routed design against an extraction made as sign-off makes it, stopping with
+an error if a target is missed (specification, Clock at the engines' pins; run records D8 to
+D11). The RTL and the engine are release 1.3's; the engine's database came out byte for byte the
+same. `ctr_engine` is SIGNOFF PASS. `davos_ctr`, rebuilt from `rtl/` on its own flow, is SIGNOFF
+OPEN on one cause alone, listed in `signoff/pending`:
 
 - The kit's density windows that cross the notch edges (AFil.g2, M1Fil.h to M5Fil.h). The deck
   counts the part of such a window outside the L as empty, so the block alone fails them. Over
-  their own part, the windows that the deck flags read at least 33.02% Activ and 40.61% metal
+  their own part, the windows that the deck flags read at least 33.01% Activ and 40.61% metal
   (Metal2), by the deck's report, and all 28 windows of the deck's grid that cross the outline
-  read at least 33.02% Activ and 32.40% metal (Metal2), by the own check (limit 25%). These are
+  read at least 33.01% Activ and 32.40% metal (Metal2), by the own check (limit 25%). These are
   `tool:` rows, and the own check passes.
 
-One own check is not met: the engines' clock-pin targets at the slow corner (`make davos_ctr-clock`,
-listed in `signoff/pending` and under Open below). Every other own check passes.
+Every own check passes, the engines' clock-pin targets at both corners among them
+(`make davos_ctr-clock`: pins 0.056 ns apart at the slow corner, every engine's registers within
+0.035 ns of the top's mean).
 
 `signoff run --release` passes on the engine and fails on the top for the density windows alone,
-which a release may not leave open (release record R5). The figures below come from the
-clean-checkout `make signoff` of commit 2a3caf7 (release record R5, report excerpts in
-`runs/signoff_excerpts.txt`). Later commits hold the records and documents only.
+which a release may not leave open (release record R6). The figures below come from the clean-checkout `make signoff` of commit 53054f1
+(release record R6, report excerpts in `runs/signoff_excerpts.txt`). Later commits hold the
+records and documents only.
 
-Release 1.2 (commit 4ceaa09) can be rebuilt from its own commit, which still holds ECO 1's patch,
-stage and configuration: `git checkout 4ceaa09`, then `make signoff` in an empty build folder,
-and `make handoff` after it (release record R4). ECO 1's change is now in `rtl/` itself (commit
-eb9444f), so its patch, stage and configuration were retired from main.
+Release 1.3 (commit 2a3caf7) and release 1.2 (commit 4ceaa09) can be rebuilt from their own
+commits: `git checkout 2a3caf7` (or 4ceaa09), then `make signoff` in an empty build folder, and
+`make handoff` after it (release records R5 and R4). Release 1.2's commit still holds ECO 1's
+patch, stage and configuration; ECO 1's change is in `rtl/` itself since commit eb9444f.
 
 | Target | Limit | `ctr_engine` | `davos_ctr` |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS (30 checks) | OPEN (30 passed; open: drc, the density windows across the notch) |
-| power at the peak workload, typical corner (goal of release 1.3) | 37.3 / 173.0 mW | 31.51 mW (release 1.2: 41.50) | 151.0 mW (release 1.2: 192.21) |
-| setup slack, slow corner, all modes | at least 0 | +0.856 ns | +0.085 ns |
-| hold slack, all corners and modes | at least 0 | +0.036 ns | +0.064 ns |
+| power at the peak workload, typical corner (goal of release 1.3) | 37.3 / 173.0 mW | 31.51 mW (release 1.2: 41.50) | 150.8 mW (release 1.3: 151.0; release 1.2: 192.21) |
+| setup slack, slow corner, all modes | at least 0 | +0.856 ns | +0.072 ns |
+| hold slack, all corners and modes | at least 0 | +0.036 ns | +0.049 ns |
 | symbol rate, peak workload (goal: within 1% of release 1.2) | 61 / 244 Msym/s | 62.85 Msym/s | 251.62 Msym/s |
 | idle cycles at a switch | at most 16 | 12 | 12 |
-| static drop at the peak workload, worst rail | 0.3% / 1.3% | 0.096% (1.15 mV) | 0.488% (5.86 mV, VDD); VSS 0.479% |
-| drop of both levels at 1.25 times the peak power | 2% | (0.096% + 0.488%) x 1.25 = 0.73% | |
+| static drop at the peak workload, worst rail | 0.3% / 1.3% | 0.096% (1.15 mV) | 0.504% (6.05 mV, VSS); VDD 0.47% |
+| drop of both levels at 1.25 times the peak power | 2% | (0.096% + 0.504%) x 1.25 = 0.75% | |
 | DRC, kit deck | no marker | clean | clean but the six density window rules across the notch (`tool:`) |
 | kit's extra DRC rules | no marker | clean (part of every whole run) | the six window rules only (one `--only drc` run on the released GDS) |
-| all 28 windows across the outline, over the part inside (own check) | 25% to 65% / 75% | none cross | pass: least Activ 33.02%, least metal 32.40% (Metal2) |
+| all 28 windows across the outline, over the part inside (own check) | 25% to 65% / 75% | none cross | pass: least Activ 33.01%, least metal 32.40% (Metal2) |
 | LVS, routing, antenna (router's rules) | clean | clean | clean |
 | strict antenna deck on the merged GDS (own check) | no marker above a ratio of 220 | not run (partition) | 0 markers |
 | bench runs, RTL and both netlists | all pass | 12 of 12 | 12 of 12 |
@@ -67,18 +69,18 @@ eb9444f), so its patch, stage and configuration were retired from main.
 | die area | engine at most 1,600,000 um2 | 1,599,488 um2 | 4,801.92 x 3,371.76 um L, 9.10 mm2 |
 | engine utilization, specification's count (command's figure) | 52% within a point | 52.42% (50.82%) | n/a |
 | cells at synthesis, estimate | 18,000 / 13,000 | 25,509 | 14,951 |
-| placed cells with decap and spares | about 85,000 in all | 33,004 | 25,150 (157,166 in all) |
+| placed cells with decap and spares | about 85,000 in all | 33,004 | 25,100 (157,116 in all) |
 | global route before detailed routing | no overflow | none | none |
-| clock-tree slew, every tree pin and new gate, all corners and modes (own check) | at most 0.4 ns | 0.249 ns | 0.327 ns |
-| engines' clock pins, spread and offset from the top's registers (own check) | 0.2 ns, 0.25 ns | | **missed at the slow corner**: pins 0.239 ns apart, engines' registers +0.109 to +0.349 ns; fast corner: 0.110 ns, +0.040 to +0.150 ns |
-| flat timing, func and bist (own check) | at least 0 | n/a | setup +0.084 ns, hold +0.042 ns (fast) |
+| clock-tree slew, every tree pin and new gate, all corners and modes (own check) | at most 0.4 ns | 0.249 ns | 0.398 ns (engine 3's trunk over engine 2) |
+| engines' clock pins, spread and offset from the top's registers (own check) | 0.2 ns, 0.25 ns | | slow: 0.056 ns, -0.035 to +0.022 ns; fast: 0.069 ns, -0.020 to +0.049 ns (release 1.3 missed the slow corner: 0.239 ns, up to +0.349 ns) |
+| flat timing, func and bist (own check) | at least 0 | n/a | setup +0.072 ns, hold +0.042 ns (fast) |
 | scan flush, every chain (own check) | pass | 4 chains pass | 20 chains pass |
 | four-state reset check (own check) | pass | pass | pass |
 
 The engine's outline is that of release 1.2. The rebuilt engine holds 52.42% of its core by the
 specification's count, within a point of 52%, so it was not derived again. `CONTEXTS` is 2, the
 setting nearest the estimate of about 85,000 placed cells. The design is still over it: 116,987
-cells at synthesis and 157,166 placed, decap and spares included. Function was neither padded
+cells at synthesis and 157,116 placed, decap and spares included. Function was neither padded
 nor cut to meet the estimate.
 
 ### Closed
@@ -105,31 +107,30 @@ nor cut to meet the estimate.
   on RTL and both netlists.
 - The register-port reset, now in `rtl/`: the lanes close by `clk` edges after `reg_rst_n` falls,
   with run `reset_sweep` over ten phases of the `clk` period (ECO record X1).
+- The engines' clock-pin targets at both corners (`make davos_ctr-clock`): the top's flow takes
+  the engine's insertion by query and trims the pins on the routed design's extraction, and stops
+  with an error on a miss (run records D8 to D11, release record R6).
 - Hand-off: `make handoff` builds every view of both levels with a manifest, from the databases
-  of release 1.3 (release record R5).
+  of release 1.3.1 (release record R6).
 
 ### Open
 
 - The density windows across the notch edges, as above (`tool:`).
-- The engines' clock-pin targets at the slow corner (`make davos_ctr-clock`, a row of
-  `signoff/pending`): pins 0.239 ns apart, and the engines' registers +0.109 to +0.349 ns after
-  the top's mean, against a spread of 0.2 ns and an offset of 0.25 ns. The gated
-  branches made the engine's insertion from its clock pin 0.35 ns longer, and the top pads each
-  engine's pin for it (`TOP_ENGINE_INSERTION`, 2.43 ns). The padding works on placement
-  estimates, which differ from the extracted arrivals by up to 0.17 ns per engine, and a value
-  of 2.71 ns, tried on a separate build (run record D7 in `runs/runs.rst`), put one engine at +0.293 ns and the pins 0.34 ns apart.
-  The fast corner meets both targets, and every setup and hold check passes flat and in
-  sign-off. Padding on the routed database with extracted arrivals is the next step (release
-  record R5).
+- The top's clock-path slew reads 0.398 ns against its limit of 0.4 ns at one pin: the far end of
+  engine 3's trunk segment of 2,400 um over engine 2, where no row can take a buffer and one
+  `sg13g2_buf_8` drives it (0.327 ns in release 1.3 on the same segment). The check passes with
+  2 ps in hand; a stronger driver for the spans over the engines was not tried (release record R6).
 - Four top mutants survive (86.7% caught, bar 85%), the same as in release 1.2. The late-message
   count and its frame-tracker path cannot be reached from the top's ports, since the top tags
   every message on arrival. A lost reset of an engine's reset synchronizer output only delays that
   engine's reset by one edge while the top's own reset holds its outputs. An inverted clock pin of
   one symbol-arbiter entry shows only with `scan_en` high during traffic, which the interface
   excludes.
-- Setup and hold margins of the top are below release 1.2's (+0.085 and +0.064 ns against
-  +0.220 and +0.066 ns), and so is the engine's hold margin (+0.036 ns against +0.042 ns). Every
-  margin is positive. The causes are in run records D5 and D6.
+- Setup and hold margins of the top are below release 1.2's (+0.072 and +0.049 ns against
+  +0.220 and +0.066 ns, and +0.085 and +0.064 ns in release 1.3), and so is the engine's hold
+  margin (+0.036 ns against +0.042 ns). Every margin is positive. The causes are in run records
+  D5, D6 and D11: both of the top's worst paths run from a port of its own logic to a register
+  of its own tree.
 - The prefetch reads of the loop-state SRAM, and so the shadow gate's term for reads in flight,
   occur only at three or more contexts, and no bench run has more than two (review finding G7).
   A power-only mutant of a gate enable (an enable stuck at 1) changes no output, so no bench can
@@ -147,7 +148,7 @@ nor cut to meet the estimate.
 
 ### RTL freeze
 
-The RTL of release 1.3 is frozen at commit f9efdab. Its commits after release 1.2 name ECO record
+The RTL of releases 1.3 and 1.3.1 is frozen at commit f9efdab. Its commits after release 1.2 name ECO record
 X1 (eb9444f), the causes of run record P1 (f616a7e, 384e583), and the sign-off reports that
 failed on the first builds (b06b10c, the rtl check; f9efdab, the top's gate-level runs from random
 starts). A later RTL change must name, in its commit, the report, review or failing test that
