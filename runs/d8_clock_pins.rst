@@ -248,3 +248,23 @@ pins and moved other cells. D6 read +0.050 ns of hold on the same kind of path. 
 its margins (``SETUP_SLACK_MARGIN`` 0.15 ns, ``HOLD_SLACK_MARGIN`` 0.1 ns) as they were.
 
 D11's flow is the one committed for release 1.3.1.
+
+D12: every trunk and delay buffer an ``sg13g2_buf_16``
+------------------------------------------------------
+
+After release 1.3.1 (record R6), whose top reads a clock-path slew of 0.398 ns against 0.4 ns at
+the far end of engine 3's trunk over engine 2, a separate build of commit a05636c ran with
+``TOP_ENGINE_CLOCK_BUFFER=sg13g2_buf_16`` on the make command line (5 min 33 s), then sign-off's
+parasitics, slack and electrical (own ``--out``), ``make davos_ctr-clock`` and the slew check of
+the func mode at both corners on that run:
+
+- the trim met its targets, and so did the flat check: slow 0.048 ns apart, -0.032 to
+  +0.016 ns; fast 0.041 ns, +0.027 to +0.068 ns;
+- setup +0.067 ns, hold +0.052 ns;
+- the trunk's far end fell below 0.36 ns (90% of the limit, the report's threshold), but the top's
+  own tree broke the limit at the slow corner: ``clkbuf_22_3_0_clk/A`` 0.668 ns and
+  ``clkbuf_21_6_0_clk/X`` 0.504 ns (**FAIL**). The stronger first trunk buffers load the clock
+  port's net, which also drives the top's tree.
+
+Not kept. A stronger driver for the spans over the engines alone, with the port's net left as it
+is, is the step that this build points to; it was not tried.

@@ -318,3 +318,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only, extra rules included
      - 453,714 / 473,816 (placed, sign-off)
+   * - D12
+     - davos_ctr
+     - f9efdab (flow of a05636c with TOP_ENGINE_CLOCK_BUFFER=sg13g2_buf_16)
+     - separate build, parasitics, slack, electrical, make davos_ctr-clock and the func slew check: clock targets PASS, slew FAIL in the top's tree (0.668 ns); not kept
+     - +0.067
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - not recorded

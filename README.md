@@ -119,7 +119,10 @@ nor cut to meet the estimate.
 - The top's clock-path slew reads 0.398 ns against its limit of 0.4 ns at one pin: the far end of
   engine 3's trunk segment of 2,400 um over engine 2, where no row can take a buffer and one
   `sg13g2_buf_8` drives it (0.327 ns in release 1.3 on the same segment). The check passes with
-  2 ps in hand; a stronger driver for the spans over the engines was not tried (release record R6).
+  2 ps in hand. Every trunk and delay buffer an `sg13g2_buf_16`, built separately (run record
+  D12), took that pin under 0.36 ns but broke the limit in the top's own tree (0.668 ns), whose
+  root shares the clock port's net with the trunks; a stronger driver for the spans over the
+  engines alone was not tried (release record R6).
 - Four top mutants survive (86.7% caught, bar 85%), the same as in release 1.2. The late-message
   count and its frame-tracker path cannot be reached from the top's ports, since the top tags
   every message on arrival. A lost reset of an engine's reset synchronizer output only delays that
