@@ -263,8 +263,9 @@ the func mode at both corners on that run:
 - setup +0.067 ns, hold +0.052 ns;
 - the trunk's far end fell below 0.36 ns (90% of the limit, the report's threshold), but the top's
   own tree broke the limit at the slow corner: ``clkbuf_22_3_0_clk/A`` 0.668 ns and
-  ``clkbuf_21_6_0_clk/X`` 0.504 ns (**FAIL**). The stronger first trunk buffers load the clock
-  port's net, which also drives the top's tree.
+  ``clkbuf_21_6_0_clk/X`` 0.504 ns (**FAIL**). The cause in the tree was not read: the setting
+  also changes the first trunk buffers on the clock port's net, which drives the top's tree too,
+  and the buffers that pad the top's port registers.
 
 Not kept. A stronger driver for the spans over the engines alone, with the port's net left as it
 is, is the step that this build points to; it was not tried.

@@ -120,9 +120,9 @@ nor cut to meet the estimate.
   engine 3's trunk segment of 2,400 um over engine 2, where no row can take a buffer and one
   `sg13g2_buf_8` drives it (0.327 ns in release 1.3 on the same segment). The check passes with
   2 ps in hand. Every trunk and delay buffer an `sg13g2_buf_16`, built separately (run record
-  D12), took that pin under 0.36 ns but broke the limit in the top's own tree (0.668 ns), whose
-  root shares the clock port's net with the trunks; a stronger driver for the spans over the
-  engines alone was not tried (release record R6).
+  D12), took that pin under 0.36 ns but broke the limit in the top's own tree (0.668 ns; the
+  cause there was not read); a stronger driver for the spans over the engines alone was not
+  tried (release record R6).
 - Four top mutants survive (86.7% caught, bar 85%), the same as in release 1.2. The late-message
   count and its frame-tracker path cannot be reached from the top's ports, since the top tags
   every message on arrival. A lost reset of an engine's reset synchronizer output only delays that
