@@ -93,7 +93,7 @@ nor cut to meet the estimate.
   every DRC rule of the kit's decks but the density windows across the notch.
 - The kit's extra DRC rules, run once on the released top's final GDS (`--only drc` of
   `signoff/davos_ctr_extra.toml`): the six density window rules across the notch and no other
-  marker (63 min 13 s, release record R5). The engine's whole runs include them: its drc
+  marker (59 min 32 s, release record R6; 63 min 13 s in R5). The engine's whole runs include them: its drc
   step runs the kit's maximal rule set in six parts (`drc/extra0` to `extra5`, no marker) and
   prints no note that they were left out, where the top's prints one.
 - The die outline on prBoundary at both levels, so the kit's deck measures the L: every global
@@ -184,7 +184,7 @@ and the klayout module. `build/` is where every result goes; it may be a link to
 | `make davos_ctr-reset-reach` | times the reach of the register-port reset's fall in the top's layout, after its sign-off run |
 | `python3 tests/gen_cases.py --check` | regenerates the bench cases and fails if the committed ones differ |
 
-`.ci/run` on a fresh clone of commit 303afda, with an empty HOME, ended with 15 passed, 0 failed (891 s); commit
-2a3caf7 changes only one setting of the top's flow.
+`.ci/run` on a fresh clone of commit 53054f1, with an empty HOME, ended with 16 passed, 0 failed (951 s,
+release record R6); the commits after it change records and documents only.
 Only `SIGNOFF PASS` from `signoff run` signs a level off. What is not met yet is listed in
 `signoff/pending` with its figure and cause.
