@@ -16,6 +16,21 @@ ci:
 	test -n "$(strip $(CI_TARGETS))" || { echo "no CI targets are defined"; exit 1; }
 	for target in $(CI_TARGETS); do $(MAKE) $$target || exit 1; done
 
+# design descriptions of the 150 MHz grade, which its sign-off configurations name: the bench then runs at its period
+GRADE_150_PERIOD = 6.6667
+GRADE_150_DESIGNS = $(BUILD_DIR)/designs/davos_ctr_150.json $(BUILD_DIR)/designs/ctr_engine_150.json
+
+.PHONY: grade-150-designs
+grade-150-designs: $(GRADE_150_DESIGNS)
+
+$(BUILD_DIR)/designs/davos_ctr_150.json: design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $(GRADE_150_PERIOD) $@
+
+$(BUILD_DIR)/designs/ctr_engine_150.json: designs/ctr_engine.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $< $(GRADE_150_PERIOD) $@
+
 # ctr_engine partition
 ENGINE_WORK ?= $(BUILD_DIR)/ctr_engine
 ENGINE_CONFIG := $(CURDIR)/flow/ctr_engine/config.mk

@@ -1265,3 +1265,139 @@ and the diodes at the engines' pins and on long nets.
 Decap cells take at least 5% of the placed standard-cell area and spare
 cells about 1% of instances at each level, with no row more than 100 um from
 a spare group.
+
+Speed grades
+------------
+
+Release 1.4 adds a 150 MHz grade. One layout of each level is built for a
+6.6667 ns core clock and signed off at both grades; the 137.5 MHz grade is
+the one that the rest of this specification states.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Grade
+     - ``clk``
+     - Period
+     - Sign-off configuration
+   * - 137.5 MHz
+     - 137.5 MHz
+     - 7.2727 ns
+     - ``signoff/ctr_engine.toml``, ``signoff/davos_ctr.toml``
+   * - 150 MHz
+     - 150 MHz
+     - 6.6667 ns
+     - ``signoff/ctr_engine_150.toml``, ``signoff/davos_ctr_150.toml``
+
+The constraints take the core clock's period from one variable,
+``CORE_PERIOD``, which each grade's sign-off configuration sets for every mode
+and the flow sets for the build (``flow/*/config.mk``). Everything else is
+the same in both grades:
+
+- the slow corner (1.08 V, 125 C) with 5% on-chip variation and 0.22 ns of
+  setup and 0.05 ns of hold uncertainty, and hold at the fast corner;
+- the port budgets outside the block, in nanoseconds: 2.9 ns for the sample
+  lanes, 3.3 ns for the frame-start port and 3.6 ns for the symbol lanes;
+- the register port at half of ``reg_clk`` and the TAP at half of ``tck``,
+  whose periods do not change; scan shift at 25 MHz; memory BIST at the core
+  clock, so at 150 MHz in that grade;
+- the function, the loop latencies (at most 12 cycles in each loop), the
+  outlines of both levels and the positions of their ports.
+
+Budgets at 150 MHz
+~~~~~~~~~~~~~~~~~~
+
+The partition's ports keep 40% of the period on each side (2.67 ns at the
+top, 4.0 ns in the engine), and the budget check above becomes:
+
+.. list-table:: Port budget check at the slow corner, 6.6667 ns period
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Top side
+     - Engine side
+   * - share of the period
+     - 2.67 ns
+     - 4.00 ns
+   * - uncertainty, clock to output, wire or pin, setup, derate
+     - 1.17 ns
+     - 0.96 ns
+   * - margin, before clock skew at the port registers
+     - 1.50 ns
+     - 3.04 ns
+
+The top's own ports keep their budgets outside the block in nanoseconds, so
+the time inside shrinks by the whole 0.61 ns: 3.77 ns after a sample lane's
+inputs (4.37 ns at 137.5 MHz), 3.37 ns after the frame-start port's (3.97)
+and 3.07 ns after ``symN_ready`` (3.67). Less 0.22 ns of uncertainty and up to
+0.33 ns of a scan flop's setup, ``symN_ready`` leaves about 2.5 ns for logic.
+At 137.5 MHz it ran through about 2.5 ns: the ready enabled the lane's pick,
+popped a queue, updated the queue's count and the engine's credit, and
+counted the symbol for its context in the frame dispatch, all in the cycle of
+the transfer (run record G1: -0.534 ns at 6.6667 ns).
+
+In this grade each symbol lane has two entries: the output register, which
+drives the port as the interface requires, and a skid register behind it. A
+lane picks a symbol only while its skid register is empty, so the pick, the
+queues and the engines' credit depend on flops alone; ``symN_ready`` reaches
+only the enables of the two entries and the output register's input select.
+A symbol picked while the output register is held goes to the skid register,
+and moves to the output register in the cycle after the transfer, so a new
+symbol still follows in the next cycle without a bubble. The frame dispatch
+registers each lane's transfer and its context, its counts follow the lanes
+by one cycle, and a message's tag is the stored count plus the registered
+transfer of the previous cycle, which is the count before any symbol of the
+message's cycle, as the interface states. The change is in both grades, as
+the layout is one.
+
+The sample lanes' context decode (3.77 ns) and the frame-start port's count
+selection (3.37 ns) missed by 0.30 and 0.29 ns on release 1.3.1's layout,
+with input buffers and fanouts sized for 7.2727 ns (run record G1). A build
+for 6.6667 ns sizes them for this period.
+
+Throughput, power, drop and clock at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The burst period is counted in cycles, so the throughput scales with the
+clock:
+
+.. list-table:: Burst period and throughput at 150 MHz, 64 symbols a burst
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - Cycles a burst
+     - Per engine, Msym/s
+     - Bank, Msym/s
+   * - 128 samples and 12 idle cycles
+     - 140
+     - 68.57
+     - 274.3
+   * - budget
+     - 142
+     - 67.61
+     - 270.4
+   * - limit of 16 idle cycles a switch
+     - 144
+     - 66.67
+     - 266.7
+
+The grade's goals are the specification's 61 and 244 Msym/s scaled by
+150/137.5: 66.55 Msym/s an engine and 266.2 Msym/s for the bank, each bench
+run at ``+period_ns=6.6667``, with at most 16 idle cycles a switch.
+
+Dynamic power scales with the clock. From release 1.3.1's 31.51 mW (engine)
+and 150.8 mW (top) at 137.5 MHz, the same activity at 150 MHz gives about
+34.4 and 164.5 mW, within release 1.3's goals of 37.3 and 173.0 mW. The drop
+scales with the current: 0.096% in the engine and 0.504% at the top become
+about 0.105% and 0.55%, within 0.3% and 1.3%.
+
+The clock-path slew limit stays 0.4 ns, and the grade's target is 0.36 ns
+(10% in hand) at every tree pin, corner and mode, at both levels. The top's
+worst pin was the far end of engine 3's trunk over engine 2, 1.6 mm with no
+row under it, driven by an ``sg13g2_buf_8`` (0.398 ns, release 1.3.1). Each
+trunk span longer than 600 um now has an ``sg13g2_buf_16`` as its driver;
+the buffers on the clock port's net, which drives the top's own tree too,
+stay ``sg13g2_buf_8`` (run record D12).

@@ -328,3 +328,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - not run
      - not recorded
+   * - G1
+     - both
+     - f9efdab (release 1.3.1's databases)
+     - sign-off's timing group at 6.6667 ns (150 MHz grade), own ``--out``: engine passes, top misses on three input-port groups (``symN_ready``, ``smpN_ctx``, ``frm_msg``)
+     - +0.250 / -0.534
+     - 0 / -20.29
+     - +0.036 / +0.049
+     - n/a
+     - not run
+     - as R6

@@ -1,6 +1,6 @@
 # Supply sources of the top
 
-# Rewrites the sources.VDD and sources.VSS lines of signoff/davos_ctr.toml from the taps that the floorplan wrote
+# Rewrites the sources.VDD and sources.VSS lines of signoff/davos_ctr.common.toml from the taps that the floorplan wrote
 # (supply_taps.txt), so that sign-off feeds the grid exactly where the layout has its taps. Run it after the
 # floorplan changes, and commit the configuration. With --check it only compares them.
 
@@ -10,7 +10,7 @@ import sys
 arguments = [argument for argument in sys.argv[1:] if argument != "--check"]
 check_only = "--check" in sys.argv[1:]
 taps_path = arguments[0]
-config_path = arguments[1] if len(arguments) > 1 else "signoff/davos_ctr.toml"
+config_path = arguments[1] if len(arguments) > 1 else "signoff/davos_ctr.common.toml"
 
 # read the taps: one line a pin, and a tap of the outer strap has two pins
 taps = {"VDD": {}, "VSS": {}}

@@ -9,7 +9,13 @@ if {$mode ni {func shift bist}} {
 }
 
 # core clock
-set period [dict get {func 7.2727 bist 7.2727 shift 40.0} $mode]
+# The core clock's period is the speed grade's, CORE_PERIOD in ns: 7.2727 (137.5 MHz) unless it is set, 6.6667 for
+# the 150 MHz grade. Sign-off's configuration of each grade and the flow set it. Scan shifts at 25 MHz in every grade.
+set core_period 7.2727
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+}
+set period [dict get [list func $core_period bist $core_period shift 40.0] $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

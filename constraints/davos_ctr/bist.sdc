@@ -1,6 +1,7 @@
 # Davos-CTR top, memory BIST
 
-set clk_period 7.2727
+# the core clock at the speed grade's period, which clocks.sdc sets
+set clk_period grade
 set reg_clk_period 37.037
 set tck_period 50.0
 set test_share 0.1

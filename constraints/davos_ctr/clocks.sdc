@@ -1,5 +1,15 @@
 # Davos-CTR top clocks
 
+# The core clock's period is the speed grade's, CORE_PERIOD in ns: 7.2727 (137.5 MHz) unless it is set, 6.6667 for
+# the 150 MHz grade. Sign-off's configuration of each grade and the flow set it. Scan shift keeps its own period.
+set core_period 7.2727
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+  set core_period $::env(CORE_PERIOD)
+}
+if {$clk_period eq "grade"} {
+  set clk_period $core_period
+}
+
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
