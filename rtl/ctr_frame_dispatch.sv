@@ -48,6 +48,11 @@ module ctr_frame_dispatch
   logic forward;
   logic [ENGINE_W-1:0] msg_engine;
   logic [COUNT_W-1:0] msg_tag;
+  logic [LANES-1:0] taken_q;
+  logic [LANES-1:0][GCTX_W-1:0] taken_ctx_q;
+  logic clear_q;
+  logic [TOTAL-1:0] bump_q;
+  logic [COUNT_W-1:0] count_now [TOTAL];
 
   // split the message
   assign msg_ctx = frm_msg[GCTX_W+MODCOD_W+2 -: GCTX_W];
@@ -63,7 +68,7 @@ module ctr_frame_dispatch
   assign drop = accept & ~in_range & ~hold;
 
   // tag with the count before any symbol of this cycle
-  assign msg_tag = in_range ? delivered[msg_ctx] : '0;
+  assign msg_tag = in_range ? count_now[msg_ctx] : '0;
 
   // accept whenever out of reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,6 +78,37 @@ module ctr_frame_dispatch
       frm_ready <= 1'b1;
   end
 
+  // Register the lane transfers, so that symN_ready reaches a flop here and nothing else. The stored counts
+  // then follow the lanes by one cycle, and count_now adds the registered transfer (or the registered clear) to
+  // give each context's count before any symbol of this cycle, as the tag needs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_q <= '0;
+      clear_q <= 1'b0;
+    end else begin
+      taken_q <= symbol_taken;
+      clear_q <= clear_counts;
+    end
+  end
+
+  always_ff @(posedge clk)
+    taken_ctx_q <= symbol_ctx;
+
+  always_comb begin
+    for (int g = 0; g < TOTAL; g++) begin
+      bump_q[g] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (taken_q[lane] && 32'(taken_ctx_q[lane]) == g)
+          bump_q[g] = 1'b1;
+      if (clear_q)
+        count_now[g] = '0;
+      else if (bump_q[g])
+        count_now[g] = delivered[g] + 1'b1;
+      else
+        count_now[g] = delivered[g];
+    end
+  end
+
   // count delivered symbols
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,15 +116,9 @@ module ctr_frame_dispatch
         delivered[g] <= '0;
     end else begin
       for (int g = 0; g < TOTAL; g++) begin
-        logic bump;
-
-        bump = 1'b0;
-        for (int lane = 0; lane < LANES; lane++)
-          if (symbol_taken[lane] && 32'(symbol_ctx[lane]) == g)
-            bump = 1'b1;
-        if (clear_counts)
+        if (clear_q)
           delivered[g] <= '0;
-        else if (bump)
+        else if (bump_q[g])
           delivered[g] <= delivered[g] + 1'b1;
       end
     end

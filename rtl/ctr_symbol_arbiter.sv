@@ -50,6 +50,18 @@ module ctr_symbol_arbiter
   logic [ENGINES-1:0] pop;
 
   logic [LANES-1:0] load;
+  logic [LANES-1:0] out_free;
+  logic [LANES-1:0] skid_valid;
+  logic [LANES-1:0] skid_sof;
+  logic [LANES-1:0] skid_pilot;
+  logic [LANES-1:0][GCTX_W-1:0] skid_ctx;
+  logic [LANES-1:0][SYMBOL_W-1:0] skid_i;
+  logic [LANES-1:0][SYMBOL_W-1:0] skid_q;
+  logic [LANES-1:0] head_sof;
+  logic [LANES-1:0] head_pilot;
+  logic [LANES-1:0][GCTX_W-1:0] head_ctx;
+  logic [LANES-1:0][SYMBOL_W-1:0] head_i;
+  logic [LANES-1:0][SYMBOL_W-1:0] head_q;
   logic [LANES-1:0] pick_any;
   logic [LANES-1:0][SOURCE_W-1:0] pick;
   logic [LANES-1:0][SOURCE_W-1:0] last_pick;
@@ -67,10 +79,15 @@ module ctr_symbol_arbiter
       pin_entry[e] <= {sym_sof[e], sym_pilot[e], sym_ctx[e], sym_i[e], sym_q[e]};
   end
 
+  // Each lane has two entries: its output register, which drives the port, and a skid register behind it. A lane
+  // picks a symbol whenever its skid register is empty, so the pick, the queues and the engines' credit depend on
+  // flops alone, and lane_ready reaches only the two entries' enables and the output register's input select.
+  assign out_free = ~lane_valid | lane_ready;
+
   // pick the next engine of each lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      load[lane] = ~lane_valid[lane] | lane_ready[lane];
+      load[lane] = ~skid_valid[lane];
       pick_any[lane] = 1'b0;
       pick[lane] = '0;
       for (int step = PER_LANE; step >= 1; step--) begin
@@ -142,21 +159,43 @@ module ctr_symbol_arbiter
 
   // report the path empty
   always_comb begin
-    idle = (pin_valid == '0) && (lane_valid == '0);
+    idle = (pin_valid == '0) && (lane_valid == '0) && (skid_valid == '0);
     for (int e = 0; e < ENGINES; e++)
       if (count[e] != '0)
         idle = 1'b0;
   end
 
-  // lane output registers
+  // the picked queue entry of each lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      int source;
+      logic [ENTRY_W-1:0] head;
+
+      source = lane * PER_LANE + 32'(pick[lane]);
+      head = entry[source][read_ptr[source]];
+      head_sof[lane] = head[ENTRY_W-1];
+      head_pilot[lane] = head[ENTRY_W-2];
+      head_ctx[lane] = GCTX_W'(32'(head[2*SYMBOL_W +: LCTX_W]) * ENGINES + source);
+      head_i[lane] = head[SYMBOL_W +: SYMBOL_W];
+      head_q[lane] = head[SYMBOL_W-1:0];
+    end
+  end
+
+  // lane output and skid registers: a picked symbol goes to the output register when that is free in this cycle,
+  // else to the skid register; a held skid entry moves to the output register as soon as that is free
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= '0;
+      skid_valid <= '0;
       last_pick <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (load[lane])
-          lane_valid[lane] <= pick_any[lane];
+        if (out_free[lane]) begin
+          lane_valid[lane] <= skid_valid[lane] | (load[lane] & pick_any[lane]);
+          skid_valid[lane] <= 1'b0;
+        end else if (load[lane] && pick_any[lane]) begin
+          skid_valid[lane] <= 1'b1;
+        end
         if (load[lane] && pick_any[lane])
           last_pick[lane] <= pick[lane];
       end
@@ -165,17 +204,25 @@ module ctr_symbol_arbiter
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      int source;
-      logic [ENTRY_W-1:0] head;
-
-      source = lane * PER_LANE + 32'(pick[lane]);
-      head = entry[source][read_ptr[source]];
-      if (load[lane] && pick_any[lane]) begin
-        lane_sof[lane] <= head[ENTRY_W-1];
-        lane_pilot[lane] <= head[ENTRY_W-2];
-        lane_ctx[lane] <= GCTX_W'(32'(head[2*SYMBOL_W +: LCTX_W]) * ENGINES + source);
-        lane_i[lane] <= head[SYMBOL_W +: SYMBOL_W];
-        lane_q[lane] <= head[SYMBOL_W-1:0];
+      if (out_free[lane] && skid_valid[lane]) begin
+        lane_sof[lane] <= skid_sof[lane];
+        lane_pilot[lane] <= skid_pilot[lane];
+        lane_ctx[lane] <= skid_ctx[lane];
+        lane_i[lane] <= skid_i[lane];
+        lane_q[lane] <= skid_q[lane];
+      end else if (out_free[lane] && load[lane] && pick_any[lane]) begin
+        lane_sof[lane] <= head_sof[lane];
+        lane_pilot[lane] <= head_pilot[lane];
+        lane_ctx[lane] <= head_ctx[lane];
+        lane_i[lane] <= head_i[lane];
+        lane_q[lane] <= head_q[lane];
+      end
+      if (!out_free[lane] && load[lane] && pick_any[lane]) begin
+        skid_sof[lane] <= head_sof[lane];
+        skid_pilot[lane] <= head_pilot[lane];
+        skid_ctx[lane] <= head_ctx[lane];
+        skid_i[lane] <= head_i[lane];
+        skid_q[lane] <= head_q[lane];
       end
     end
   end

@@ -88,6 +88,8 @@ export TOP_CLOCK_GRT_EDITS ?= 0
 export TOP_EXTRACT_EXE
 export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
 export TOP_TRUNK_STEP ?= 400
+export TOP_TRUNK_SPAN ?= 600
+export TOP_TRUNK_SPAN_BUFFER ?= sg13g2_buf_16
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # Hold is repaired with 0.1 ns in hand. With the engines on their own clock trunk, sign-off read +0.085 ns of hold
 # with this margin and 381 hold cells, where a margin of 0.2 ns took 4,230 and bought nothing (run record T6).

@@ -15,6 +15,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_buffer $::env(TOP_ENGINE_CLOCK_BUFFER)
 set step [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
+# A span longer than TOP_TRUNK_SPAN um crosses an engine, where no row can take a buffer, and gets the stronger
+# TOP_TRUNK_SPAN_BUFFER as its driver: engine 3's trunk ran 1.6 mm over engine 2 from an sg13g2_buf_8 and reached
+# 0.398 ns of slew against the 0.4 ns clock-path limit (release record R6). The buffers on the port's net, which
+# also drives the top's own tree, keep TOP_ENGINE_CLOCK_BUFFER (run record D12).
+set span_limit [expr {$::env(TOP_TRUNK_SPAN) * $dbu}]
+set span_buffer $::env(TOP_TRUNK_SPAN_BUFFER)
 set port_net [[$block findBTerm clk] getNet]
 set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -91,7 +97,7 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
       set here_y [expr {$y + ($dy == 0 ? 0 : ($dy > 0 ? $walked : -$walked))}]
       incr distance [expr {$dbu * 10}]
       if {$distance >= $step && [on_row $here_x $here_y]} {
-        lappend points [list [expr {$here_x / double($dbu)}] [expr {$here_y / double($dbu)}]]
+        lappend points [list [expr {$here_x / double($dbu)}] [expr {$here_y / double($dbu)}] $distance]
         set distance 0
       }
     }
@@ -105,10 +111,22 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
     -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
     -buffer_name ${engine}_clock_trunk -net_name ${engine}_clock_trunk]
   set head [get_full_name $first]
+  set strong {}
+  set index 0
   foreach point $points {
-    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [get_pins $head/A]] -location $point \
+    lassign $point point_x point_y span
+    # the chain's last buffer loads the port's net, so it keeps the ordinary buffer
+    set cell [expr {$span > $span_limit && $index < [llength $points] - 1 ? $span_buffer : $trunk_buffer}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [get_pins $head/A]] -location [list $point_x $point_y] \
       -buffer_name ${engine}_clock_trunk -net_name ${engine}_clock_trunk]
     set head [get_full_name $buffer]
+    if {$cell eq $span_buffer} {
+      lappend strong [format "%s (%.0f um)" $head [expr {$span / double($dbu)}]]
+    }
+    incr index
+  }
+  if {[llength $strong] > 0} {
+    puts "post_cts.tcl: $engine spans over TOP_TRUNK_SPAN driven by $span_buffer: [join $strong {, }]"
   }
   set head_input [[$block findInst $head] findITerm A]
   set leaf_net [$head_input getNet]
