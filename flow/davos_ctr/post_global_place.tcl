@@ -45,6 +45,13 @@ proc stitch_domain {clock chains report} {
       set place $here
     }
     scan_drive_port $block scan_out\[$chain\] $previous [[lindex $members end] getLocation]
+
+    # Buffer the chain's input at its port, since the flow buffered the ports before the chains existed.
+    set port_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports scan_in\[$chain\]]] \
+      -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
     puts $report [format "%-6d %-8s %-8d %-10.0f %s / %s" $chain $clock [llength $members] [expr {$length / double($dbu)}] \
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }
