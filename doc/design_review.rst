@@ -481,3 +481,61 @@ one in a symbol-buffer entry's enable, or the last drain cycle left out of
 the status word's enable, engine ``+test=faint`` or ``+test=stall +seed=2``
 stopped on the assertion ("shadow loaded with its clock gated", "queue entry
 written with its clock gated", "status loaded with its clock gated").
+
+Speed-grade review
+------------------
+
+The 150 MHz grade (release 1.4, the specification's section on speed grades)
+was reviewed with only the requirements and the revised plan in hand. The
+review worked the skid lanes cycle by cycle (a steady stream, ready low for
+one and two cycles, a skid register that fills and drains) and found order
+kept and no bubble. It recomputed the grade's port budgets, throughput,
+power, drop, memory reads at 150 MHz and the trunk's slew, and found them
+right. It found three faults in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - As the plan was written, only the transfer was registered. A symbol
+       taken in the last cycle of a BIST drain would then be counted after
+       the counts restart, and every later tag of its context would be one
+       too high.
+     - medium
+     - The frame dispatch registers the clear with the transfer, both reset
+       by ``rst_n``, so its stored counts are the 1.3.1 counts one cycle
+       later for every input, and a message's tag is the 1.3.1 count of its
+       own cycle. The plan now says so.
+     - top ``+test=bist +seed=6``, ``+test=bist_concurrent +seed=9`` and
+       ``+test=message_order`` (tags against the model); the exact case of
+       a transfer in the last drain cycle with a message in the first cycle
+       after the restart is not driven by the locked bench: open
+   * - V2
+     - Adding the registered transfer to the count in the message's cycle
+       puts a compare and a 12-bit increment on the frame-start path, which
+       missed by 0.29 ns at 6.6667 ns on release 1.3.1's layout.
+     - medium
+     - The sums are formed from flops alone (stored count, registered
+       transfer and clear), and ``frm_msg`` selects among them as it
+       selected the counts. The build for 6.6667 ns sizes the select path.
+     - sign-off slack at 150 MHz (run record G2)
+   * - V3
+     - The plan's budget for ``symN_ready`` (3.07 ns less uncertainty,
+       setup and 2.5 ns of logic) gave +0.02 ns, while G1 read -0.534 ns.
+       The text left out the skew between the reference register and the
+       capture registers (0.46 ns in G1) and the derate.
+     - low
+     - The plan counts up to 0.5 ns of that skew and the derate, which
+       leaves about 1.9 ns for logic after ``symN_ready``.
+     - G1's and G2's path reports
+
+The review could not settle from the documents two figures that a build
+gives: the engine's slack at 6.6667 ns, and whether a build for that period
+still fits the engine's fixed outline at its 53% utilization check. Run record
+G2 gives both (setup +0.478 ns; 52.42% for 33,050 cells).

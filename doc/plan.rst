@@ -1331,12 +1331,15 @@ top, 4.0 ns in the engine), and the budget check above becomes:
 The top's own ports keep their budgets outside the block in nanoseconds, so
 the time inside shrinks by the whole 0.61 ns: 3.77 ns after a sample lane's
 inputs (4.37 ns at 137.5 MHz), 3.37 ns after the frame-start port's (3.97)
-and 3.07 ns after ``symN_ready`` (3.67). Less 0.22 ns of uncertainty and up to
-0.33 ns of a scan flop's setup, ``symN_ready`` leaves about 2.5 ns for logic.
-At 137.5 MHz it ran through about 2.5 ns: the ready enabled the lane's pick,
-popped a queue, updated the queue's count and the engine's credit, and
-counted the symbol for its context in the frame dispatch, all in the cycle of
-the transfer (run record G1: -0.534 ns at 6.6667 ns).
+and 3.07 ns after ``symN_ready`` (3.67). The budgets count from the reference
+register, whose clock is near the mean, and a capture register may see its
+clock up to 0.5 ns earlier. Less 0.22 ns of uncertainty, up to 0.33 ns of a
+scan flop's setup, up to 0.5 ns of that skew and the 5% derate, ``symN_ready``
+leaves about 1.9 ns for logic. At 137.5 MHz it ran through about 2.5 ns: the
+ready enabled the lane's pick, popped a queue, updated the queue's count and
+the engine's credit, and counted the symbol for its context in the frame
+dispatch, all in the cycle of the transfer (run record G1: -0.534 ns at
+6.6667 ns, with its capture registers 0.46 ns before the reference).
 
 In this grade each symbol lane has two entries: the output register, which
 drives the port as the interface requires, and a skid register behind it. A
@@ -1346,11 +1349,17 @@ only the enables of the two entries and the output register's input select.
 A symbol picked while the output register is held goes to the skid register,
 and moves to the output register in the cycle after the transfer, so a new
 symbol still follows in the next cycle without a bubble. The frame dispatch
-registers each lane's transfer and its context, its counts follow the lanes
-by one cycle, and a message's tag is the stored count plus the registered
-transfer of the previous cycle, which is the count before any symbol of the
-message's cycle, as the interface states. The change is in both grades, as
-the layout is one.
+registers each lane's transfer and its context, and the clear that restarts
+the counts after BIST, with ``rst_n`` resetting all three. Its stored counts
+then follow the 1.3.1 counts by exactly one cycle: the stored count is
+cleared when the registered clear is set, else it takes the registered
+transfer. A message's tag is the stored count with the registered clear and
+transfer of the previous cycle applied, which is the 1.3.1 count of the
+message's cycle, the count before any symbol of that cycle, as the interface
+states. A symbol taken in the last cycle of a BIST hold therefore stays
+uncounted, as before. The sums come from flops, and ``frm_msg`` selects
+among them as it selected the counts. The change is in both grades, as the
+layout is one.
 
 The sample lanes' context decode (3.77 ns) and the frame-start port's count
 selection (3.37 ns) missed by 0.30 and 0.29 ns on release 1.3.1's layout,
