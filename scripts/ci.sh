@@ -100,6 +100,13 @@ step ctr_engine-function signoff_run signoff/ctr_engine.toml \
 step davos_ctr-function signoff_run signoff/davos_ctr.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/davos_ctr-function -j $threads
 
+# the bench of both levels at the 150 MHz grade's period
+step grade-150-bench make --no-print-directory grade-150-designs
+step ctr_engine-150-bench signoff_run signoff/ctr_engine_150.toml \
+    --only lock,design,bench --out build/ci/ctr_engine-150-bench -j $threads
+step davos_ctr-150-bench signoff_run signoff/davos_ctr_150.toml \
+    --only lock,design,bench --out build/ci/davos_ctr-150-bench -j $threads
+
 # synthesis and placement of the engine
 step ctr_engine-flow make --no-print-directory ci-engine
 

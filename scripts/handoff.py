@@ -269,7 +269,10 @@ def manifest(args):
         record = logs / f"signoff_{level}.txt"
         if not record.is_file():
             fail(f"{level} has no sign-off record")
-        runs.append(record.read_text().rstrip("\n").split("\t"))
+    # each level's run, then its other speed grades' runs (LEVEL-GRADE)
+    for level in args.levels:
+        for record in [logs / f"signoff_{level}.txt"] + sorted(logs.glob(f"signoff_{level}-*.txt")):
+            runs.append(record.read_text().rstrip("\n").split("\t"))
 
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     out = [

@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${SIGNOFF_JOBS:-8}
+# two runs side by side, one for each grade
+jobs=${SIGNOFF_JOBS:-6}
 passed=0
 failed=0
 failures=()
@@ -36,27 +37,56 @@ signoff_level() {
   [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
+# sign off one level at both speed grades side by side, one log each, and count each grade as a step
+signoff_grades() {
+  local level=$1
+  local logs=build/signoff_logs
+  mkdir -p "$logs"
+  local grade config pids=()
+  for grade in 137 150; do
+    config=signoff/$level.toml
+    [[ $grade == 150 ]] && config=signoff/${level}_150.toml
+    ( signoff_level "$config" > "$logs/$level-$grade.log" 2>&1 ) &
+    pids+=($!)
+  done
+  local index=0
+  for grade in 137 150; do
+    step "$level-signoff-$grade" wait_log "${pids[$index]}" "$logs/$level-$grade.log"
+    index=$((index + 1))
+  done
+}
+
+# wait for a background run and print its log
+wait_log() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$2"
+  return $status
+}
+
 # build and sign off the partition first, since the top reads its views and report
-step ctr_engine-build make ctr_engine-synth ctr_engine-finish ctr_engine-views ctr_engine-def
-step ctr_engine-signoff signoff_level signoff/ctr_engine.toml
+step ctr_engine-build make ctr_engine-synth ctr_engine-finish ctr_engine-views ctr_engine-def grade-150-designs
+signoff_grades ctr_engine
 step ctr_engine-clock-slew make ctr_engine-clock-slew
 step ctr_engine-floorplan make ctr_engine-check ENGINE_CHECKED=build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.odb
 step ctr_engine-census make ctr_engine-census
 
 # then the top on the partition's views
 step davos_ctr-build make davos_ctr-synth davos_ctr-finish davos_ctr-def
-step davos_ctr-signoff signoff_level signoff/davos_ctr.toml
+signoff_grades davos_ctr
 step davos_ctr-clock-slew make davos_ctr-clock-slew
 step davos_ctr-census make davos_ctr-census
 
-# own checks of what the sign-off tool does not judge
-step flat-timing make davos_ctr-flat-timing
+# own checks of what the sign-off tool does not judge, at each grade where the period counts
+step flat-timing-137 make davos_ctr-flat-timing
+step flat-timing-150 make davos_ctr-flat-timing-150
 step clock-tree make davos_ctr-clock
 step scan-flush make davos_ctr-scan-flush
 step four-state make davos_ctr-fourstate
 step top-density make davos_ctr-density
 step top-antenna make davos_ctr-antenna
-step reset-reach make davos_ctr-reset-reach
+step reset-reach-137 make davos_ctr-reset-reach
+step reset-reach-150 make davos_ctr-reset-reach-150
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -17,8 +17,8 @@ export VERILOG_FILES = $(ENGINE_RTL_FILES)
 export SDC_FILE = $(REPO_DIR)/constraints/ctr_engine/ctr_engine.sdc
 export ENGINE_SDC = $(SDC_FILE)
 export SIGNOFF_MODE ?= func
-# the speed grade that the layout is built for: the core clock's period in ns, which the constraints read
-export CORE_PERIOD ?= 7.2727
+# Build for the 150 MHz grade: the core clock's period in ns, which the constraints read. Sign-off takes each grade's own.
+export CORE_PERIOD ?= 6.6667
 
 # memories
 ENGINE_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

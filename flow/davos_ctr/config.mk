@@ -16,8 +16,8 @@ export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(REPO_DIR)/rtl/$(unit).sv)
 export TOP_SDC_DIR = $(REPO_DIR)/constraints/davos_ctr
 export SDC_FILE = $(TOP_SDC_DIR)/func.sdc
 export TOP_SDC = $(SDC_FILE)
-# the speed grade that the layout is built for: the core clock's period in ns, which the constraints read
-export CORE_PERIOD ?= 7.2727
+# Build for the 150 MHz grade: the core clock's period in ns, which the constraints read. Sign-off takes each grade's own.
+export CORE_PERIOD ?= 6.6667
 
 # engine views, from the partition's flow
 export ENGINE_VIEWS ?= $(REPO_DIR)/build/ctr_engine/views

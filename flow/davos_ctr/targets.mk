@@ -10,7 +10,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate \
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-flat-timing-150 davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate davos_ctr-reset-reach-150 \
     davos_ctr-reset-reach davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
@@ -127,6 +127,11 @@ davos_ctr-flat-timing:
 	    done; \
 	done; exit $$status
 
+# the same at the 150 MHz grade, from that grade's sign-off run
+davos_ctr-flat-timing-150:
+	$(MAKE) --no-print-directory davos_ctr-flat-timing CORE_PERIOD=$(GRADE_150_PERIOD) FLAT_DIR=$(BUILD_DIR)/flat-150 \
+	    FLAT_TOP_SIGNOFF=$(BUILD_DIR)/signoff/davos_ctr-150
+
 davos_ctr-clock:
 	status=0; for corner in slow fast; do \
 	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=$$corner $(PNR_EXE) -exit -threads 4 scripts/measure_clock.tcl || status=1; \
@@ -151,3 +156,7 @@ davos_ctr-reset-reach:
 	RESET_REACH_TOP_DIR=$(TOP_SIGNOFF) RESET_REACH_ENGINE_DIR=$(TOP_ENGINE_VIEWS) RESET_REACH_DIR=$(TOP_WORK)/reset_reach \
 	    RESET_REACH_SOURCE='u_enable_sync.meta[*]$$_DFF_*/Q' RESET_REACH_QUEUE='^u_enable_sync\.q' RESET_REACH_DROPS=none \
 	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -threads 4 scripts/reset_reach.tcl
+
+davos_ctr-reset-reach-150:
+	$(MAKE) --no-print-directory davos_ctr-reset-reach CORE_PERIOD=$(GRADE_150_PERIOD) \
+	    TOP_SIGNOFF=$(BUILD_DIR)/signoff/davos_ctr-150 TOP_WORK=$(TOP_WORK)/grade150

@@ -30,21 +30,25 @@ handoff_spef = for corner in $(HANDOFF_CORNERS); do \
 	        "parasitics at $${corner\#*:} (SPEF)" || exit 1; \
 	done
 
-# Write each mode's plain SDC at the slow corner, then read it back in a session of its own: level, netlist, SPEF.
-handoff_sdc = for mode in $(HANDOFF_MODES); do \
+# Write each mode's plain SDC at the slow corner, then read it back in a session of its own, for each speed grade:
+# level, netlist, SPEF, source. The 137.5 MHz grade's files keep their names, the 150 MHz grade's end in _150.
+HANDOFF_GRADES := 7.2727: 6.6667:_150
+handoff_sdc = for grade in $(HANDOFF_GRADES); do period=$${grade%%:*}; suffix=$${grade\#*:}; \
+	for mode in $(HANDOFF_MODES); do \
 	    for step in write check; do \
-	        log=$(HANDOFF_LOGS)/sdc_$(1)_$${mode}_$$step.log; \
-	        if ! FLOW_HOME=$(FLOW_HOME) SDC_VIEW_STEP=$$step SDC_VIEW_LEVEL=$(1) SDC_VIEW_MODE=$$mode \
+	        log=$(HANDOFF_LOGS)/sdc_$(1)_$${mode}$${suffix}_$$step.log; \
+	        if ! FLOW_HOME=$(FLOW_HOME) CORE_PERIOD=$$period SDC_VIEW_STEP=$$step SDC_VIEW_LEVEL=$(1) SDC_VIEW_MODE=$$mode \
 	            SDC_VIEW_NETLIST=$(2) SDC_VIEW_SPEF=$(3) SDC_VIEW_ENGINE_LIB=$(HANDOFF_ENGINE_VIEWS)/ctr_engine_slow.lib \
-	            SDC_VIEW_FILE=$(HANDOFF_STAGE)/$(1)/$(1)_$$mode.sdc SDC_VIEW_RECORD=$(HANDOFF_LOGS)/sdc_$(1)_$$mode.slack \
+	            SDC_VIEW_FILE=$(HANDOFF_STAGE)/$(1)/$(1)_$$mode$$suffix.sdc \
+	            SDC_VIEW_RECORD=$(HANDOFF_LOGS)/sdc_$(1)_$$mode$$suffix.slack \
 	            SDC_VIEW_COMMIT=$(HANDOFF_COMMIT) $(PNR_EXE) -exit -threads 4 scripts/write_sdc_views.tcl > $$log 2>&1; then \
-	            grep -E '^SDC:|rror' $$log; echo "HANDOFF: $(1) $$mode view failed, see $$log"; exit 1; \
+	            grep -E '^SDC:|rror' $$log; echo "HANDOFF: $(1) $$mode$$suffix view failed, see $$log"; exit 1; \
 	        fi; \
 	        grep '^SDC:' $$log; \
 	    done; \
-	    $(HANDOFF) add $(1) "scripts/write_sdc_views.tcl from $(4)" $(1)_$$mode.sdc \
-	        "constraints of the $$mode mode (plain SDC)" || exit 1; \
-	done
+	    $(HANDOFF) add $(1) "scripts/write_sdc_views.tcl from $(4) with CORE_PERIOD=$$period" $(1)_$$mode$$suffix.sdc \
+	        "constraints of the $$mode mode, core clock $$period ns (plain SDC)" || exit 1; \
+	done; done
 
 # map the spare cells of the final database: level, results folder, reports folder
 handoff_spares = SPARE_LEVEL=$(1) SPARE_DB=$(2)/6_final.odb SPARE_TABLE=$(3)/spare_cells.txt \
@@ -75,6 +79,7 @@ handoff-engine:
 	rm -rf $(HANDOFF_STAGE)/ctr_engine $(HANDOFF_LOGS)/*ctr_engine*
 	mkdir -p $(HANDOFF_STAGE)/ctr_engine $(HANDOFF_LOGS)
 	$(HANDOFF_SIGNOFF_CHECK) ctr_engine $(HANDOFF_ENGINE_SIGNOFF) $(ENGINE_WORK)/final.def $(ENGINE_RESULTS)/6_final.gds
+	$(HANDOFF_SIGNOFF_CHECK) ctr_engine-150 $(HANDOFF_ENGINE_SIGNOFF)-150 $(ENGINE_WORK)/final.def $(ENGINE_RESULTS)/6_final.gds
 	# The top merges the views' copy of the GDS, which must be the one handed off.
 	cmp $(HANDOFF_ENGINE_VIEWS)/ctr_engine.gds $(ENGINE_RESULTS)/6_final.gds || \
 	    { echo "HANDOFF: the views hold another engine GDS than the final one; run make ctr_engine-views"; exit 1; }
@@ -110,6 +115,9 @@ handoff-top:
 	$(HANDOFF_SIGNOFF_CHECK) davos_ctr $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP_DEF) $(TOP_RESULTS)/6_final.gds \
 	    $(HANDOFF_ENGINE_VIEWS)/ctr_engine.lef $(HANDOFF_ENGINE_VIEWS)/ctr_engine.gds \
 	    $(foreach corner,slow typ fast,$(HANDOFF_ENGINE_VIEWS)/ctr_engine_$(corner).lib) $(HANDOFF_ENGINE_SIGNOFF)/report.json
+	$(HANDOFF_SIGNOFF_CHECK) davos_ctr-150 $(HANDOFF_TOP_SIGNOFF)-150 $(HANDOFF_TOP_DEF) $(TOP_RESULTS)/6_final.gds \
+	    $(HANDOFF_ENGINE_VIEWS)/ctr_engine.lef $(HANDOFF_ENGINE_VIEWS)/ctr_engine.gds \
+	    $(foreach corner,slow typ fast,$(HANDOFF_ENGINE_VIEWS)/ctr_engine_$(corner).lib) $(HANDOFF_ENGINE_SIGNOFF)-150/report.json
 
 	# copy the layout, netlist and parasitics
 	$(HANDOFF) copy davos_ctr $(TOP_RESULTS)/6_final.gds davos_ctr.gds "layout, routed and filled, with the engines merged (GDS)"
