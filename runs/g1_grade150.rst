@@ -75,3 +75,73 @@ What each needs:
 Clock-path slew of release 1.3.1: 0.398 ns at the top (``u_engine3_clock_trunk8083/A``, the far
 end of engine 3's trunk over engine 2, driven by an ``sg13g2_buf_8`` about 1.8 mm away) and
 0.249 ns in the engine (slew check of R6). The grade's target is 0.36 ns at both levels.
+
+G2: both levels built for 6.6667 ns
+------------------------------------
+
+Separate builds in a scratch clone of the release branch, with ``CORE_PERIOD=6.6667`` on the make
+command line (the value that the flow's configuration now sets), then sign-off's parasitics,
+slack, electrical and clocks checks of each grade in folders of their own.
+
+ctr_engine (build 108 s): the same outline at 52.42% utilization for 33,050 cells (the floorplan
+check's target is 52% within a point; release 1.3.1: 33,004). Sign-off's timing group passes at
+both grades:
+
+- 150 MHz: setup +0.478 ns, hold +0.0085 ns; 137.5 MHz: setup +1.084 ns, same hold;
+- the hold figure is the fast corner's, ``u_burst_buffer.read_addr[0]`` into the SRAM's
+  ``B_ADDR[0]``, the same class of path as release 1.3.1's +0.036 ns (``read_addr[1]`` to
+  ``B_ADDR[1]``). The flow repairs hold with 0.1 ns of margin on estimates, and the memory's pins
+  lose most of it once extracted. It passes, with less in hand than before; flat timing of the top
+  reads +0.032 ns at the same corner;
+- clock-path slew 0.269 ns (``clkbuf_leaf_1__00277_/A``).
+
+davos_ctr, build 1 (318 s): the skid lanes, the spans over the engines on ``sg13g2_buf_16``
+(engine 1's 1,390 um span over engine 0 and engine 3's 1,850 um span over engine 2).
+
+- Placement spread the top's registers up to 2,018 um apart (release 1.3.1: 1,569), the top's
+  mean clock arrival rose to 4.66 ns on placement estimates (4.14), and the pins took 47 delay
+  buffers; global routing ended with one edge over, beside engine 0's pin, where 12 of them stood.
+- The route-stage trim met its targets. Sign-off: setup +0.301 ns at 150 MHz and +0.907 ns at
+  137.5 MHz, hold +0.034 ns; clock-path slew 0.286 ns at engine 3's far trunk end.
+- electrical failed on ``port_buffers``: ``scan_in[19]`` met its chain's first flop with no buffer.
+  The top's chains are stitched after the flow has buffered the ports, and this chain's first flop
+  stood beside the port, where no repair added one. Each top chain's input now gets a buffer at
+  its port when it is stitched.
+
+davos_ctr, build 2 (287 s), with the scan inputs buffered: placement came out as in release 1.3.1
+(mean 4.03 ns), global routing ended with no overflow, and the trim met its targets.
+
+.. list-table:: Build 2 against release 1.3.1 (sign-off's checks, own folders)
+   :header-rows: 1
+
+   * - Figure
+     - R6 at 137.5 MHz
+     - build 2 at 137.5 MHz
+     - build 2 at 150 MHz
+   * - setup, slow, all modes (ns)
+     - +0.072
+     - +0.942
+     - +0.336
+   * - hold, all corners and modes (ns)
+     - +0.049
+     - +0.083
+     - +0.083
+   * - flat timing, func, slow setup / fast hold (ns)
+     - +0.072 / +0.042
+     - not run
+     - +0.336 / +0.032
+   * - clock-path slew, worst tree pin, slow (ns)
+     - 0.398
+     - 0.268
+     - 0.268
+   * - engines' pins apart, slow / fast (ns)
+     - 0.056 / 0.069
+     - 0.077 / 0.068
+     - (same layout)
+
+- ``make davos_ctr-clock`` on that run's parasitics: slow, pins 0.077 ns apart and the engines'
+  registers -0.050 to +0.025 ns from the top's mean; fast, 0.068 ns and -0.009 to +0.058 ns.
+- The worst slew is now at the far end of engine 3's span over engine 2
+  (``u_engine3_clock_trunk8256/A``), 0.268 ns in the func and shift modes at the slow corner.
+- Not run on these builds: DRC, LVS, antenna, power, drop, the bench on the netlists, equivalence
+  and the other own checks; the clean-checkout ``make signoff`` runs them.
