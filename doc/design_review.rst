@@ -512,10 +512,11 @@ right. It found three faults in the text.
        by ``rst_n``, so its stored counts are the 1.3.1 counts one cycle
        later for every input, and a message's tag is the 1.3.1 count of its
        own cycle. The plan now says so.
-     - top ``+test=bist +seed=6``, ``+test=bist_concurrent +seed=9`` and
-       ``+test=message_order`` (tags against the model); the exact case of
-       a transfer in the last drain cycle with a message in the first cycle
-       after the restart is not driven by the locked bench: open
+     - ``make frame-dispatch-proof`` (in CI): a k-induction proof that the
+       frame dispatch's ports and every context's count equal release
+       1.3.1's for every input sequence after reset, and a copy that clears
+       on the same cycle's clear fails it; top ``+test=bist +seed=6``,
+       ``+test=bist_concurrent +seed=9`` and ``+test=message_order``
    * - V2
      - Adding the registered transfer to the count in the message's cycle
        puts a compare and a 12-bit increment on the frame-start path, which

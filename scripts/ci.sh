@@ -107,6 +107,9 @@ step ctr_engine-150-bench signoff_run signoff/ctr_engine_150.toml \
 step davos_ctr-150-bench signoff_run signoff/davos_ctr_150.toml \
     --only lock,design,bench --out build/ci/davos_ctr-150-bench -j $threads
 
+# the frame dispatch's registered counts against release 1.3.1's, and a bad copy that must fail
+step frame-dispatch-proof make --no-print-directory frame-dispatch-proof
+
 # synthesis and placement of the engine
 step ctr_engine-flow make --no-print-directory ci-engine
 
