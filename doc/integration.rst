@@ -136,6 +136,36 @@ Clocks
 asynchronous to each other, and the block has no generated clock. In the
 shift mode ``clk`` and ``reg_clk`` run at 25 MHz.
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 1.4 the same layout of each level is signed off at two speed
+grades of ``clk``, and you choose the grade by the SDC views that you time
+the block with:
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Grade
+     - ``clk`` period
+     - SDC views
+   * - 137.5 MHz
+     - 7.2727 ns
+     - ``LEVEL_{func,shift,bist}.sdc``
+   * - 150 MHz
+     - 6.6667 ns
+     - ``LEVEL_{func,shift,bist}_150.sdc``
+
+Both grades keep the port budgets outside the block in nanoseconds (2.9 ns
+for the sample lanes, 3.3 ns for the frame-start port, 3.6 ns for the symbol
+lanes), the register port and the TAP at half of their own periods, scan
+shift at 25 MHz, and every other view: one GDS, netlist, abstract, timing
+model and set of parasitics serves both. Memory BIST runs at the core clock,
+so at 150 MHz in the faster grade. At 150 MHz the bank carries at least
+266.2 Msym/s at the peak workload (274.5 in the workload run) and draws
+proportionally more power; the release record gives both grades' figures.
+
 Every port budget is given against one reference in each clock: the clock
 pin of the top-level register nearest the mean clock arrival of the block's
 own registers (the engines' registers and the macros are not counted), at
@@ -292,7 +322,9 @@ databases and the sign-off runs of ``make signoff``, and writes
    * - ``ctr_engine/ctr_engine_{slow,typ,fast}.spef``
      - its parasitics at each corner
    * - ``ctr_engine/ctr_engine_{func,shift,bist}.sdc``
-     - its constraints in each mode, plain SDC
+     - its constraints in each mode, plain SDC, at 137.5 MHz
+   * - ``ctr_engine/ctr_engine_{func,shift,bist}_150.sdc``
+     - the same at 150 MHz
    * - ``ctr_engine/ctr_engine_spares.txt``
      - its spare-cell groups with their places and instance names
    * - ``davos_ctr/davos_ctr.gds``
@@ -302,7 +334,9 @@ databases and the sign-off runs of ``make signoff``, and writes
    * - ``davos_ctr/davos_ctr_{slow,typ,fast}.spef``
      - the top's parasitics at each corner
    * - ``davos_ctr/davos_ctr_{func,shift,bist}.sdc``
-     - the constraints in each mode, plain SDC
+     - the constraints in each mode, plain SDC, at 137.5 MHz
+   * - ``davos_ctr/davos_ctr_{func,shift,bist}_150.sdc``
+     - the same at 150 MHz
    * - ``davos_ctr/davos_ctr_spares.txt``
      - the top's spare-cell groups, with any spare cell that an ECO has
        wired in listed as in use
