@@ -145,3 +145,16 @@ davos_ctr, build 2 (287 s), with the scan inputs buffered: placement came out as
   (``u_engine3_clock_trunk8256/A``), 0.268 ns in the func and shift modes at the slow corner.
 - Not run on these builds: DRC, LVS, antenna, power, drop, the bench on the netlists, equivalence
   and the other own checks; the clean-checkout ``make signoff`` runs them.
+
+G3: a clean-checkout make signoff stopped by memory
+---------------------------------------------------
+
+``make signoff`` of commit f6fa78f in a fresh clone (``SIGNOFF_JOBS`` 5) signed off the engine at
+both grades (SIGNOFF PASS, 1,003 s side by side) and built the top in 311 s, with the top's final
+database, DEF and synthesized netlist and the engine's views identical to G2's. The top's two
+sign-off runs then started side by side while two ``--release`` runs of the top on G2's build ran
+too. With four top runs at once the machine's 47 GB ran out, and the kernel stopped the 137.5 MHz
+run's Python process (11.2 GB) 542 s in, after routing had passed; the script counted the step as
+failed. Every run was stopped, and ``make signoff`` ran again in a fresh clone with nothing else
+beside it (release record R7). At most three top runs fit at once, so ``make signoff``, which runs
+two, leaves room for one more.

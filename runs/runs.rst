@@ -338,3 +338,23 @@ clocks. Area is the standard-cell area without the macros.
      - n/a
      - not run
      - as R6
+   * - G2
+     - both
+     - c05ed50 (flow of 9b34ec2)
+     - separate builds for 6.6667 ns, sign-off's timing checks at both grades, flat timing at 150 MHz, make davos_ctr-clock, slew; first top build failed port_buffers on scan_in[19], second passed
+     - +0.478 / +0.336 at 150 MHz (+1.084 / +0.942 at 137.5)
+     - 0
+     - +0.0085 / +0.083
+     - 0
+     - not run
+     - 453,796 / 489,010 (placed, sign-off)
+   * - G3
+     - both
+     - c05ed50 (commit f6fa78f)
+     - clean-checkout make signoff: engine PASS at both grades, top's 137.5 MHz sign-off stopped by the OOM killer beside other top runs; run again (R7)
+     - as G2
+     - 0
+     - as G2
+     - 0
+     - not reached
+     - as G2
