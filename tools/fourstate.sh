@@ -114,16 +114,19 @@ simulate() {
 
 failed=0
 
-# check that the bench sees an x-driven input
-# A scratch copy of the bench drives sym0_ready and sym1_ready to x during traffic and must report an
-# unknown output, so that a bench which cannot see one never passes. In the RTL an x on smp0_valid,
-# frm_valid, smp0_ctx or reg_req reaches no control output, because the units test them in if statements,
-# which take x as false.
+# check that the bench sees an unknown control output
+# A scratch copy of the bench forces frm_ready's flop to x for four cycles during traffic and must report an
+# unknown output, so that a bench which cannot see one never passes. An x on an input does not serve: in the RTL
+# an x on smpN_valid, frm_valid, smpN_ctx, reg_req, tms or, since the symbol lanes have skid registers,
+# symN_ready reaches no control output, because the units test them in if statements and case items, which
+# take x as false.
 python3 - tests/fourstate/fourstate_tb.sv "$work/fourstate_tb_xinput.sv" <<'EOF'
 import sys
 source, target = sys.argv[1:]
 text = open(source).read()
-text = text.replace("sym_ready <= ($urandom % 8 == 0) ? 2'b00 : 2'b11;", "sym_ready <= 2'bxx;")
+text = text.replace("    smp_valid <= 4'b1111;\n", "    smp_valid <= 4'b1111;\n    repeat (100) @(posedge clk);\n"
+                    "    force dut.u_frame_dispatch.frm_ready = 1'bx;\n    repeat (4) @(posedge clk);\n"
+                    "    release dut.u_frame_dispatch.frm_ready;\n", 1)
 open(target, "w").write(text)
 EOF
 if cmp -s tests/fourstate/fourstate_tb.sv "$work/fourstate_tb_xinput.sv"; then
@@ -133,11 +136,11 @@ else
     write_list "$work/xinput.f" "$work/fourstate_tb_xinput.sv" rtl
     if simulate xinput "$work/xinput.f" > "$work/xinput.summary" || ! grep -q '^X at' "$work/xinput.log"; then
         cat "$work/xinput.summary"
-        echo "fourstate: FAIL, the bench did not report an unknown output with symN_ready driven to x"
+        echo "fourstate: FAIL, the bench did not report frm_ready forced to x"
         failed=1
     else
         sed -n '1p;/X at/{p;q}' "$work/xinput.summary"
-        echo "fourstate: the bench fails with symN_ready driven to x, as it must"
+        echo "fourstate: the bench fails with frm_ready forced to x, as it must"
     fi
 fi
 
