@@ -158,3 +158,12 @@ run's Python process (11.2 GB) 542 s in, after routing had passed; the script co
 failed. Every run was stopped, and ``make signoff`` ran again in a fresh clone with nothing else
 beside it (release record R7). At most three top runs fit at once, so ``make signoff``, which runs
 two, leaves room for one more.
+
+The second clean clone of f6fa78f was stopped 35 minutes in, during the top's sign-off runs: CI of
+the same commit (fresh clone, empty HOME) passed 19 steps and failed one, the four-state check's own
+test. That test drove ``symN_ready`` to x during traffic and required the bench to report an
+unknown control output. With the skid registers the lanes test ``symN_ready`` only in if
+statements, which take x as false in the RTL, so no output went unknown and the test failed; the
+four-state runs themselves passed (0 unknown). The test now forces ``frm_ready``'s flop to x for
+four cycles during traffic (commit 76e2b5e), and ``make signoff``, whose four-state step runs the
+same test, ran again from that commit.
