@@ -284,10 +284,10 @@ def manifest(args):
         "",
         "Sign-off runs",
         "",
-        f"{'level':<12} {'verdict':<10} {'matched':<8} folder",
+        f"{'level':<16} {'verdict':<10} {'matched':<8} folder",
     ]
     for level, folder, verdict, matched, note in runs:
-        out.append(f"{level:<12} {verdict:<10} {matched:<8} {folder}")
+        out.append(f"{level:<16} {verdict:<10} {matched:<8} {folder}")
     out.append("")
     out.append("matched: inputs of the run whose sha256 is that of the hand-off's source.")
     for level, folder, verdict, matched, note in runs:
@@ -313,10 +313,11 @@ def manifest(args):
         fail("no SDC view was checked")
     out.append("")
     out.append("SDC views read back without the sign-off helper, worst slack (ns) at slow_1p08V_125C:")
-    out.append(f"{'level':<10} {'mode':<6} {'check':<6} {'group':<14} {'original':>12} {'read back':>12} {'difference':>10}")
+    out.append(f"{'grade':<10} {'level':<10} {'mode':<6} {'check':<6} {'group':<14} {'original':>12} {'read back':>12} {'difference':>10}")
     for result in results:
+        grade = "150 MHz" if result.name.endswith("_150.slack.result") else "137.5 MHz"
         for line in result.read_text().splitlines():
-            out.append(line.rsplit(" ", 1)[0])
+            out.append(f"{grade:<10} " + line.rsplit(" ", 1)[0])
     for level in args.levels:
         record = logs / f"spares_{level}.log"
         if record.is_file():
