@@ -177,8 +177,8 @@ corner are in the SDC views' headers and in the release record.
 
 The engines' clock pins are fed by a trunk of their own and padded so that
 each engine's registers see ``clk`` within 0.25 ns of the top's registers'
-mean, at the slow and fast corners. In release 1.3.1 every engine's registers
-are within 0.035 ns of the mean at the slow corner and 0.049 ns at the fast
+mean, at the slow and fast corners. In release 1.4 every engine's registers
+are within 0.050 ns of the mean at the slow corner and 0.058 ns at the fast
 one. The flat measurement of every ``clk`` register is made by ``make
 davos_ctr-clock``.
 
@@ -189,7 +189,7 @@ insertion that the top pads for is read from the engine's views by
 ``scripts/engine_insertion.tcl`` and given below with the figures of the flat
 check, all midpoints of the early and late arrival.
 
-.. list-table:: ``clk`` at the block's registers, flat, release record R6
+.. list-table:: ``clk`` at the block's registers, flat, release record R7 (the same at both grades)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -197,20 +197,20 @@ check, all midpoints of the early and late arrival.
      - Slow corner
      - Fast corner
    * - mean arrival, top-level registers, from the ``clk`` port
-     - 3.939 ns (skew 0.210 ns)
-     - 1.664 ns (skew 0.082 ns)
+     - 3.854 ns (skew 0.332 ns)
+     - 1.621 ns (skew 0.115 ns)
    * - engines' ``clk`` pins, from the ``clk`` port
-     - 1.472 to 1.528 ns (spread 0.056 ns)
-     - 0.605 to 0.674 ns (spread 0.069 ns)
+     - 1.542 to 1.619 ns (spread 0.077 ns)
+     - 0.639 to 0.706 ns (spread 0.068 ns)
    * - engine's mean insertion, ``clk`` pin to registers (its views)
-     - 2.437 ns
-     - 1.041 ns
+     - 2.264 ns
+     - 0.975 ns
    * - engine's registers, earliest to latest, from the ``clk`` port
-     - 3.050 to 4.060 ns
-     - 1.284 to 1.752 ns
+     - 2.972 to 3.976 ns
+     - 1.271 to 1.719 ns
    * - engines' mean register arrival against the top's mean
-     - -0.035 to +0.022 ns
-     - -0.020 to +0.049 ns
+     - -0.050 to +0.025 ns
+     - -0.009 to +0.058 ns
 
 The crossings are the register-port handshake between ``reg_clk`` and
 ``clk``, the RUNBIST start and result between ``tck`` and ``clk``, and the
@@ -349,7 +349,7 @@ What is open
 ------------
 
 The README's status says what is signed off and lists every open item with
-its figure. At this writing the open items of ``davos_ctr`` are the
-density windows across the notch edges, as above, and the clock-path slew
-of 0.398 ns, within its 0.4 ns limit by 2 ps, at the far end of engine 3's
-trunk over engine 2.
+its figure. At this writing the open item of ``davos_ctr`` at both grades is
+the density windows across the notch edges, as above. The top's clock-path
+slew reads 0.268 ns at its worst tree pin, within the 0.4 ns limit and the
+grade's 0.36 ns target.

@@ -1183,8 +1183,8 @@ engine's ``clk`` pin to its registers, the targets are:
      - Target
    * - arrival at each engine's ``clk`` pin
      - ``T - L``, with ``L`` taken by query from the engine's views at each
-       build (below): 2.437 ns at the slow corner and 1.041 ns at the fast
-       one in release 1.3.1 (run R6)
+       build (below): 2.264 ns at the slow corner and 0.975 ns at the fast
+       one in release 1.4 (run R7; 2.437 and 1.041 ns in release 1.3.1)
    * - spread of the four pins
      - at most 0.2 ns
    * - each engine's mean register arrival against ``T``
@@ -1207,8 +1207,9 @@ longest insertion in their Liberty view, with placement parasitics, through
 the tree's long-wire buffers, and left them 0.5 to 2.4 ns apart once
 extracted (run record T6). The top therefore builds the tree for its own
 registers and feeds each engine's pin by a trunk of its own: a chain of
-``sg13g2_buf_8`` from the clock port's net, one every 400 um where rows allow,
-with delay buffers at the pin (``flow/davos_ctr/clock_balance.tcl``):
+``sg13g2_buf_8`` from the clock port's net, one every 400 um where rows allow
+and an ``sg13g2_buf_16`` as the driver of a span over an engine, with delay
+buffers at the pin (``flow/davos_ctr/clock_balance.tcl``):
 
 - after the tree, on placement estimates, buffers are added at each pin
   until the engine's registers land within 0.05 ns of ``T``;

@@ -358,3 +358,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - not reached
      - as G2
+   * - R7 (release 1.4)
+     - both
+     - c05ed50 (commit 76e2b5e)
+     - clean-checkout make signoff at both grades and --release: engine PASS at both, top OPEN on the density windows at both; slew 0.268 ns; clock-pin targets met
+     - +1.084 / +0.942 at 137.5 MHz, +0.478 / +0.336 at 150 MHz
+     - 0
+     - +0.0085 / +0.083
+     - 0
+     - density windows across the notch only
+     - 453,796 / 489,008 (placed, sign-off)
