@@ -1,14 +1,14 @@
 # Davos-CTR
 
 Davos-CTR is the time-shared carrier and timing recovery bank of a full-band DVB-S2 set-top
-demodulator, built in IHP SG13G2 for a 137.5 MHz core clock. The top level `davos_ctr` holds
-four copies of the hardened partition `ctr_engine`. Each engine serves its contexts in turn, in
-bursts of 128 samples at two samples a symbol: a burst buffer, a cubic Farrow interpolator with
-a Gardner timing loop, a derotator, a decision-directed carrier loop for QPSK to 32APSK with a
-pilot-based ambiguity correction, and the controller that swaps each context's loop state
-through a single-port SRAM. The top dispatches four sample lanes, merges the engines onto two
-symbol lanes, tags frame-start messages, and holds the register port, the statistics, the memory
-BIST of all 16 SRAMs and an IEEE 1149.1 TAP.
+demodulator, built in IHP SG13G2 for a 137.5 MHz core clock, with a 150 MHz speed grade of the
+same layout. The top level `davos_ctr` holds four copies of the hardened partition `ctr_engine`.
+Each engine serves its contexts in turn, in bursts of 128 samples at two samples a symbol: a burst
+buffer, a cubic Farrow interpolator with a Gardner timing loop, a derotator, a decision-directed
+carrier loop for QPSK to 32APSK with a pilot-based ambiguity correction, and the controller that
+swaps each context's loop state through a single-port SRAM. The top dispatches four sample lanes,
+merges the engines onto two symbol lanes, tags frame-start messages, and holds the register port,
+the statistics, the memory BIST of all 16 SRAMs and an IEEE 1149.1 TAP.
 
 <img src="doc/images/davos_ctr.png" alt="davos_ctr layout" width="480">
 
@@ -18,122 +18,120 @@ partition's own layout is in `doc/images/ctr_engine.png`.
 
 ## Status
 
-**Release 1.3.1 is commit 53054f1.** It closes the engines' clock-pin targets, which release 1.3
-missed at the slow corner, at their cause: the top's flow reads the engine's clock insertion from
-the engine's views at each build instead of a typed-in value, and trims the delay buffers at the
-engines' pins on the routed design against an extraction made as sign-off makes it, stopping with
-an error if a target is missed (specification, Clock at the engines' pins; run records D8 to
-D11). The RTL and the engine are release 1.3's; the engine's database came out byte for byte the
-same. `ctr_engine` is SIGNOFF PASS. `davos_ctr`, rebuilt from `rtl/` on its own flow, is SIGNOFF
-OPEN on one cause alone, listed in `signoff/pending`:
+**Release 1.4 is commit 76e2b5e.** It adds a 150 MHz speed grade. One layout of each level is built
+for a 6.6667 ns core clock and signed off at both 137.5 MHz and 150 MHz (specification, Speed
+grades). The constraints take the core period from one variable, `CORE_PERIOD`, which each grade's
+sign-off configuration sets (`signoff/ctr_engine.toml` and `signoff/davos_ctr.toml` at 137.5 MHz,
+`signoff/ctr_engine_150.toml` and `signoff/davos_ctr_150.toml` at 150 MHz).
+
+- RTL: each symbol lane has a skid register behind its output register, so `symN_ready` reaches
+  only the two entries' enables, and the frame dispatch counts the registered transfers. Release
+  1.3.1's layout missed 150 MHz by 0.534 ns from `sym0_ready` into the frame dispatch's counts
+  (run record G1). The port protocol is unchanged, the locked testbench passes unchanged, and
+  `make frame-dispatch-proof` proves the counts and ports equal to release 1.3.1's.
+- Flow: both levels are built for 6.6667 ns; each trunk span over an engine has an
+  `sg13g2_buf_16` as its driver, which takes the top's clock-path slew from 0.398 ns to 0.268 ns;
+  each top scan chain's input gets a buffer at its port.
+
+`ctr_engine` is SIGNOFF PASS at both grades. `davos_ctr` is SIGNOFF OPEN at both grades on one
+cause alone, listed in `signoff/pending`:
 
 - The kit's density windows that cross the notch edges (AFil.g2, M1Fil.h to M5Fil.h). The deck
   counts the part of such a window outside the L as empty, so the block alone fails them. Over
-  their own part, the windows that the deck flags read at least 33.01% Activ and 40.61% metal
-  (Metal2), by the deck's report, and all 28 windows of the deck's grid that cross the outline
-  read at least 33.01% Activ and 32.40% metal (Metal2), by the own check (limit 25%). These are
-  `tool:` rows, and the own check passes.
+  their own part, the windows that the deck flags read at least 33.55% Activ and 39.26% metal (Metal3),
+  by the deck's report, and all 28 windows of the deck's grid that cross the outline read at least
+  33.55% Activ and 31.59% metal (Metal2), by the own check (limit 25%). These are `tool:` rows,
+  and the own check passes.
 
-Every own check passes, the engines' clock-pin targets at both corners among them
-(`make davos_ctr-clock`: pins 0.056 ns apart at the slow corner, every engine's registers within
-0.035 ns of the top's mean).
+Every own check passes at both grades where it depends on the period. The figures below come from
+the clean-checkout `make signoff` of commit 76e2b5e (release record R7, report excerpts in
+`runs/signoff_excerpts.txt`): 18 steps passed, and the 2 that failed are the top's two sign-off
+runs, which the script accepts only as PASS. `signoff run --release` passes on the engine at both grades and fails on the top at both grades for the density windows alone, which a release may not leave open. Later commits hold records, documents, the pending rows' figures and the hand-off manifest's layout.
 
-`signoff run --release` passes on the engine and fails on the top for the density windows alone,
-which a release may not leave open (release record R6). The figures below come from the clean-checkout `make signoff` of commit 53054f1
-(release record R6, report excerpts in `runs/signoff_excerpts.txt`). Later commits hold the
-records and documents only.
+Release 1.3.1 (commit 53054f1), release 1.3 (commit 2a3caf7) and release 1.2 (commit 4ceaa09) can
+be rebuilt from their own commits: `git checkout 53054f1` (or another), then `make signoff` in an
+empty build folder, and `make handoff` after it (release records R6, R5 and R4).
 
-Release 1.3 (commit 2a3caf7) and release 1.2 (commit 4ceaa09) can be rebuilt from their own
-commits: `git checkout 2a3caf7` (or 4ceaa09), then `make signoff` in an empty build folder, and
-`make handoff` after it (release records R5 and R4). Release 1.2's commit still holds ECO 1's
-patch, stage and configuration; ECO 1's change is in `rtl/` itself since commit eb9444f.
+Each target has a column for each grade of the one layout of each level. Where a figure does not
+depend on the period, it is given once.
 
-| Target | Limit | `ctr_engine` | `davos_ctr` |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS (30 checks) | OPEN (30 passed; open: drc, the density windows across the notch) |
-| power at the peak workload, typical corner (goal of release 1.3) | 37.3 / 173.0 mW | 31.51 mW (release 1.2: 41.50) | 150.8 mW (release 1.3: 151.0; release 1.2: 192.21) |
-| setup slack, slow corner, all modes | at least 0 | +0.856 ns | +0.072 ns |
-| hold slack, all corners and modes | at least 0 | +0.036 ns | +0.049 ns |
-| symbol rate, peak workload (goal: within 1% of release 1.2) | 61 / 244 Msym/s | 62.85 Msym/s | 251.62 Msym/s |
-| idle cycles at a switch | at most 16 | 12 | 12 |
-| static drop at the peak workload, worst rail | 0.3% / 1.3% | 0.096% (1.15 mV) | 0.504% (6.05 mV, VSS); VDD 0.47% |
-| drop of both levels at 1.25 times the peak power | 2% | (0.096% + 0.504%) x 1.25 = 0.75% | |
-| DRC, kit deck | no marker | clean | clean but the six density window rules across the notch (`tool:`) |
-| kit's extra DRC rules | no marker | clean (part of every whole run) | the six window rules only (one `--only drc` run on the released GDS) |
-| all 28 windows across the outline, over the part inside (own check) | 25% to 65% / 75% | none cross | pass: least Activ 33.01%, least metal 32.40% (Metal2) |
-| LVS, routing, antenna (router's rules) | clean | clean | clean |
-| strict antenna deck on the merged GDS (own check) | no marker above a ratio of 220 | not run (partition) | 0 markers |
-| bench runs, RTL and both netlists | all pass | 12 of 12 | 12 of 12 |
-| lines and branches covered | at least 90% | 98.15%, 97.90% | 97.20%, 95.53% |
-| mutants caught, all and control | 85%, 70% | 90%, 85% | 86.7%, 100% |
-| die area | engine at most 1,600,000 um2 | 1,599,488 um2 | 4,801.92 x 3,371.76 um L, 9.10 mm2 |
-| engine utilization, specification's count (command's figure) | 52% within a point | 52.42% (50.82%) | n/a |
-| cells at synthesis, estimate | 18,000 / 13,000 | 25,509 | 14,951 |
-| placed cells with decap and spares | about 85,000 in all | 33,004 | 25,100 (157,116 in all) |
-| global route before detailed routing | no overflow | none | none |
-| clock-tree slew, every tree pin and new gate, all corners and modes (own check) | at most 0.4 ns | 0.249 ns | 0.398 ns (engine 3's trunk over engine 2) |
-| engines' clock pins, spread and offset from the top's registers (own check) | 0.2 ns, 0.25 ns | | slow: 0.056 ns, -0.035 to +0.022 ns; fast: 0.069 ns, -0.020 to +0.049 ns (release 1.3 missed the slow corner: 0.239 ns, up to +0.349 ns) |
-| flat timing, func and bist (own check) | at least 0 | n/a | setup +0.072 ns, hold +0.042 ns (fast) |
-| scan flush, every chain (own check) | pass | 4 chains pass | 20 chains pass |
-| four-state reset check (own check) | pass | pass | pass |
+| Target | Limit or goal | `ctr_engine` 137.5 MHz | `ctr_engine` 150 MHz | `davos_ctr` 137.5 MHz | `davos_ctr` 150 MHz |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (30 checks) | OPEN (30 passed; open: drc, the density windows) | OPEN (the same) |
+| `period_ns`, core clock | 7.2727 / goal 6.6667 | 7.2727 | 6.6667 | 7.2727 | 6.6667 |
+| setup slack, slow corner, all modes | at least 0 | +1.084 ns | +0.478 ns | +0.942 ns | +0.336 ns |
+| hold slack, all corners and modes | at least 0 | +0.0085 ns | +0.0085 ns | +0.083 ns | +0.083 ns |
+| flat timing, func and bist (own check) | at least 0 | n/a | n/a | setup +0.942 ns, hold +0.032 ns (fast) | setup +0.336 ns, hold +0.032 ns |
+| power at the peak workload, typical corner | goal 37.3 / 173.0 mW | 31.75 mW | 34.64 mW | 152.4 mW | 166.1 mW |
+| symbol rate, peak workload | 61 / 244 Msym/s; goal at 150 MHz 66.55 / 266.2 | 62.85 Msym/s | 68.56 Msym/s | 251.62 Msym/s | 274.49 Msym/s |
+| idle cycles at a switch | at most 16 | 12 | 12 | 12 | 12 |
+| static drop at the peak workload, VDD / VSS | 0.3% / 1.3% | 0.102% / 0.098% | 0.111% / 0.107% | 0.540% / 0.512% | 0.589% / 0.559% |
+| drop of both levels at 1.25 times the peak power | 2% | | | (0.102% + 0.540%) x 1.25 = 0.80% | (0.111% + 0.589%) x 1.25 = 0.88% |
+| clock-tree slew, every tree pin, corner and mode (own check) | 0.4 ns; target 0.36 ns | 0.269 ns | 0.269 ns | 0.268 ns (engine 3's trunk over engine 2) | 0.268 ns |
+| engines' clock pins, spread and offset from the top's registers (own check) | 0.2 ns, 0.25 ns | | | slow: 0.077 ns, -0.050 to +0.025 ns; fast: 0.068 ns, -0.009 to +0.058 ns | (the same layout) |
+| reset reach of `reg_rst_n`'s fall, slow corner (own check) | within a cycle | | | pass, either value for a fall -0.51 to +0.49 ns around an edge | pass, the same window |
+| DRC, kit deck | no marker | clean | clean | clean but the six density window rules across the notch (`tool:`) | the same |
+| kit's extra DRC rules | no marker | clean (part of every whole run) | clean | no result on this layout (release 1.3.1: the six window rules only) | no result |
+| all 28 windows across the outline, over the part inside (own check) | 25% to 65% / 75% | none cross | none cross | pass: least Activ 33.55%, least metal 31.59% (Metal2) | (the same layout) |
+| LVS, routing, antenna (router's rules) | clean | clean | clean | clean | clean |
+| strict antenna deck on the merged GDS (own check) | no marker above a ratio of 220 | not run (partition) | | 0 markers | (the same layout) |
+| bench runs, RTL and both netlists | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| lines and branches covered | at least 90% | 98.15%, 97.90% | the same | 97.25%, 95.57% | the same |
+| mutants caught, all and control | 85%, 70% | 90%, 85% | the same | 86.7%, 100% | the same |
+| die area | engine at most 1,600,000 um2 | 1,599,488 um2 | | 4,801.92 x 3,371.76 um L, 9.10 mm2 | |
+| engine utilization, specification's count (command's figure) | 52% within a point | 52.42% (50.82%) | | n/a | |
+| cells at synthesis, estimate | 18,000 / 13,000 | 25,757 | | 15,459 | |
+| placed cells with decap and spares | about 85,000 in all | 33,054 | | 26,331 (158,547 in all) | |
+| global route before detailed routing | no overflow | none | | none | |
+| scan flush, every chain (own check) | pass | 4 chains pass | | 20 chains pass | |
+| four-state reset check (own check) | pass | pass | | pass | |
 
-The engine's outline is that of release 1.2. The rebuilt engine holds 52.42% of its core by the
-specification's count, within a point of 52%, so it was not derived again. `CONTEXTS` is 2, the
-setting nearest the estimate of about 85,000 placed cells. The design is still over it: 116,987
-cells at synthesis and 157,116 placed, decap and spares included. Function was neither padded
-nor cut to meet the estimate.
+The engine's outline is that of release 1.2, and the build for 6.6667 ns holds 52.42% of its core
+by the specification's count, within a point of 52%. `CONTEXTS` is 2, the setting nearest the
+estimate of about 85,000 placed cells. The design is still over it: 118,487 cells at synthesis and
+158,547 placed, decap and spares included. Function was neither padded nor cut to meet the
+estimate.
 
 ### Closed
 
-- Peak power under the goals at both levels, by clock gates behind `ctr_clock_gate`, each enabled
-  from a flop and opened by `scan_en` (run records P1 and D1 to D6, release record R5). The
-  review of the gating (G1 to G8 in `doc/design_review.rst`) is answered in the specification.
+- The 150 MHz grade: both levels reach release 1.3.1's verdicts at both grades on one layout, with
+  every goal of the grade met (setup, hold, flat timing, symbol rate, power, drop), and every own
+  check passes at both grades where it depends on the period (release record R7).
+- The top's margins at their cause: `symN_ready` reaches only the skid entries, and the top's setup
+  margin at 137.5 MHz rose from +0.072 to +0.942 ns (run records G1 and G2).
+- Clock-path slew: each trunk span over an engine has an `sg13g2_buf_16` driver, and the top's
+  worst tree pin reads 0.268 ns (release 1.3.1: 0.398 ns), within the 0.36 ns target at both levels.
+- Peak power under the goals at both levels and grades, by clock gates behind `ctr_clock_gate`
+  (run records P1 and D1 to D6, release record R5).
 - Both levels at full size, routed to filled, merged GDS on the designed floorplans, with timing in
   every mode and corner, equivalence, crossings, electrical rules, LVS, routing and antennas, and
   every DRC rule of the kit's decks but the density windows across the notch.
-- The kit's extra DRC rules, run once on the released top's final GDS (`--only drc` of
-  `signoff/davos_ctr_extra.toml`): the six density window rules across the notch and no other
-  marker (59 min 32 s, release record R6; 63 min 13 s in R5). The engine's whole runs include them: its drc
-  step runs the kit's maximal rule set in six parts (`drc/extra0` to `extra5`, no marker) and
-  prints no note that they were left out, where the top's prints one.
-- The die outline on prBoundary at both levels, so the kit's deck measures the L: every global
-  density rule passes, and fill reaches the die margin along the notch edges (release record R3).
-- The static drop at the top, on landing straps in bands along the south edge and the north edge
-  of the west arm, fed at six taps per rail at the die's edge (run record T6).
-- Clock trees: clock-path slew under 0.4 ns at every tree pin, corner and mode, new gates
-  included.
-- Flat timing against the top's own clock reference, and global routing with no overflow.
+- The die outline on prBoundary at both levels, the static drop at the top on landing straps fed at
+  six taps per rail (run record T6), flat timing against the top's own clock reference, and global
+  routing with no overflow.
 - Every case of concurrent requests in `doc/interface.rst` has a bench run, and every one passes
-  on RTL and both netlists.
-- The register-port reset, now in `rtl/`: the lanes close by `clk` edges after `reg_rst_n` falls,
-  with run `reset_sweep` over ten phases of the `clk` period (ECO record X1).
-- The engines' clock-pin targets at both corners (`make davos_ctr-clock`): the top's flow takes
-  the engine's insertion by query and trims the pins on the routed design's extraction, and stops
-  with an error on a miss (run records D8 to D11, release record R6).
-- Hand-off: `make handoff` builds every view of both levels with a manifest, from the databases
-  of release 1.3.1 (release record R6).
+  on RTL and both netlists; the register-port reset is in `rtl/` (ECO record X1).
+- The engines' clock-pin targets at both corners (`make davos_ctr-clock`), by the flow's trim on
+  the routed design's extraction (run records D8 to D11).
+- The frame dispatch's registered counts equal release 1.3.1's, by proof (`make
+  frame-dispatch-proof`, review finding V1).
+- Hand-off: `make handoff` builds every view of both levels, with plain SDC views for each grade
+  and a manifest, from the databases of release 1.4 (release record R7).
 
 ### Open
 
 - The density windows across the notch edges, as above (`tool:`).
-- The top's clock-path slew reads 0.398 ns against its limit of 0.4 ns at one pin: the far end of
-  engine 3's trunk segment of 2,400 um over engine 2, where no row can take a buffer and one
-  `sg13g2_buf_8` drives it (0.327 ns in release 1.3 on the same segment). The check passes with
-  2 ps in hand. Every trunk and delay buffer an `sg13g2_buf_16`, built separately (run record
-  D12), took that pin under 0.36 ns but broke the limit in the top's own tree (0.668 ns; the
-  cause there was not read); a stronger driver for the spans over the engines alone was not
-  tried (release record R6).
+- The kit's extra DRC rules have no result on release 1.4's top GDS (a run had not finished when
+  the release was recorded); release 1.3.1's run found the six window rules only. The engine's whole runs include them.
+- The engine's hold margin is +0.0085 ns (release 1.3.1: +0.036 ns), at the fast corner from a
+  burst buffer address flop into its SRAM's read address, where the flow's hold margin on estimates
+  shrinks once extracted; flat timing reads +0.032 ns there (run record G2). It passes.
 - Four top mutants survive (86.7% caught, bar 85%), the same as in release 1.2. The late-message
   count and its frame-tracker path cannot be reached from the top's ports, since the top tags
   every message on arrival. A lost reset of an engine's reset synchronizer output only delays that
   engine's reset by one edge while the top's own reset holds its outputs. An inverted clock pin of
   one symbol-arbiter entry shows only with `scan_en` high during traffic, which the interface
   excludes.
-- Setup and hold margins of the top are below release 1.2's (+0.072 and +0.049 ns against
-  +0.220 and +0.066 ns, and +0.085 and +0.064 ns in release 1.3), and so is the engine's hold
-  margin (+0.036 ns against +0.042 ns). Every margin is positive. The causes are in run records
-  D5, D6 and D11: both of the top's worst paths run from a port of its own logic to a register
-  of its own tree.
 - The prefetch reads of the loop-state SRAM, and so the shadow gate's term for reads in flight,
   occur only at three or more contexts, and no bench run has more than two (review finding G7).
   A power-only mutant of a gate enable (an enable stuck at 1) changes no output, so no bench can
@@ -142,6 +140,10 @@ nor cut to meet the estimate.
   that comes from static timing. No gate-level run with SDF delays sweeps the fall across an edge,
   and a configuration read at the very edge of the fall may take a mix of old and cleared bits
   (E4), which no test reaches.
+- In the RTL an x on a handshake input (`smpN_valid`, `frm_valid`, `symN_ready`, `reg_req`) or on
+  `tms` reaches no control output, because the units test them in if statements, so the four-state
+  check's own test forces an x onto `frm_ready`'s flop instead; the netlist runs carry x
+  pessimistically (run record G3).
 - The cell counts are over the estimate, as above.
 - Three engine mutants survive of each draw (90% and 85% caught). One is an SRAM read gate's
   enable stuck at 1, which costs power and changes no output. One moves the pilot angle by 16 LSB
@@ -151,10 +153,9 @@ nor cut to meet the estimate.
 
 ### RTL freeze
 
-The RTL of releases 1.3 and 1.3.1 is frozen at commit f9efdab. Its commits after release 1.2 name ECO record
-X1 (eb9444f), the causes of run record P1 (f616a7e, 384e583), and the sign-off reports that
-failed on the first builds (b06b10c, the rtl check; f9efdab, the top's gate-level runs from random
-starts). A later RTL change must name, in its commit, the report, review or failing test that
+The RTL of release 1.4 is frozen at commit c05ed50, whose commit names run record G1 (0.534 ns of
+setup missed at 6.6667 ns from `sym0_ready`). The RTL of releases 1.3 and 1.3.1 was frozen at
+f9efdab. A later RTL change must name, in its commit, the report, review or failing test that
 calls for it.
 
 ## Documents
@@ -175,16 +176,19 @@ and the klayout module. `build/` is where every result goes; it may be a link to
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: function, coverage and mutants of both levels, the partition's flow through global placement with its floorplan check, equivalence of that netlist to the RTL, early sign-off of both levels, the four-state reset check, the scan flush of the partition's netlist and the own checks' tests on bad inputs |
-| `make signoff` | rebuilds both levels from a clean checkout to filled GDS and views, runs `signoff run` on both and the project's own checks on the top's layout (clock-tree slew, floorplan, census, flat timing, clock targets, scan flush, four-state, density windows across the die outline, top antenna, reset reach) |
+| `make ci` | the test command, run by `.ci/run`: function, coverage and mutants of both levels, the bench of both levels at 150 MHz, the frame dispatch proof, the partition's flow through global placement with its floorplan check, equivalence of that netlist to the RTL, early sign-off of both levels, the four-state reset check, the scan flush of the partition's netlist and the own checks' tests on bad inputs |
+| `make signoff` | rebuilds both levels from a clean checkout to filled GDS and views for the 150 MHz core clock, runs `signoff run` on each level at both grades (two runs side by side, about 30 GB) and the project's own checks (clock-tree slew, floorplan, census, flat timing and reset reach at both grades, clock targets, scan flush, four-state, density windows across the die outline, top antenna) |
 | `make handoff` | after `make signoff`, builds every hand-off view into `build/handoff` with a manifest (see `doc/integration.rst`) |
 | `make ctr_engine-finish ctr_engine-views` | the partition to GDS and its hand-off views |
 | `make davos_ctr-finish davos_ctr-def` | the top to GDS, on the partition's views |
 | `signoff run signoff/davos_ctr_extra.toml --only drc --out build/extra` | after `make signoff`, the kit's extra DRC rules on the top's GDS (about an hour) |
+| `make grade-150-designs` | writes the 150 MHz grade's design descriptions under `build/designs`, which `signoff/*_150.toml` name (`make signoff` does it first) |
+| `signoff run signoff/davos_ctr_150.toml` | the top's sign-off at 150 MHz, after the engine's at 150 MHz (`signoff/ctr_engine_150.toml`) |
+| `make frame-dispatch-proof` | proves the frame dispatch's registered counts equal to release 1.3.1's, and shows a bad copy failing |
 | `make davos_ctr-reset-reach` | times the reach of the register-port reset's fall in the top's layout, after its sign-off run |
 | `python3 tests/gen_cases.py --check` | regenerates the bench cases and fails if the committed ones differ |
 
-`.ci/run` on a fresh clone of commit 53054f1, with an empty HOME, ended with 16 passed, 0 failed (951 s,
-release record R6); the commits after it change records and documents only.
+`.ci/run` on a fresh clone of commit 76e2b5e, with an empty HOME, ended with 20 passed, 0 failed (995 s,
+release record R7); the commits after it change records, documents and the hand-off manifest's layout.
 Only `SIGNOFF PASS` from `signoff run` signs a level off. What is not met yet is listed in
 `signoff/pending` with its figure and cause.
