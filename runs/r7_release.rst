@@ -252,9 +252,11 @@ CI
 ``.ci/run`` on a fresh clone of commit 76e2b5e with an empty HOME ended with 20 passed, 0 failed
 (995 s).
 
-Not run
--------
+Extra rules
+-----------
 
-- The kit's extra DRC rules on the top's GDS (``signoff/davos_ctr_extra.toml``, ``--only drc``),
-  which release 1.3.1 ran once: a run on this GDS was started after the release runs and had not
-  finished when this record was written, so release 1.4 has no result of it.
+The kit's extra DRC rules on the top's GDS (``signoff/davos_ctr_extra.toml``, ``--only drc``, own
+``--out``), started after the release runs in the same clone, ran 51 min 30 s and found the same six
+window rules and no other marker::
+
+    OPEN  drc          3 of 9 items passed, 3088 s

@@ -71,7 +71,7 @@ depend on the period, it is given once.
 | engines' clock pins, spread and offset from the top's registers (own check) | 0.2 ns, 0.25 ns | | | slow: 0.077 ns, -0.050 to +0.025 ns; fast: 0.068 ns, -0.009 to +0.058 ns | (the same layout) |
 | reset reach of `reg_rst_n`'s fall, slow corner (own check) | within a cycle | | | pass, either value for a fall -0.51 to +0.49 ns around an edge | pass, the same window |
 | DRC, kit deck | no marker | clean | clean | clean but the six density window rules across the notch (`tool:`) | the same |
-| kit's extra DRC rules | no marker | clean (part of every whole run) | clean | no result on this layout (release 1.3.1: the six window rules only) | no result |
+| kit's extra DRC rules | no marker | clean (part of every whole run) | clean | the six window rules only (one `--only drc` run on the released GDS) | (the same GDS) |
 | all 28 windows across the outline, over the part inside (own check) | 25% to 65% / 75% | none cross | none cross | pass: least Activ 33.55%, least metal 31.59% (Metal2) | (the same layout) |
 | LVS, routing, antenna (router's rules) | clean | clean | clean | clean | clean |
 | strict antenna deck on the merged GDS (own check) | no marker above a ratio of 220 | not run (partition) | | 0 markers | (the same layout) |
@@ -103,6 +103,8 @@ estimate.
   worst tree pin reads 0.268 ns (release 1.3.1: 0.398 ns), within the 0.36 ns target at both levels.
 - Peak power under the goals at both levels and grades, by clock gates behind `ctr_clock_gate`
   (run records P1 and D1 to D6, release record R5).
+- The kit's extra DRC rules, run once on release 1.4's top GDS: the six density window rules across
+  the notch and no other marker (51 min 30 s, release record R7).
 - Both levels at full size, routed to filled, merged GDS on the designed floorplans, with timing in
   every mode and corner, equivalence, crossings, electrical rules, LVS, routing and antennas, and
   every DRC rule of the kit's decks but the density windows across the notch.
