@@ -123,8 +123,6 @@ estimate.
 ### Open
 
 - The density windows across the notch edges, as above (`tool:`).
-- The kit's extra DRC rules have no result on release 1.4's top GDS (a run had not finished when
-  the release was recorded); release 1.3.1's run found the six window rules only. The engine's whole runs include them.
 - The engine's hold margin is +0.0085 ns (release 1.3.1: +0.036 ns), at the fast corner from a
   burst buffer address flop into its SRAM's read address, where the flow's hold margin on estimates
   shrinks once extracted; flat timing reads +0.032 ns there (run record G2). It passes.
