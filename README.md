@@ -30,7 +30,7 @@ sign-off configuration sets (`signoff/ctr_engine.toml` and `signoff/davos_ctr.to
   (run record G1). The port protocol is unchanged, the locked testbench passes unchanged, and
   `make frame-dispatch-proof` proves the counts and ports equal to release 1.3.1's.
 - Flow: both levels are built for 6.6667 ns; each trunk span over an engine has an
-  `sg13g2_buf_16` as its driver, which takes the top's clock-path slew from 0.398 ns to 0.268 ns;
+  `sg13g2_buf_16` as its driver, which takes the top's clock-path slew from 0.398 ns (release 1.3.1) to 0.268 ns;
   each top scan chain's input gets a buffer at its port.
 
 `ctr_engine` is SIGNOFF PASS at both grades. `davos_ctr` is SIGNOFF OPEN at both grades on one
@@ -52,7 +52,8 @@ Release 1.3.1 (commit 53054f1), release 1.3 (commit 2a3caf7) and release 1.2 (co
 be rebuilt from their own commits: `git checkout 53054f1` (or another), then `make signoff` in an
 empty build folder, and `make handoff` after it (release records R6, R5 and R4).
 
-Each target has a column for each grade of the one layout of each level. Where a figure does not
+Each target has a column for each grade of the one layout of each level, with figures from the
+clean-checkout make signoff of 76e2b5e (release record R7). Where a figure does not
 depend on the period, it is given once.
 
 | Target | Limit or goal | `ctr_engine` 137.5 MHz | `ctr_engine` 150 MHz | `davos_ctr` 137.5 MHz | `davos_ctr` 150 MHz |
