@@ -478,7 +478,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own clock, except ``trst_n``, which resets the TAP's
-flops directly. No port accepts a transfer while the logic behind it is in
+flops directly, and the configuration registers, which ``reg_rst_n`` clears
+through a two-flop synchronizer in ``clk`` at assertion too. No port accepts a transfer while the logic behind it is in
 reset.
 
 .. list-table:: Minimum reset lengths
@@ -520,44 +521,63 @@ reset.
    * - ``reg_rst_n``
      - Clears the register port and the configuration registers, so every
        context is disabled, and the sample lanes drop every sample from the
-       second rising edge of ``clk`` after the fall, as described below.
+       third rising edge of ``clk`` after the edge that takes the fall, as
+       described below.
        Ends a BIST run. An access in progress is
        abandoned, and ``reg_ack`` is 0 during the reset even if it had
        already risen. If ``reg_req`` is still 1 when the reset ends, the
-       request is made again as a new one.
+       request is made again as a new one. An access that has already
+       reached the core when the reset falls still takes effect there
+       unacknowledged: a ``CONTROL`` write with bit 0 set clears the drop counts, and a read
+       of ``EVENTS`` or ``MER_COUNT`` closes its window, whose counts are
+       then lost.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends a
        BIST run.
 
-The configuration words clear as ``reg_rst_n`` falls, without waiting for
-a ``clk`` edge. The lanes take the context enables from a two-flop
-synchronizer in ``clk`` whose first stage clears with the words, so the
-lanes see the clear at a rising edge of ``clk``, and every lane decision in
-a ``clk`` cycle sees the same enables. Count the rising edges of ``clk``
-from the fall:
+The configuration words and the lanes' context enables take ``reg_rst_n``
+through a two-flop synchronizer in ``clk``. Call C the rising edge of
+``clk`` at which its first stage takes the fall. Counted at the ports, C is
+the last edge at or before the fall if the fall comes at most 1.0 ns after
+it, the next edge if the fall comes more than 3.1 ns after the last one, and
+either edge in between.
 
-- A sample accepted at the first edge is kept, as one accepted before the
-  fall.
-- A sample accepted at the second edge is dropped if the fall came at least
-  1.5 ns before the first edge. For a fall closer to the first edge the
-  order is free, and the sample is either kept or dropped.
-- Every sample accepted from the third edge on is dropped and counted in
-  ``SAMPLE_DROPS``.
+.. list-table:: Register-port reset, counted from edge C
+   :header-rows: 1
+   :widths: 22 39 39
 
-Each sample is decided once, at the edge that accepts it, from one flop for
-each context, so it is either kept and processed or dropped and counted,
-and ``SAMPLE_DROPS`` counts exactly the samples dropped. Samples kept are
+   * - Edge
+     - Configuration read
+     - Sample accepted on a lane
+   * - C + 1 and earlier
+     - old words
+     - kept
+   * - C + 2
+     - cleared words
+     - kept
+   * - C + 3 and later
+     - cleared words
+     - dropped and counted in ``SAMPLE_DROPS``
+
+A configuration read is an engine's request for a context's words, which
+takes all of them at one edge, so it takes either every old word or every
+cleared word and never a mix of the two. A sample is dropped exactly when a
+configuration read at the edge before it takes the cleared words. Each sample
+is decided once, at the edge that accepts it, from one flop for each context,
+so it is either kept and processed or dropped and counted, and
+``SAMPLE_DROPS`` counts exactly the samples dropped. Samples kept are
 processed like any others. A burst that is complete, by samples accepted
-before the fall or by samples kept as above, runs, and if its
-configuration is read after the fall it uses the cleared words. A burst
-that is still partly filled stays in the engine and never runs on its own.
-If you enable its context again, the first samples that you send complete
-it, and it uses the words that it reads once it is complete. After the
-reset, write ``FRAME`` before the ``LOOP`` write that sets ``enable``,
-since a burst completed by the first samples after that write otherwise
-reads the new ``LOOP`` with the cleared ``FRAME``. A configuration read
-at the very edge at which the fall reaches the configuration can take any
-mix of old and cleared bits. That burst is one that the rules above let run.
+before the fall or by samples kept as above, runs on the words that its
+configuration read takes, by the table above. A burst that is still partly
+filled stays in the engine and never runs on its own. If you enable its
+context again, the first samples that you send complete it, and it uses the
+words that it reads once it is complete. After the reset, write ``FRAME``
+before the ``LOOP`` write that sets ``enable``, since a burst completed by
+the first samples after that write otherwise reads the new ``LOOP`` with the
+cleared ``FRAME``. The words clear only with ``clk`` running, so a
+``reg_rst_n`` pulse while ``clk`` is stopped does not clear them, which the
+minimum length above excludes. A write that was in flight when the reset
+fell can still reach a word before C + 2 and is then cleared with it.
 
 A register request whose access has not been made when ``rst_n`` falls
 stays pending. ``reg_ack`` stays 0 until the core has left reset and made the
@@ -833,13 +853,12 @@ where the run makes the requests meet only at random.
        when the reset ends is made again. A write cut by the reset is lost.
      - ``reset_transfer``
    * - ``reg_rst_n`` while samples flow
-     - A sample accepted at the first rising edge of ``clk`` after the fall
-       is kept, and every sample from the third edge on is dropped and
-       counted. At the second edge the order is free for a fall less than
-       1.5 ns before the first edge. Bursts complete by then still run, and a
-       burst whose configuration is read during or after the reset uses the
-       cleared words. Partly filled bursts stay in the engines, as described
-       under `Resets`_.
+     - Samples accepted up to C + 2 are kept, and every sample from C + 3 on
+       is dropped and counted, where C is the edge that takes the fall as
+       described under `Resets`_. Bursts complete by then still run, on the
+       old words if their configuration is read at C + 1 or earlier and on
+       the cleared words from C + 2, never on a mix. Partly filled bursts
+       stay in the engines.
      - ``concurrent``, ``reset_sweep``
    * - ``trst_n`` while traffic flows
      - Only the TAP is reset. Traffic and registers carry on.

@@ -717,6 +717,83 @@ a BIST run ended by a reset of any domain, every context starts acquisition
 again as at the normal end of BIST. The Davos-CTR interface gives the cycle
 in which each port accepts again.
 
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4, ``u_cfg_reset_sync`` cleared asynchronously on
+``reg_rst_n``, and its output cleared the 376 configuration flops of the
+eight contexts at once. The snapshot that answers an engine's configuration
+request (``cfg_data`` and ``beats_left_data`` in ``ctr_regfile``) and the
+register read data have no reset and load from those words at a ``clk``
+edge. The clear reaches the words over paths of different delay, so a fall
+near an edge could load a snapshot with some bits old and some cleared.
+That burst then ran on a configuration that was never written (finding E4).
+
+From release 1.5 (ECO 2), neither stage of ``u_cfg_reset_sync`` has a reset.
+The first stage samples ``reg_rst_n`` as data, so it is an ordinary two-flop
+synchronizer of the reset level, and its output falls only just after a
+``clk`` edge. The clear then reaches every word within that cycle, and every
+flop that reads the words sees all of them old at one edge and all of them
+cleared at the next. The release is unchanged: the output rises at the second
+``clk`` edge after ``reg_rst_n`` rises, as before. ``make eco2-reset-reach``
+times both steps on the layout (``scripts/cfg_reset_reach.tcl``, with the
+preset and clear arcs followed and 5% variation). The first stage's window
+comes from the port's delay against the clock's insertion delay, and the
+clear must settle within one period of the second stage's edge, with no
+path short enough to reach a reader at that same edge.
+
+Let C be the rising edge of ``clk`` at which the first stage takes the fall.
+Counted at the ports, C is the last edge at or before the fall if the fall
+comes at most 1.0 ns after it, the next edge if the fall comes more than
+3.1 ns after the last one, and either edge in between. These bounds are the
+slow and fast corners' together, since the clock reaches the first stage
+2.5 to 3.5 ns after the ``clk`` port.
+
+.. list-table:: Configuration reset, counted from edge C
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Edge
+     - Configuration read (snapshot, register read)
+     - Sample accepted on a lane
+   * - C and earlier
+     - old words
+     - kept
+   * - C + 1
+     - old words
+     - kept
+   * - C + 2
+     - cleared words
+     - kept
+   * - C + 3 and later
+     - cleared words
+     - dropped and counted in ``SAMPLE_DROPS``
+
+The lanes take the enables through ``u_enable_sync``, whose first stage is
+cleared by the configuration reset just after C + 1 and whose output stage
+passes that on at C + 2. A lane decision and a configuration read at one edge
+therefore always see the same state of the reset: a sample is dropped exactly
+when a read at the edge before it takes the cleared words. In zero-delay
+simulation C is the first edge after the fall, which the rule allows for
+every fall time.
+
+The change costs the configuration its clear without a clock. A
+``reg_rst_n`` pulse while ``clk`` is stopped leaves the words as they were.
+The minimum length already asks for 8 ``clk`` cycles with both clocks running,
+so a reset within the specification is always seen. Between the fall and
+C + 2 the words can still take a write that was in flight, and the clear
+then removes it. The register port is in reset over that time, so no
+access is acknowledged. In test mode the bypass gives ``cfg_rst_n`` straight
+from ``reg_rst_n``, as before, and shift holds ``reg_rst_n`` inactive.
+
+Two other fixes were set aside. Giving the snapshot the same asynchronous
+clear only moves the mix one stage on, into ``cfg_data_r`` in each engine,
+which has no reset and must not change. A synchronous clear of every word
+needs a multiplexer on each of the 376 flops and a new gate enable, which no
+metal-only change can give. The chosen change rewires three pins and adds
+no cell: the first stage's ``D`` moves from its tie cell to ``reg_rst_n``,
+and both reset pins move to that tie cell.
+
 Test
 ----
 
