@@ -349,7 +349,7 @@ What is open
 ------------
 
 The README's status says what is signed off and lists every open item with
-its figure. At this writing the open item of ``davos_ctr`` at both grades is
+the record that holds its figures. At this writing the open item of ``davos_ctr`` at both grades is
 the density windows across the notch edges, as above. The top's clock-path
 slew reads 0.268 ns at its worst tree pin, within the 0.4 ns limit and the
 grade's 0.36 ns target.

@@ -260,3 +260,53 @@ The kit's extra DRC rules on the top's GDS (``signoff/davos_ctr_extra.toml``, ``
 window rules and no other marker::
 
     OPEN  drc          3 of 9 items passed, 3088 s
+
+Configuration and limits
+------------------------
+
+Each grade has its own sign-off configurations, ``signoff/ctr_engine.toml`` and
+``signoff/davos_ctr.toml`` at 137.5 MHz and ``signoff/ctr_engine_150.toml`` and
+``signoff/davos_ctr_150.toml`` at 150 MHz, and each sets ``CORE_PERIOD`` for its grade. The 150 MHz
+configurations name the design descriptions that ``make grade-150-designs`` writes under
+``build/designs``, which ``make signoff`` runs first. At either grade the top is signed off after
+the engine of the same grade. ``make signoff`` runs two sign-off runs side by side and needs about
+30 GB. The report excerpts of all four sign-off runs and of the own checks are in
+``runs/signoff_excerpts.txt``. The commits after 76e2b5e change records, documents, the pending
+rows' figures and the hand-off manifest's layout.
+
+With the skid registers, ``symN_ready`` reaches only the enables of its lane's two entries. The
+port protocol is unchanged, and the locked testbench passes unchanged. The RTL of release 1.4 is
+frozen at c05ed50, whose commit names run record G1 (0.534 ns of setup missed at 6.6667 ns from
+``sym0_ready``). A later RTL change must name, in its commit, the report, review or failing test
+that calls for it.
+
+Flat timing covers the func and bist modes, with setup +0.942 ns at 137.5 MHz and +0.336 ns at
+150 MHz at the slow corner and hold +0.032 ns at the fast corner. The reset reach is timed in the
+top's layout by ``make davos_ctr-reset-reach`` and ``make davos_ctr-reset-reach-150``, each after
+the top's sign-off run of its grade. The drop of both levels at 1.25 times the peak power is
+(0.102% + 0.540%) x 1.25 = 0.80% at 137.5 MHz and (0.111% + 0.589%) x 1.25 = 0.88% at 150 MHz,
+against 2%. The kit's extra DRC rules are part of every whole run of the engine, and are clean
+there. On the top they ran once on the released GDS, as above.
+
+The engine keeps release 1.2's outline. ``CONTEXTS`` is 2, the setting nearest the estimate of
+about 85,000 placed cells, and the design is over it with 118,487 cells at synthesis
+(4 x 25,757 + 15,459) and 158,547 placed, decap and spares included. Function was neither padded
+nor cut to meet the estimate.
+
+Three engine mutants survive in each draw (90% of all and 85% of control mutants caught). An SRAM
+read gate's enable stuck at 1 costs power and changes no output, and a pilot angle moved by 16 LSB
+changes no rounded rotation in the engine's case sets. The prefetch address (finding G7 of the
+Davos-CTR design review) and three lost resets (the BIST's pending start, the burst reader's index
+and the phase detector's first valid flop) are reloaded before any output reads them. A power-only
+mutant of a gate enable, an enable stuck at 1, changes no output, so no bench can catch it.
+
+In the RTL an x on a handshake input (``smpN_valid``, ``frm_valid``, ``symN_ready``, ``reg_req``)
+or on ``tms`` reaches no control output, because the units test these inputs in if statements.
+The four-state check's own test therefore forces an x onto ``frm_ready``'s flop (run record G3).
+The netlist runs carry x pessimistically.
+
+The 20 CI steps cover function, coverage and mutants of both levels, the bench of both levels at
+150 MHz, the frame dispatch proof, the partition's flow through global placement with its
+floorplan check, equivalence of that netlist to the RTL, early sign-off of both levels, the
+four-state reset check, the scan flush of the partition's netlist and the own checks' tests on
+bad inputs.
