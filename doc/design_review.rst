@@ -540,3 +540,106 @@ The review could not settle from the documents two figures that a build
 gives: the engine's slack at 6.6667 ns, and whether a build for that period
 still fits the engine's fixed outline at its 53% utilization check. Run record
 G2 gives both (setup +0.478 ns; 52.42% for 33,050 cells).
+
+Review of ECO 2
+---------------
+
+ECO 2 (release 1.5) makes the configuration reset's synchronizer sample
+``reg_rst_n`` as data, so the configuration words clear just after a ``clk``
+edge (the specification's section on the configuration reset). It was
+reviewed with only the requirements and the revised plan in hand. The review
+worked the other resets, both resets together, scan and the test-mode
+bypass, BIST, ``clk`` stopped or slow, accesses around the reset, the
+crossings scheme and the plan's bounds, and found nine faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan said zero-delay simulation fits the rule for every fall
+       time. For a fall up to 1.0 ns after an edge the rule makes that edge
+       C, while a zero-delay first stage takes the fall one edge later, so a
+       bench held to the gate-level bounds would fail.
+     - medium
+     - The plan gives the zero-delay case on its own (C is the first edge
+       after the fall) and counts the release in the same frame as the fall.
+     - ``reset_sweep`` on the patched RTL and both netlists, gate-level
+       sweep of the fall (run record H1)
+   * - W2
+     - The plan derived its 1.0 ns and 3.1 ns bounds from one insertion range
+       for both corners, which cannot hold at both.
+     - medium
+     - The plan quotes each corner's window from the layout (slow 2.48 to
+       3.02 ns after an edge, fast 1.08 to 1.29 ns), and the reach check fails
+       when a corner's window leaves the stated bounds.
+     - ``make eco2-reset-reach`` and ``make eco2-reset-reach-150``
+   * - W3
+     - The plan gave no constraint for the new path from ``reg_rst_n`` into
+       the first stage's ``D``.
+     - medium
+     - None needed in the SDC: ``reg_rst_n`` already has a 40 ns maximum
+       delay and no hold check as an asynchronous input, which takes the new
+       path. The plan now says so, and the crossings entry names the
+       synchronizer.
+     - sign-off's constrained, exceptions and crossings checks on the ECO
+   * - W4
+     - Sign-off follows no clear arc, so the clear's reach is only the
+       project's check, and a reader left off its list, such as
+       ``u_enable_sync``'s output stage, would go unchecked.
+     - medium
+     - The check finds every endpoint of the second stage by query (618,
+       ``u_enable_sync`` among them), at both periods with the SDC's
+       uncertainty and 5% variation, and ``make signoff`` runs it.
+     - ``make eco2-reset-reach``, ``-150``, and ``-test`` on release 1.4's
+       layout, which fails
+   * - W5
+     - RUNBIST is loaded and the run drains with a symbol lane held. A
+       ``reg_rst_n`` pulse of minimum length falls and rises during the
+       drain. ``ctr_mbist`` samples the abort only when the drain ends, so
+       March C- then runs although the reset should have ended the run.
+     - medium
+     - None in ECO 2, which does not change this behaviour of releases 1.2
+       to 1.4: a fix must hold the abort until the run ends, an RTL change
+       with a new flop. Listed as open.
+     - none yet
+   * - W6
+     - The plan did not say what a burst completed by a sample kept after
+       the fall does, or what becomes of a partly filled burst.
+     - medium
+     - The plan now states the interface's rule, unchanged by the ECO: the
+       burst runs on the words its read takes and delivers its symbols, and
+       a partly filled burst waits, with its loop state, for the context to
+       be enabled again.
+     - ``reset_sweep`` and ``concurrent`` (cleared-word references)
+   * - W7
+     - The plan said a lane decision and a read at one edge see the same
+       state, while its table shows them one edge apart.
+     - low
+     - Reworded: a sample at edge n is dropped exactly when a read at edge
+       n - 1 takes the cleared words.
+     - gate-level sweep (run record H1)
+   * - W8
+     - The plan still said every reset is asserted asynchronously.
+     - low
+     - The Resets section now says that the configuration's synchronizer
+       asserts and releases on the clock.
+     - crossings check of the ECO (synchronizer entry for ``reg_rst_n``)
+   * - W9
+     - At power-up with ``clk`` not yet running, the words keep their
+       power-up state.
+     - low
+     - The integration notes ask for ``reg_rst_n`` low until ``clk`` has run
+       8 cycles, which the minimum length already asks for.
+     - four-state check (reset with ``clk`` running)
+
+The review also worked these cases without a fault: the table counted from C,
+a write in flight, the first access after the release, the minimum length,
+``rst_n``, ``trst_n`` and the engines' synchronizers alone and together with
+``reg_rst_n``, scan and the test-mode bypass, the three-pin rewire and the
+throughput figures.

@@ -227,13 +227,15 @@ synchronizers inside the block, and their minimum lengths are in the
 interface (Resets). ``trst_n`` resets the TAP's flops directly, so ``tms``
 must be 1 while ``trst_n`` rises.
 
-``reg_rst_n`` disables every context. The sample lanes keep a sample accepted
-at the first rising edge of ``clk`` after the fall, and drop and count every
-sample from the third edge on. The second edge's sample is dropped when the
-fall comes at least 1.5 ns before the first edge. If no sample may pass the
-reset at all, keep the sample lanes idle for two ``clk`` cycles after you
-assert ``reg_rst_n``. After the reset, write each context's ``FRAME`` before
-the ``LOOP`` write that enables it.
+``reg_rst_n`` disables every context. From release 1.5 it reaches the
+configuration through a synchronizer in ``clk`` at assertion too, so the
+words clear and the sample lanes close two and three ``clk`` edges after the
+edge that takes the fall (interface, Resets). If no sample may pass the reset
+at all, keep the sample lanes idle through the third rising edge of ``clk``
+after you assert ``reg_rst_n``. The configuration clears only with ``clk``
+running, so at power-up hold ``reg_rst_n`` low until ``clk`` has run for
+8 cycles. After the reset, write each context's ``FRAME`` before the
+``LOOP`` write that enables it.
 
 In normal operation ``test_mode`` and ``scan_en`` must be low. For scan
 test, raise ``test_mode`` first, which bypasses every reset synchronizer,

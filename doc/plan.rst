@@ -678,7 +678,8 @@ Each clock domain has its own active-low reset (``rst_n``, ``reg_rst_n``,
 two-flop synchronizer in the domain that it resets, and each engine
 synchronizes ``rst_n`` itself. The per-context configuration registers sit in
 ``clk`` but belong to the register port, so ``reg_rst_n`` reaches them
-through a synchronizer of its own in ``clk``. The TAP is the exception. Its
+through a synchronizer of its own in ``clk``, which from release 1.5 both
+asserts and releases on the clock (see `Configuration reset`_). The TAP is the exception. Its
 flops reset straight from ``trst_n``, because a release synchronizer would
 make the TAP miss its first ``tck`` edges, and ``tms`` must be 1 while
 ``trst_n`` rises. No port accepts a transfer while the logic behind it is in
@@ -737,17 +738,29 @@ flop that reads the words sees all of them old at one edge and all of them
 cleared at the next. The release is unchanged: the output rises at the second
 ``clk`` edge after ``reg_rst_n`` rises, as before. ``make eco2-reset-reach``
 times both steps on the layout (``scripts/cfg_reset_reach.tcl``, with the
-preset and clear arcs followed and 5% variation). The first stage's window
-comes from the port's delay against the clock's insertion delay, and the
-clear must settle within one period of the second stage's edge, with no
-path short enough to reach a reader at that same edge.
+preset and clear arcs followed, the SDC's uncertainty and 5% variation, at
+both periods). The first stage's window comes from the port's delay to its
+``D`` against the clock's insertion delay to it. The clear must settle within
+one period of the second stage's edge at every flop that the second stage
+reaches, found by query (618 endpoints, the snapshot, the read data and
+``u_enable_sync`` among them), with no path short enough to reach one at
+that same edge. Sign-off's own timing follows no clear arc, so this check is
+the only one of that reach, and ``make signoff`` runs it.
 
 Let C be the rising edge of ``clk`` at which the first stage takes the fall.
 Counted at the ports, C is the last edge at or before the fall if the fall
 comes at most 1.0 ns after it, the next edge if the fall comes more than
-3.1 ns after the last one, and either edge in between. These bounds are the
-slow and fast corners' together, since the clock reaches the first stage
-2.5 to 3.5 ns after the ``clk`` port.
+3.1 ns after the last one, and either edge in between. On the ECO's layout
+the first stage surely takes a fall that comes up to 2.48 ns after an edge
+at that edge and surely misses one that comes 3.02 ns or more after it at
+the slow corner, and 1.08 ns and 1.29 ns at the fast corner, because the
+clock reaches the stage later than the reset does. The stated bounds
+contain both corners, and ``make eco2-reset-reach`` fails if a corner's
+window leaves them. The release is taken by the same stage with the same
+window, and the output rises at the edge after the one that takes the rise.
+The constraints bound ``reg_rst_n`` with a maximum delay of 40 ns and no hold
+check, as an asynchronous input, which covers its new path into the first
+stage's ``D``.
 
 .. list-table:: Configuration reset, counted from edge C
    :header-rows: 1
@@ -771,11 +784,19 @@ slow and fast corners' together, since the clock reaches the first stage
 
 The lanes take the enables through ``u_enable_sync``, whose first stage is
 cleared by the configuration reset just after C + 1 and whose output stage
-passes that on at C + 2. A lane decision and a configuration read at one edge
-therefore always see the same state of the reset: a sample is dropped exactly
-when a read at the edge before it takes the cleared words. In zero-delay
-simulation C is the first edge after the fall, which the rule allows for
-every fall time.
+passes that on at C + 2. A sample accepted at edge n is therefore dropped
+exactly when a configuration read at edge n - 1 takes the cleared words.
+In zero-delay simulation the first stage takes the fall and the rise at the
+first edge after them, so a bench that counts from the fall finds C there.
+The gate-level rule above, counted at the ports, differs for a fall up to
+3.1 ns after an edge, and the gate-level sweep of the fall (make
+reset-sdf-eco2) checks it on the layout.
+
+A sample kept at C + 1 or C + 2 can complete a burst, as under the earlier
+rule. That burst runs on the words that its configuration read takes, which
+are the cleared words once the read comes at C + 2 or later, and its symbols
+are delivered. A burst left partly filled stays in its engine, with the
+context's loop state, until the context is enabled again.
 
 The change costs the configuration its clear without a clock. A
 ``reg_rst_n`` pulse while ``clk`` is stopped leaves the words as they were.
