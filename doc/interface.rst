@@ -528,9 +528,9 @@ reset.
        already risen. If ``reg_req`` is still 1 when the reset ends, the
        request is made again as a new one. An access that has already
        reached the core when the reset falls still takes effect there
-       unacknowledged: a ``CONTROL`` write with bit 0 set clears the drop counts, and a read
-       of ``EVENTS`` or ``MER_COUNT`` closes its window, whose counts are
-       then lost.
+       unacknowledged: a ``CONTROL`` write with bit 0 set clears the drop
+       counts, and a read of ``EVENTS`` or ``MER_COUNT`` closes its window,
+       whose counts are then lost.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends a
        BIST run.
