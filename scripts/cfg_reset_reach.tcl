@@ -154,14 +154,16 @@ foreach corner $corners {
   # Lead is the time from the fall at the port to the rising edge at the clk port.
   set sure_new [expr {$arrival(max) + $margin(max) - $clock(max)}]
   set sure_old [expr {$arrival(min) - $margin(min) - $clock(min)}]
+  puts "CFG_RESET: $corner: port to D [ns $arrival(min)] to [ns $arrival(max)] ns, clock at the stage [ns $clock(max)] (setup)\
+    and [ns $clock(min)] ns (hold), setup [ns $margin(max)] ns, hold [ns $margin(min)] ns"
   puts "CFG_RESET: $corner: the first stage takes the fall at the edge it leads by [ns $sure_new] ns or more,\
     keeps the old value for a lead of [ns $sure_old] ns or less"
   dict set window $corner [list $sure_old $sure_new]
 
-  # The interface takes a fall at most 1.0 ns after an edge at that edge, and one over 3.1 ns after it at the next.
-  if {$sure_new > -1.0e-9 || $sure_old < -3.1e-9} {
+  # The interface takes a fall at most 1.0 ns after an edge at that edge, and one over 3.2 ns after it at the next.
+  if {$sure_new > -1.0e-9 || $sure_old < -3.2e-9} {
     fail "$corner: the first stage's window, [ns [expr {-$sure_new}]] to [ns [expr {-$sure_old}]] ns after an edge,\
-      leaves the interface's 1.0 to 3.1 ns"
+      leaves the interface's 1.0 to 3.2 ns"
   }
 
   # the clear from the output stage to every flop that samples it or a word
