@@ -356,10 +356,12 @@ the RTL and the constraints. The plan was then changed as E1 asks.
        can take a mix of old and cleared bits. This holds in release 1.1
        too.
      - minor
-     - None in the design. The interface says that such a burst can use any
-       mix of old and cleared bits. It is one that the rules already let
-       run.
-     - not tested, since zero-delay simulation cannot reach it
+     - Up to release 1.4, none in the design, and the interface allowed the
+       mix. From release 1.5, ECO 2 takes ``reg_rst_n`` into the
+       configuration reset's synchronizer as data, so the words clear just
+       after a ``clk`` edge and no read takes a mix (see Review of ECO 2).
+     - gate-level sweep of the fall with SDF delays, which shows the mix on
+       release 1.4 and none on ECO 2 (run record H1)
 
 The review also worked through these cases without a fault: ``rst_n`` alone
 and together with ``reg_rst_n`` in either order, ``trst_n``, the release of
@@ -576,8 +578,11 @@ crossings scheme and the plan's bounds, and found nine faults.
        for both corners, which cannot hold at both.
      - medium
      - The plan quotes each corner's window from the layout (slow 2.48 to
-       3.02 ns after an edge, fast 1.08 to 1.29 ns), and the reach check fails
-       when a corner's window leaves the stated bounds.
+       3.02 ns after an edge, fast 1.08 to 1.29 ns, by static timing), and the
+       reach check fails when a corner's window leaves the stated bounds. The
+       gate-level sweep took the fall at the edge up to 3.14 ns after it, since
+       its flops sample at the clock edge itself, so the upper bound became
+       3.2 ns.
      - ``make eco2-reset-reach`` and ``make eco2-reset-reach-150``
    * - W3
      - The plan gave no constraint for the new path from ``reg_rst_n`` into
