@@ -59,3 +59,33 @@ davos_ctr-150,setup_slack_ns,0.336071
 davos_ctr-150,synth_cells,15459
 davos_ctr-150,timed_endpoints,33297
 davos_ctr-150,wire_length_um,2.17513e+06
+davos_ctr-eco2,bench_switch_idle_cycles,12
+davos_ctr-eco2,bench_symbol_rate_msps,251.62
+davos_ctr-eco2,cell_area_um2,489008
+davos_ctr-eco2,core_area_um2,1.03442e+07
+davos_ctr-eco2,die_area_um2,1.61909e+07
+davos_ctr-eco2,excepted_endpoints,808
+davos_ctr-eco2,exceptions,22
+davos_ctr-eco2,hold_slack_ns,0.082872
+davos_ctr-eco2,max_delays_ns,97.2727
+davos_ctr-eco2,period_ns,7.2727
+davos_ctr-eco2,power_mw,152.361
+davos_ctr-eco2,setup_slack_ns,0.94207
+davos_ctr-eco2,synth_cells,15435
+davos_ctr-eco2,timed_endpoints,33295
+davos_ctr-eco2,wire_length_um,2.17513e+06
+davos_ctr-eco2-150,bench_switch_idle_cycles,12
+davos_ctr-eco2-150,bench_symbol_rate_msps,274.49
+davos_ctr-eco2-150,cell_area_um2,489008
+davos_ctr-eco2-150,core_area_um2,1.03442e+07
+davos_ctr-eco2-150,die_area_um2,1.61909e+07
+davos_ctr-eco2-150,excepted_endpoints,808
+davos_ctr-eco2-150,exceptions,22
+davos_ctr-eco2-150,hold_slack_ns,0.082872
+davos_ctr-eco2-150,max_delays_ns,96.6667
+davos_ctr-eco2-150,period_ns,6.6667
+davos_ctr-eco2-150,power_mw,166.09
+davos_ctr-eco2-150,setup_slack_ns,0.336071
+davos_ctr-eco2-150,synth_cells,15435
+davos_ctr-eco2-150,timed_endpoints,33295
+davos_ctr-eco2-150,wire_length_um,2.17513e+06

@@ -11,8 +11,11 @@ signoff:
 # It is written to HANDOFF_DIR.partial and takes the place of HANDOFF_DIR only once every check has passed.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_ENGINE_SIGNOFF ?= $(BUILD_DIR)/signoff/ctr_engine
-HANDOFF_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr
-HANDOFF_TOP_DEF ?= $(BUILD_DIR)/davos_ctr/final.def
+# The top handed off is ECO 2 on the layout of release 1.4; each grade's run folder is this one's name with -150 added.
+HANDOFF_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr-eco2
+HANDOFF_TOP_DEF ?= $(BUILD_DIR)/davos_ctr/eco2_final.def
+HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/$(PLATFORM_NAME)/davos_ctr/eco2
+HANDOFF_TOP_DEF_TARGET ?= eco2-def
 HANDOFF_TRIAL ?= 0
 HANDOFF_STAGE = $(HANDOFF_DIR).partial
 HANDOFF_LOGS = $(HANDOFF_STAGE)/logs
@@ -106,21 +109,21 @@ handoff-engine:
 	$(call handoff_spares,ctr_engine,$(ENGINE_RESULTS),$(ENGINE_REPORTS))
 
 handoff-top:
-	$(HANDOFF) need davos_ctr $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_DEF) \
+	$(HANDOFF) need davos_ctr $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF_TOP_DEF) \
 	    $(TOP_REPORTS)/spare_cells.txt $(HANDOFF_ENGINE_VIEWS)/ctr_engine_slow.lib $(HANDOFF_TOP_SIGNOFF)/layout/final.v \
 	    $(foreach corner,$(HANDOFF_CORNER_NAMES),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef)
-	$(HANDOFF) fresh davos_ctr davos_ctr-def $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_DEF)
+	$(HANDOFF) fresh davos_ctr $(HANDOFF_TOP_DEF_TARGET) $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_DEF)
 	rm -rf $(HANDOFF_STAGE)/davos_ctr $(HANDOFF_LOGS)/*davos_ctr*
 	mkdir -p $(HANDOFF_STAGE)/davos_ctr $(HANDOFF_LOGS)
-	$(HANDOFF_SIGNOFF_CHECK) davos_ctr $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP_DEF) $(TOP_RESULTS)/6_final.gds \
+	$(HANDOFF_SIGNOFF_CHECK) davos_ctr $(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_RESULTS)/6_final.gds \
 	    $(HANDOFF_ENGINE_VIEWS)/ctr_engine.lef $(HANDOFF_ENGINE_VIEWS)/ctr_engine.gds \
 	    $(foreach corner,slow typ fast,$(HANDOFF_ENGINE_VIEWS)/ctr_engine_$(corner).lib) $(HANDOFF_ENGINE_SIGNOFF)/report.json
-	$(HANDOFF_SIGNOFF_CHECK) davos_ctr-150 $(HANDOFF_TOP_SIGNOFF)-150 $(HANDOFF_TOP_DEF) $(TOP_RESULTS)/6_final.gds \
+	$(HANDOFF_SIGNOFF_CHECK) davos_ctr-150 $(HANDOFF_TOP_SIGNOFF)-150 $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_RESULTS)/6_final.gds \
 	    $(HANDOFF_ENGINE_VIEWS)/ctr_engine.lef $(HANDOFF_ENGINE_VIEWS)/ctr_engine.gds \
 	    $(foreach corner,slow typ fast,$(HANDOFF_ENGINE_VIEWS)/ctr_engine_$(corner).lib) $(HANDOFF_ENGINE_SIGNOFF)-150/report.json
 
 	# copy the layout, netlist and parasitics
-	$(HANDOFF) copy davos_ctr $(TOP_RESULTS)/6_final.gds davos_ctr.gds "layout, routed and filled, with the engines merged (GDS)"
+	$(HANDOFF) copy davos_ctr $(HANDOFF_TOP_RESULTS)/6_final.gds davos_ctr.gds "layout, routed and filled, with the engines merged (GDS)"
 	$(HANDOFF) copy davos_ctr $(HANDOFF_TOP_DEF) davos_ctr.def "layout with the engines as ctr_engine blocks (DEF)"
 	$(HANDOFF) copy davos_ctr $(HANDOFF_TOP_SIGNOFF)/layout/final.v davos_ctr.v \
 	    "netlist as signed off, with ctr_engine as a cell (Verilog)"
@@ -132,7 +135,7 @@ handoff-top:
 
 	# constraints and spares
 	$(call handoff_sdc,davos_ctr,$(HANDOFF_STAGE)/davos_ctr/davos_ctr.v,$(HANDOFF_STAGE)/davos_ctr/davos_ctr_slow.spef,constraints/davos_ctr/$$mode.sdc)
-	$(call handoff_spares,davos_ctr,$(TOP_RESULTS),$(TOP_REPORTS))
+	$(call handoff_spares,davos_ctr,$(HANDOFF_TOP_RESULTS),$(TOP_REPORTS))
 
 # The checks must fail on an abstract without supply pins or short of a fill shape, on a top netlist that defines
 # the engine, and on an SDC view whose port delays lost their reference pin.
