@@ -859,7 +859,8 @@ where the run makes the requests meet only at random.
        old words if their configuration is read at C + 1 or earlier and on
        the cleared words from C + 2, never on a mix. Partly filled bursts
        stay in the engines.
-     - ``concurrent``, ``reset_sweep``
+     - ``concurrent``, ``reset_sweep``, and the gate-level sweep of the
+       fall on the layout (``make reset-sdf-eco2``)
    * - ``trst_n`` while traffic flows
      - Only the TAP is reset. Traffic and registers carry on.
      - ``reset_domains`` (the TAP checks follow its resets)

@@ -368,3 +368,23 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only
      - 453,796 / 489,008 (placed, sign-off)
+   * - H1
+     - davos_ctr
+     - c05ed50 and ECO 2 (release 1.4's layout and the ECO's, dev build)
+     - gate-level sweep of the ``reg_rst_n`` fall with SDF at both corners and grades: release 1.4 mixes snapshots for a fall -337 to +1,552 ps from an edge (slow), ECO 2 none
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R7
+   * - X2 (ECO 2, dev build)
+     - davos_ctr
+     - c05ed50 with eco/eco2_rtl.patch (commit 199e35a onward)
+     - ECO stage on release 1.4's routed top (2 nets rerouted by the stage, 3 in sign-off's count, 0 cells changed), whole sign-off at both grades with the locked bench on the patched RTL (bench, coverage, mutants and gatesim failed on reset_sweep and concurrent, as they must), then bench, coverage, mutants and gatesim with the patched bench: pass
+     - +0.942 at 137.5 MHz, +0.336 at 150 MHz
+     - 0
+     - +0.083
+     - 0
+     - density windows across the notch only
+     - 489,008 (placed, sign-off)

@@ -10,18 +10,24 @@ IEEE 1149.1 TAP.
 
 <img src="doc/images/davos_ctr.png" alt="davos_ctr layout" width="480">
 
-The routed top has engines 0 and 1 in the west arm, 2 and 3 in the south arm, and the channelizer's
-notch in the northeast.
+Engines 0 and 1 sit in the west arm, 2 and 3 in the south arm, around the channelizer's notch.
 
 ## Status
 
-Release 1.4 is commit 76e2b5e. `ctr_engine` is SIGNOFF PASS at both grades. `davos_ctr` is
-SIGNOFF OPEN at both grades on the density windows across the notch alone, so
-`signoff run --release` fails on it.
+Release 1.5 is commit 529319e: ECO 2 on release 1.4's routed top, after which no configuration
+read takes a mix of old and cleared bits at a `reg_rst_n` fall (finding E4). `ctr_engine` is
+SIGNOFF PASS at both grades. The ECO's top is SIGNOFF OPEN at both grades on the notch's density
+windows alone, so `signoff run --release` fails on it. Figures: the clean-checkout `make signoff`
+of 529319e (release record R8); the top's columns are the ECO's layout. Open, with figure and cause:
 
-The figures come from the clean-checkout `make signoff` of 76e2b5e (release record R7). Slacks
-cover every mode, "own" marks the project's own checks, and a figure that does not depend on the
-period is given once.
+- Density windows across the notch, judged with the notch empty: at least 33.55% Activ and 31.59% metal inside, limit 25% (`tool:` rows; integration notes, Fill and density).
+- Engine hold +0.0085 ns at an SRAM address pin, fast corner (run record G2).
+- F1: the RUNBIST result can read as passing for two `tck` edges after an `rst_n` fall; F2: read data against the acknowledge at an `rst_n` fall, 0.08 ns at fast, not settled (run record H1).
+- W5: a `reg_rst_n` pulse inside a BIST drain does not end the run (design review, Review of ECO 2).
+- G7: prefetch reads untested below three contexts (design review, engine's clock gating).
+- Four-state test forces x on `frm_ready`'s flop, since the RTL masks x at handshake inputs (run record G3).
+- Surviving mutants: four top (86.7% caught, release record R4), three engine (90%, release record R7).
+- Cells over the estimate: 25,757 and 15,435 synthesized against 18,000 and 13,000 (release record R7).
 
 | Target | Limit or goal | engine 137.5 | engine 150 | top 137.5 | top 150 |
 |---|---|---|---|---|---|
@@ -37,7 +43,9 @@ period is given once.
 | drop of both levels at 1.25 × power (%) | 2 | | | 0.80 | 0.88 |
 | clock-tree slew (ns, own) | 0.4, target 0.36 | 0.269 | | 0.268 | |
 | engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.077 / -0.050 to +0.025; 0.068 / -0.009 to +0.058 | |
-| `reg_rst_n` fall's reach, slow (own) | within a cycle | | | pass, -0.51 to +0.49 ns around an edge | pass |
+| configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 3.2 ns; clear within a cycle | | | slow 2.48 to 3.02 ns, setup +0.948, hold +0.808 ns; fast hold +0.242 ns | setup +0.342 ns |
+| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 308 steps a corner follow the rule | the same |
+| ECO goals: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 8 | | | 0, 0, 0, 0; 3 | the same |
 | DRC, kit deck | no marker | clean | clean | six window rules across the notch | the same |
 | kit's extra DRC rules | no marker | clean | | the six window rules only | |
 | 28 windows across the outline (own) | 25% to 65% / 75% | none cross | | Activ ≥ 33.55%, Metal2 ≥ 31.59% | |
@@ -48,7 +56,7 @@ period is given once.
 | mutants caught, all, control | 85%, 70% | 90%, 85% | | 86.7%, 100% | |
 | die area | engine ≤ 1,600,000 µm² | 1,599,488 µm² | | 9.10 mm² (L) | |
 | engine utilization, specification's count (tool's) | 52% ± 1 point | 52.42% (50.82%) | | n/a | |
-| cells at synthesis | estimate 18,000 / 13,000 | 25,757 | | 15,459 | |
+| cells at synthesis | estimate 18,000 / 13,000 | 25,757 | | 15,435 (patched RTL) | |
 | placed cells (decap, spares) | about 85,000 in all | 33,054 | | 26,331 (158,547 in all) | |
 | global route overflow | none | none | | none | |
 | scan flush (own) | pass | 4 chains | | 20 chains | |
@@ -56,28 +64,12 @@ period is given once.
 
 ### Closed
 
-- The 150 MHz grade on one layout, with every goal met (release record R7).
-- Top setup margin from the symbol lanes' ready, by skid registers (run records G1 and G2).
-- Top clock-path slew, by `sg13g2_buf_16` drivers on the trunk spans (run record G2).
-- Peak power under the goals by clock gating (run records P1 and D1 to D6, release record R5).
-- Every sign-off check but the notch windows, on both levels' merged GDS (release record R7).
-- Die outline on prBoundary at both levels (release record R3).
-- Top drop on landing straps fed at six taps per rail (run record T6).
-- Every concurrent-request case on RTL and both netlists, with ECO 1 in the RTL (release records R4 and R5).
-- The engines' clock-pin targets at both corners (run records D8 to D11).
-- Frame dispatch counts equal to release 1.3.1's by proof (Davos-CTR design review, Speed-grade review, V1).
-- Hand-off views with plain SDC for each grade (release record R7).
-
-### Open
-
-- The density windows across the notch, judged with the notch empty (Davos-CTR integration notes, Fill and density).
-- Engine hold margin at an SRAM address pin (run record G2).
-- Four top mutants that no port sequence reaches (release record R4).
-- Three engine mutants of each draw that change no output read (release record R7).
-- Prefetch reads, untested below three contexts (Davos-CTR design review, Review of the engine's clock gating, G7).
-- The `reg_rst_n` fall's 1.5 ns bound, from static timing only (ECO record X1, and E4 in Davos-CTR design review, Review of ECO 1).
-- The four-state test's x on `frm_ready`'s flop, since the RTL stops an x at the handshake inputs (run record G3).
-- Cell counts over the estimate (release record R7).
+- E4, by ECO 2; the gate-level sweep shows the mix on release 1.4 and none on the ECO (records X2, H1).
+- The 150 MHz grade on one layout, every goal met (release record R7; run records G1, G2).
+- Peak power under the goals by clock gating (run records P1, D1 to D6).
+- Top drop, clock-pin targets and clock-path slew (run records T6, D8 to D11, G2).
+- Every concurrent-request case on RTL and both netlists (release records R4, R5).
+- Frame dispatch counts equal to release 1.3.1's by proof (design review, V1).
 
 ## Building and signing off
 
@@ -88,12 +80,12 @@ the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy and the klayout modul
 | Command | What it does |
 |---|---|
 | `make ci` | the CI tests of `.ci/run` |
-| `make signoff` | rebuilds both levels and signs each off at both grades with the own checks (about 30 GB) |
+| `make signoff` | rebuilds both levels, applies ECO 2, signs each off at both grades with the own checks (about 30 GB) |
 | `make handoff` | after `make signoff`, every hand-off view and a manifest in `build/handoff` |
-| `signoff run signoff/LEVEL.toml` | one level at 137.5 MHz, the engine first, or at 150 MHz with `LEVEL_150.toml` after `make grade-150-designs` |
+| `signoff run signoff/NAME.toml` | one configuration: `ctr_engine`, `davos_ctr_eco2` (`davos_ctr` is release 1.4's top), `_150` for 150 MHz after `make grade-150-designs eco2-designs`; the engine first |
 
 Only `SIGNOFF PASS` signs a level off, and `signoff/pending` lists every unmet check with its cause.
 
-Releases 1.4 (76e2b5e), 1.3.1 (53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are rebuilt by
-`make signoff` in a fresh clone of the commit with an empty build folder, then `make handoff`
-(release records R7, R6, R5 and R4).
+`make signoff` rebuilds release 1.4 (76e2b5e) and then applies ECO 2. Releases 1.4, 1.3.1
+(53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are rebuilt by `make signoff` in a fresh clone of the
+commit with an empty build folder, then `make handoff` (release records R7, R6, R5, R4).
