@@ -47,7 +47,7 @@ of 529319e (release record R8); the top's columns are the ECO's layout. Open, wi
 | `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 308 steps a corner follow the rule | the same |
 | ECO goals: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 8 | | | 0, 0, 0, 0; 3 | the same |
 | DRC, kit deck | no marker | clean | clean | six window rules across the notch | the same |
-| kit's extra DRC rules | no marker | clean | | the six window rules only | |
+| kit's extra DRC rules | no marker | clean | | the six window rules only, on release 1.4's GDS (R7); not run on the ECO's | |
 | 28 windows across the outline (own) | 25% to 65% / 75% | none cross | | Activ ≥ 33.55%, Metal2 ≥ 31.59% | |
 | LVS, routing, antenna | clean | clean | clean | clean | clean |
 | strict antenna, ratio 220 (own) | no marker | not run | | 0 markers | |
