@@ -388,3 +388,13 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only
      - 489,008 (placed, sign-off)
+   * - R8 (release 1.5)
+     - both
+     - c05ed50 with ECO 2 (commit 529319e)
+     - clean-checkout make signoff (2 h 3 min: engine built and signed off, release 1.4's top rebuilt, ECO 2 applied, its top signed off at both grades with every own check and both gate-level sweeps) and --release: engine PASS at both grades, ECO top OPEN on the density windows at both (--release FAIL on them alone)
+     - +1.084 / +0.942 at 137.5 MHz, +0.478 / +0.336 at 150 MHz
+     - 0
+     - +0.0085 / +0.083
+     - 0
+     - density windows across the notch only
+     - 453,796 / 489,008 (placed, sign-off)

@@ -18,7 +18,8 @@ Release 1.5 is commit 529319e: ECO 2 on release 1.4's routed top, after which no
 read takes a mix of old and cleared bits at a `reg_rst_n` fall (finding E4). `ctr_engine` is
 SIGNOFF PASS at both grades. The ECO's top is SIGNOFF OPEN at both grades on the notch's density
 windows alone, so `signoff run --release` fails on it. Figures: the clean-checkout `make signoff`
-of 529319e (release record R8); the top's columns are the ECO's layout. Open, with figure and cause:
+of 529319e (release record R8); the top's columns are the ECO's layout. Later commits hold records,
+documents and the configuration of the extra DRC rules, run on the ECO's GDS. Open, with figure and cause:
 
 - Density windows across the notch, judged with the notch empty: at least 33.55% Activ and 31.59% metal inside, limit 25% (`tool:` rows; integration notes, Fill and density).
 - Engine hold +0.0085 ns at an SRAM address pin, fast corner (run record G2).
@@ -47,7 +48,7 @@ of 529319e (release record R8); the top's columns are the ECO's layout. Open, wi
 | `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 308 steps a corner follow the rule | the same |
 | ECO goals: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 8 | | | 0, 0, 0, 0; 3 | the same |
 | DRC, kit deck | no marker | clean | clean | six window rules across the notch | the same |
-| kit's extra DRC rules | no marker | clean | | the six window rules only, on release 1.4's GDS (R7); not run on the ECO's | |
+| kit's extra DRC rules | no marker | clean | | the six window rules only | |
 | 28 windows across the outline (own) | 25% to 65% / 75% | none cross | | Activ ≥ 33.55%, Metal2 ≥ 31.59% | |
 | LVS, routing, antenna | clean | clean | clean | clean | clean |
 | strict antenna, ratio 220 (own) | no marker | not run | | 0 markers | |
