@@ -19,7 +19,7 @@ read takes a mix of old and cleared bits at a `reg_rst_n` fall (finding E4). `ct
 SIGNOFF PASS at both grades. The ECO's top is SIGNOFF OPEN at both grades on the notch's density
 windows alone, so `signoff run --release` fails on it. Figures: the clean-checkout `make signoff`
 of 529319e (release record R8); the top's columns are the ECO's layout. Later commits hold records,
-documents and the configuration of the extra DRC rules, run on the ECO's GDS. Open, with figure and cause:
+documents and the configuration of the extra DRC rules, run on the ECO's GDS. Open, with its figure from R8 and the record that holds its cause:
 
 - Density windows across the notch, judged with the notch empty: at least 33.55% Activ and 31.59% metal inside, limit 25% (`tool:` rows; integration notes, Fill and density).
 - Engine hold +0.0085 ns at an SRAM address pin, fast corner (run record G2).
@@ -28,7 +28,7 @@ documents and the configuration of the extra DRC rules, run on the ECO's GDS. Op
 - G7: prefetch reads untested below three contexts (design review, engine's clock gating).
 - Four-state test forces x on `frm_ready`'s flop, since the RTL masks x at handshake inputs (run record G3).
 - Surviving mutants: four top (86.7% caught, release record R4), three engine (90%, release record R7).
-- Cells over the estimate: 25,757 and 15,435 synthesized against 18,000 and 13,000 (release record R7).
+- Cells over the estimate: 25,757 and 15,435 synthesized against 18,000 and 13,000 (release records R8, R7).
 
 | Target | Limit or goal | engine 137.5 | engine 150 | top 137.5 | top 150 |
 |---|---|---|---|---|---|
@@ -56,7 +56,7 @@ documents and the configuration of the extra DRC rules, run on the ECO's GDS. Op
 | lines, branches covered | ≥ 90% | 98.15%, 97.90% | | 97.25%, 95.57% | |
 | mutants caught, all, control | 85%, 70% | 90%, 85% | | 86.7%, 100% | |
 | die area | engine ≤ 1,600,000 µm² | 1,599,488 µm² | | 9.10 mm² (L) | |
-| engine utilization, specification's count (tool's) | 52% ± 1 point | 52.42% (50.82%) | | n/a | |
+| engine utilization, specification's count (tool's) | 52% ± 1 point | 52.42% (50.83%) | | n/a | |
 | cells at synthesis | estimate 18,000 / 13,000 | 25,757 | | 15,435 (patched RTL) | |
 | placed cells (decap, spares) | about 85,000 in all | 33,054 | | 26,331 (158,547 in all) | |
 | global route overflow | none | none | | none | |
