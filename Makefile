@@ -8,7 +8,7 @@ BUILD_DIR ?= $(CURDIR)/build
 PLATFORM_NAME := ihp-sg13g2
 
 # targets of the top-level flow and of CI
--include $(wildcard flow/*/targets.mk eco/targets.mk)
+-include $(wildcard flow/*/targets.mk)
 
 # continuous integration: each part adds its targets to CI_TARGETS
 .PHONY: ci

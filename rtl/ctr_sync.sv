@@ -3,6 +3,7 @@
 module ctr_sync #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit RESET_FIRST = 1'b1,
   parameter bit RESET_OUTPUT = 1'b1
 ) (
   input  logic             clk,
@@ -13,10 +14,16 @@ module ctr_sync #(
 
   logic [WIDTH-1:0] meta;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      meta <= RESET_VALUE;
-    else
+  // A first stage without reset samples a reset level as data, so the clear leaves the output at a clock edge.
+  if (RESET_FIRST) begin : g_first_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        meta <= RESET_VALUE;
+      else
+        meta <= d;
+    end
+  end else begin : g_first_free
+    always_ff @(posedge clk)
       meta <= d;
   end
 

@@ -109,14 +109,17 @@ module davos_ctr
     .q(port_rst_sync)
   );
 
-  // The configuration registers sit in the core clock but belong to the register port reset.
+  // The configuration registers sit in the core clock but belong to the register port reset. The reset is
+  // sampled as data, so the words clear just after a clk edge and every read at one edge sees one value of them.
   ctr_sync #(
     .WIDTH(1),
-    .RESET_VALUE(1'b0)
+    .RESET_VALUE(1'b0),
+    .RESET_FIRST(1'b0),
+    .RESET_OUTPUT(1'b0)
   ) u_cfg_reset_sync (
     .clk(clk),
-    .rst_n(reg_rst_n),
-    .d(1'b1),
+    .rst_n(1'b1),
+    .d(reg_rst_n),
     .q(cfg_rst_sync)
   );
 

@@ -15,12 +15,12 @@ proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-set top_dir [setting CFG_RESET_TOP_DIR $repo/build/signoff/davos_ctr-eco2]
+set top_dir [setting CFG_RESET_TOP_DIR $repo/build/signoff/davos_ctr]
 set engine_dir [setting CFG_RESET_ENGINE_DIR $repo/build/ctr_engine/views]
 set top_netlist $top_dir/layout/final.v
 set spef_dir $top_dir/parasitics
 set sdc [setting CFG_RESET_SDC $repo/constraints/davos_ctr/func.sdc]
-set report_dir [setting CFG_RESET_DIR $repo/build/eco2/reset_reach]
+set report_dir [setting CFG_RESET_DIR $repo/build/davos_ctr/cfg_reset_reach]
 set port_name reg_rst_n
 set corners {slow fast}
 

@@ -97,20 +97,15 @@ top_early() {
 # function checks of both levels
 step ctr_engine-function signoff_run signoff/ctr_engine.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/ctr_engine-function -j $threads
-step davos_ctr-bench signoff_run signoff/davos_ctr.toml \
-    --only lock,design,bench --out build/ci/davos_ctr-bench -j $threads
-
-# the top's function with ECO 2, on the patched copies of the RTL and the bench
-step eco2-designs make --no-print-directory eco2-designs
-step davos_ctr-eco2-function signoff_run signoff/davos_ctr_eco2.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/davos_ctr-eco2-function -j $threads
+step davos_ctr-function signoff_run signoff/davos_ctr.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/davos_ctr-function -j $threads
 
 # the bench of both levels at the 150 MHz grade's period
 step grade-150-bench make --no-print-directory grade-150-designs
 step ctr_engine-150-bench signoff_run signoff/ctr_engine_150.toml \
     --only lock,design,bench --out build/ci/ctr_engine-150-bench -j $threads
-step davos_ctr-eco2-150-bench signoff_run signoff/davos_ctr_eco2_150.toml \
-    --only lock,design,bench --out build/ci/davos_ctr-eco2-150-bench -j $threads
+step davos_ctr-150-bench signoff_run signoff/davos_ctr_150.toml \
+    --only lock,design,bench --out build/ci/davos_ctr-150-bench -j $threads
 
 # the frame dispatch's registered counts against release 1.3.1's, and a bad copy that must fail
 step frame-dispatch-proof make --no-print-directory frame-dispatch-proof

@@ -71,33 +71,28 @@ step ctr_engine-clock-slew make ctr_engine-clock-slew
 step ctr_engine-floorplan make ctr_engine-check ENGINE_CHECKED=build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.odb
 step ctr_engine-census make ctr_engine-census
 
-# then release 1.4's top on the partition's views, which ECO 2 starts from, and its extraction for the reset sweep
+# then the top on the partition's views
 step davos_ctr-build make davos_ctr-synth davos_ctr-finish davos_ctr-def
-step davos_ctr-parasitics signoff run signoff/davos_ctr.toml --only parasitics -j "$jobs" --out build/signoff/davos_ctr
+signoff_grades davos_ctr
+step davos_ctr-clock-slew-137 make davos_ctr-clock-slew
+step davos_ctr-clock-slew-150 make davos_ctr-clock-slew-150
+step davos_ctr-census make davos_ctr-census
 
-# ECO 2 on the routed database, and the ECO's top signed off at both grades
-step eco2-build make eco2 eco2-designs
-signoff_grades davos_ctr_eco2
-step davos_ctr-eco2-clock-slew-137 make eco2-clock-slew
-step davos_ctr-eco2-clock-slew-150 make eco2-clock-slew-150
-step davos_ctr-eco2-census make eco2-census
+# own checks of what the sign-off tool does not judge, at each grade where the period counts
+step flat-timing-137 make davos_ctr-flat-timing
+step flat-timing-150 make davos_ctr-flat-timing-150
+step clock-tree make davos_ctr-clock
+step scan-flush make davos_ctr-scan-flush
+step four-state make davos_ctr-fourstate
+step top-density make davos_ctr-density
+step top-antenna make davos_ctr-antenna
+step reset-reach-137 make davos_ctr-reset-reach
+step reset-reach-150 make davos_ctr-reset-reach-150
+step cfg-reset-reach-137 make davos_ctr-cfg-reset-reach
+step cfg-reset-reach-150 make davos_ctr-cfg-reset-reach-150
 
-# own checks of what the sign-off tool does not judge, on the ECO's layout at each grade where the period counts
-step flat-timing-137 make eco2-flat-timing
-step flat-timing-150 make eco2-flat-timing-150
-step clock-tree make eco2-clock
-step scan-flush make eco2-scan-flush
-step four-state make eco2-fourstate
-step top-density make eco2-density
-step top-antenna make eco2-antenna
-step cfg-reset-reach-137 make eco2-reset-reach
-step cfg-reset-reach-150 make eco2-reset-reach-150
-step cfg-reset-reach-test make eco2-reset-reach-test
-
-# gate-level sweeps of the reg_rst_n fall: release 1.4 must show a mixed snapshot, the ECO none (release 1.4 has
-# one layout for both grades, so its one extraction serves both grades' sweeps)
-step reset-sdf-base make reset-sdf-base-fails RESET_SDF_BASE_150=build/signoff/davos_ctr
-step reset-sdf-eco2 make reset-sdf-eco2
+# gate-level sweep of the reg_rst_n fall at both grades and corners, judged by the rule from edge C
+step reset-sdf make reset-sdf
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

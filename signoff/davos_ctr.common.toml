@@ -48,6 +48,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously, released through a two-flop synchronizer in each clock that the reset serves"
 
+# The configuration reset's synchronizer samples reg_rst_n as data, so the words clear at a clk edge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+to = ["u_cfg_reset_sync.meta"]
+modes = ["func", "bist"]
+reason = "the register-port reset into the configuration reset's two-flop synchronizer, whose output clears the configuration words just after a clk edge"
+
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]

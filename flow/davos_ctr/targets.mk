@@ -11,7 +11,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
     davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-flat-timing-150 davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate davos_ctr-reset-reach-150 \
-    davos_ctr-reset-reach davos_ctr-clean
+    davos_ctr-reset-reach davos_ctr-cfg-reset-reach davos_ctr-cfg-reset-reach-150 davos_ctr-clock-slew-150 davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -160,3 +160,19 @@ davos_ctr-reset-reach:
 davos_ctr-reset-reach-150:
 	$(MAKE) --no-print-directory davos_ctr-reset-reach CORE_PERIOD=$(GRADE_150_PERIOD) \
 	    TOP_SIGNOFF=$(BUILD_DIR)/signoff/davos_ctr-150 TOP_WORK=$(TOP_WORK)/grade150
+
+# The configuration reset's fall is sampled by the first stage of u_cfg_reset_sync, and its output clears the
+# configuration words within the next cycle: time both on the top's layout at each grade.
+davos_ctr-cfg-reset-reach:
+	CFG_RESET_TOP_DIR=$(TOP_SIGNOFF) CFG_RESET_ENGINE_DIR=$(TOP_ENGINE_VIEWS) CFG_RESET_DIR=$(TOP_WORK)/cfg_reset_reach \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -threads 4 scripts/cfg_reset_reach.tcl
+
+davos_ctr-cfg-reset-reach-150:
+	CFG_RESET_TOP_DIR=$(BUILD_DIR)/signoff/davos_ctr-150 CFG_RESET_ENGINE_DIR=$(TOP_ENGINE_VIEWS) \
+	    CFG_RESET_DIR=$(TOP_WORK)/cfg_reset_reach_150 CORE_PERIOD=$(GRADE_150_PERIOD) \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -threads 4 scripts/cfg_reset_reach.tcl
+
+# clock-tree slew of the 150 MHz grade's sign-off run
+davos_ctr-clock-slew-150:
+	CLOCK_SLEW_RUN_DIR=$(BUILD_DIR)/signoff/davos_ctr-150 CLOCK_SLEW_REPORT_DIR=$(BUILD_DIR)/clock_slew_150 \
+	    $(MAKE) --no-print-directory davos_ctr-clock-slew CORE_PERIOD=$(GRADE_150_PERIOD)

@@ -11,11 +11,11 @@ signoff:
 # It is written to HANDOFF_DIR.partial and takes the place of HANDOFF_DIR only once every check has passed.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_ENGINE_SIGNOFF ?= $(BUILD_DIR)/signoff/ctr_engine
-# The top handed off is ECO 2 on the layout of release 1.4; each grade's run folder is this one's name with -150 added.
-HANDOFF_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr-eco2
-HANDOFF_TOP_DEF ?= $(BUILD_DIR)/davos_ctr/eco2_final.def
-HANDOFF_TOP_RESULTS ?= $(TOP_WORK)/results/$(PLATFORM_NAME)/davos_ctr/eco2
-HANDOFF_TOP_DEF_TARGET ?= eco2-def
+# The top's layout and sign-off runs; each grade's run folder is this one's name with -150 added.
+HANDOFF_TOP_SIGNOFF ?= $(BUILD_DIR)/signoff/davos_ctr
+HANDOFF_TOP_DEF ?= $(BUILD_DIR)/davos_ctr/final.def
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_DEF_TARGET ?= davos_ctr-def
 HANDOFF_TRIAL ?= 0
 HANDOFF_STAGE = $(HANDOFF_DIR).partial
 HANDOFF_LOGS = $(HANDOFF_STAGE)/logs

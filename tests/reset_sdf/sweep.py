@@ -247,16 +247,16 @@ def check(rule, result, period):
     for number in edges:
         lanes = result["samples"][number]
         kept = sample_kept(result, number)
-        if number <= 0 and rule == "release14" and kept != 1:
+        if number <= 0 and rule == "async-clear" and kept != 1:
             faults.append(f"sample before the fall (E{number}) dropped")
-        if rule == "release14":
+        if rule == "async-clear":
             if number == 1 and kept != 1:
                 faults.append("sample at E1 dropped")
             if number == 2 and result["lead"] >= 1500 and any(lanes.values()):
                 faults.append(f"sample at E2 kept with the fall {result['lead']} ps before E1")
             if number >= 3 and any(lanes.values()):
                 faults.append(f"sample at E{number} kept")
-    if rule == "eco2":
+    if rule == "edge-c":
         # one edge C must explain every read and every sample of the step
         candidates = [check_from(result, taking) for taking in edges_taking(result, period)]
         passing = [index for index, found in enumerate(candidates) if not found]
@@ -483,7 +483,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", action="append", required=True, help="NAME=SIGNOFF_DIR:PERIOD_NS")
     parser.add_argument("--corners", default="slow,fast")
-    parser.add_argument("--rule", choices=("release14", "eco2"), required=True)
+    parser.add_argument("--rule", choices=("async-clear", "edge-c"), required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--engine-views", default=os.path.join(REPO, "build", "ctr_engine", "views"))
     parser.add_argument("--sdc", default=os.path.join(REPO, "constraints", "davos_ctr", "func.sdc"))
@@ -616,7 +616,7 @@ def main():
             mixed_seen = True
         checks.append(("mixed snapshots", mixed))
         checks.append(("E3 read took cleared words", later))
-        if run.rule == "eco2":
+        if run.rule == "edge-c":
             early = window(run.results, lambda r: r.get("taking") == 0 and r["offset"] >= 0)
             checks.append(("fall after E taken at E (C = E0)", early))
         write_report(run, report, checks)
@@ -632,7 +632,7 @@ def main():
             verdict = f"FAIL ({len(failing)} of {len(run.results)} steps break rule {run.rule})"
             status = max(status, 1)
         seconds = statistics(run.step_seconds)
-        taken = f", taken at the edge before the fall {early}" if run.rule == "eco2" else ""
+        taken = f", taken at the edge before the fall {early}" if run.rule == "edge-c" else ""
         say(f"{run.name} {run.corner} period {run.period} ps: {verdict}, {len(run.results)} steps, mixed {mixed}, "
             f"E3 cleared {later}{taken}, {seconds}, report {report}")
     say(f"finished in {time.time() - started:.0f} s")
