@@ -297,8 +297,10 @@ Each lane holds a queue of four samples for each engine. A lane accepts one
 sample a cycle, and ``smpN_ready`` is low in a cycle in which any of its four
 queues could be full. Each engine takes one sample a cycle from its four
 queues in round-robin order, and only for a context with room in the engine.
-The four lanes together keep pace with the four engines when contexts arrive
-in any order.
+At the bank's rated total, with no lane above one sample a cycle, the lanes
+keep pace with the engines. When every lane offers a sample in every cycle,
+an engine can wait for samples held behind another engine's full queue, and
+its switches can then take more than 12 idle cycles.
 
 You must send every sample of one context on one lane, because the top keeps
 the order of samples within a lane and not between lanes. Which lane a
@@ -334,8 +336,10 @@ context restarts from zero after ``rst_n`` and after BIST, as the engines'
 symbol indices do.
 
 A message for contexts 8 to 15 is accepted, dropped and counted in
-``MESSAGE_DROPS``. A message accepted during a BIST drain or run is discarded
-and not counted. The engine itself drops messages with ``decoder_lock`` = 0
+``MESSAGE_DROPS``. For BIST, a message is discarded and not counted from the
+cycle in which the lanes close to the second cycle before ``smpN_ready`` is 1
+again. A message in the cycle after that is tagged with a count that has
+restarted from zero. The engine itself drops messages with ``decoder_lock`` = 0
 or a dummy or reserved MODCOD.
 
 Register port
@@ -346,7 +350,8 @@ The port uses a four-phase handshake on ``reg_clk``:
 1. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
    valid, and hold all four until ``reg_ack`` rises.
 2. ``reg_ack`` rises when the access is complete. After a read, ``reg_rdata``
-   is valid from then on and holds until the next read completes.
+   is valid from then on and holds until the next read completes or
+   ``reg_rst_n`` falls.
 3. You lower ``reg_req``.
 4. ``reg_ack`` falls at the first rising edge of ``reg_clk`` at which
    ``reg_req`` is 0. You may raise ``reg_req`` for the next access from the
@@ -396,7 +401,7 @@ register by ``rst_n``.
      - ``SAMPLE_DROPS``
      - R
      - samples dropped (context disabled, or 8 to 15), saturating at
-       0xFFFFFFFF
+       0xFFFFFFFF. Samples discarded for BIST are not counted.
    * - 0x00C
      - ``MESSAGE_DROPS``
      - R
@@ -468,9 +473,11 @@ sum into ``MER_SUM`` and starts a new window, so read ``MER_COUNT`` and then
 error sum saturates at 0xFFFFFFFF and is in the units of the engine's burst
 status (squared error magnitude, LSB as in the reference model).
 
-The statistics are updated once for each burst, after its last symbol has
-been counted. A burst whose status arrives in the cycle in which you read
-``EVENTS`` or ``MER_COUNT`` belongs to the new window. BIST does not clear
+The statistics of a burst are updated when its engine has finished it,
+which can be before its symbols are delivered, and at the latest 14 ``clk``
+cycles after its last symbol is delivered. A burst whose status arrives in
+the cycle in which you read ``EVENTS`` or ``MER_COUNT`` belongs to the new
+window. BIST does not clear
 the statistics.
 
 Resets
@@ -516,16 +523,17 @@ reset.
        ``symN_valid`` are 0 during the reset. ``smpN_ready`` and ``frm_ready``
        rise at the third or fourth rising edge of ``clk`` after ``rst_n``
        rises, and a transfer in the first cycle in which they are 1 is
-       taken. The configuration
+       taken. ``rst_n`` clears the done bit and the fail flags, in
+       ``BIST_STATUS`` and in the ``RUNBIST`` result. The configuration
        registers keep their values.
    * - ``reg_rst_n``
      - Clears the register port and the configuration registers, so every
        context is disabled, and the sample lanes drop every sample from the
        third rising edge of ``clk`` after the edge that takes the fall, as
        described below.
-       Ends a BIST run. An access in progress is
-       abandoned, and ``reg_ack`` is 0 during the reset even if it had
-       already risen. If ``reg_req`` is still 1 when the reset ends, the
+       Ends a BIST run. ``reg_rdata`` is cleared to 0. An access in
+       progress is abandoned, and ``reg_ack`` is 0 during the reset even if
+       it had already risen. If ``reg_req`` is still 1 when the reset ends, the
        request is made again as a new one. An access that has already
        reached the core when the reset falls still takes effect there
        unacknowledged: a ``CONTROL`` write with bit 0 set clears the drop
@@ -635,8 +643,10 @@ time the TAP enters Run-Test/Idle with ``RUNBIST`` loaded, and stays in
 progress while the TAP stays there:
 
 1. The sample lanes close. Samples in the top's queues, and any accepted in
-   the cycle in which the lanes close, are discarded without being counted.
-   Messages are accepted and discarded.
+   the cycle in which the lanes close (the first cycle of the drain, after
+   which ``smpN_ready`` stays 0 until the lanes open again), are discarded.
+   They are not counted in ``SAMPLE_DROPS``, even when their context is
+   disabled or out of range. Messages are accepted and discarded.
 2. Each engine finishes its burst and empties its symbol buffer onto the
    symbol lanes. The drain ends when every engine has finished and the
    symbol lanes are empty, so you must keep taking symbols.
