@@ -68,15 +68,15 @@ puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-
 # Put spare groups only where there are rows: the elbow with the channel beside engine 2, the west strip and
 # the channel between engines 2 and 3. Groups stand at most 180 um apart, so that every point of a row has one
 # within 100 um along the row and across it, with room for the move onto a row.
-# Groups in the strip and the channel hold the two gates alone and stand against the engine's edge, at the strip's
-# west side and the channel's east side, beside the pin buffers.
+# Every group holds the five spare types. Groups in the strip and the channel stand against the engine's edge,
+# at the strip's west side and the channel's east side, beside the pin buffers, and take 34 um of the 40.
 source $::env(TOP_FLOW_DIR)/outline.tcl
+set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}
 set regions [list \
-  [list $margin_x $elbow_bottom $engine_x(2) [expr {$notch_y - $margin_y}] {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_sdfrbp_1} ""] \
-  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] $arm_top \
-    {sg13g2_nand2_1 sg13g2_nor2_1} west] \
+  [list $margin_x $elbow_bottom $engine_x(2) [expr {$notch_y - $margin_y}] $spare_masters ""] \
+  [list [expr {$engine_x(0) + $engine_width}] $notch_y [expr {$notch_x - $margin_x}] $arm_top $spare_masters west] \
   [list [expr {$engine_x(2) + $engine_width}] $elbow_bottom $engine_x(3) [expr {$notch_y - $margin_y}] \
-    {sg13g2_nand2_1 sg13g2_nor2_1} east]]
+    $spare_masters east]]
 set clock [[$block findBTerm clk] getNet]
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
 puts $report [format "%-6s %-10s %-10s %s" group x_um y_um cells]
