@@ -10,6 +10,10 @@ top_clock_balance global_routing
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
+
+# buffer any input port that repair left bare
+source $::env(TOP_FLOW_SCRIPTS)/pin_buffers.tcl
+buffer_bare_inputs sg13g2_buf_4
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
 estimate_parasitics -global_routing

@@ -93,3 +93,51 @@ proc pin_buffer_of {block iterm} {
     }
     utl::error FLW 952 "No buffer on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
 }
+
+# Put a buffer back between each input port and the logic it reaches, where no buffer, inverter or delay cell
+# stands. Timing repair during placement can take a port's buffer out and hang logic on the port itself
+# (frm_msg[10], a nand4 and a rebuffer inverter), which the port rule of sign-off refuses. Antenna diodes stay on
+# the port.
+proc buffer_bare_inputs {cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads {}
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {![regexp {^sg13g2_(buf_|inv_|dlygate|dlyb)} [$master getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name port_guard_$count -net_name port_guard_net_$count
+        puts "Port guard: [$bterm getName] drove [llength $loads] loads unbuffered"
+        incr count
+    }
+    puts "Port guard: $count input ports buffered again"
+    return $count
+}
