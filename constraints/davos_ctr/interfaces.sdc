@@ -66,8 +66,10 @@ set_output_delay {*}$tap_arrival -clock_fall -min 0.0 [get_ports {tdo tdo_en}]
 
 # asynchronous inputs
 # The raw resets reach registers directly only in test mode, through the reset bypass, where the tester moves
-# them with the scan clock stopped or at the shift period. Test mode itself is held constant in every mode. In functional use each reset is released
-# through a synchronizer in its own domain. So each has no clock, and is bounded by the shift period.
+# them with the scan clock stopped or at the shift period. In functional use each reset is released through a
+# synchronizer in its own domain. So each has no clock, and is bounded by the shift period. No sign-off mode
+# times the bypass, since test mode is 0 in operation and the resets are 1 in shift: make davos_ctr-reset-bypass
+# times it against these bounds.
 set test_bound 40.0
 # Core reset, into its synchronizer and the bypass.
 set_max_delay -ignore_clock_latency $test_bound -from [get_ports rst_n]
@@ -82,7 +84,9 @@ set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
 # Release with tms at 1 leaves the TAP in Test-Logic-Reset, so no hold check applies.
 set_false_path -hold -from [get_ports trst_n]
 
-# The engines synchronize their raw reset themselves, so their reset pins are bounded like the port.
+# The engines synchronize their raw reset themselves, so their reset pins are bounded like the port. Each engine
+# must take the release at most two clk edges after the top's synchronizer, or the first frame-start message is
+# lost: make davos_ctr-reset-skew checks that difference on the layout, flat, since these bounds do not.
 set_max_delay -ignore_clock_latency $test_bound -to [get_pins u_engine*/rst_n]
 
 # crossings
