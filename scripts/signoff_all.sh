@@ -90,6 +90,11 @@ step reset-reach-137 make davos_ctr-reset-reach
 step reset-reach-150 make davos_ctr-reset-reach-150
 step cfg-reset-reach-137 make davos_ctr-cfg-reset-reach
 step cfg-reset-reach-150 make davos_ctr-cfg-reset-reach-150
+step reset-skew-137 make davos_ctr-reset-skew
+step reset-skew-150 make davos_ctr-reset-skew-150
+step reset-skew-test make davos_ctr-reset-skew-test
+step reset-bypass make davos_ctr-reset-bypass
+step reset-bypass-test make davos_ctr-reset-bypass-test
 
 # gate-level sweep of the reg_rst_n fall at both grades and corners, judged by the rule from edge C
 step reset-sdf make reset-sdf

@@ -31,14 +31,15 @@ set_timing_derate -late 1.05 -net_delay
 
 # mode settings
 if {$mode eq "shift"} {
-    # Hold the test controls in shift, so that only the chains and the reset bypass are timed.
+    # Hold the test controls in shift, so that only the chains are timed.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
-    # Keep the raw reset inactive while the chains shift.
+    # Keep the raw reset inactive while the chains shift. The reset bypass is then constant, so no mode of the
+    # engine times it; the top's make davos_ctr-reset-bypass times it through every engine, flat.
     set_case_analysis 1 [get_ports rst_n]
 } else {
     # Hold test mode off in operation and memory test, so that the raw reset reaches the registers
-    # only through its synchronizer and the bypass is timed in shift alone.
+    # only through its synchronizer.
     set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "bist"} {

@@ -13,8 +13,9 @@ if {![file exists [file join $sdc_dir clocks.sdc]]} {
 }
 source [file join $sdc_dir clocks.sdc]
 
-# Hold test mode off, so that each raw reset reaches its registers only through its synchronizer and the reset
-# bypass is timed in shift alone.
+# Hold test mode off, so that each raw reset reaches its registers only through its synchronizer. No sign-off
+# mode times the test-mode reset bypass, since shift holds the resets inactive: make davos_ctr-reset-bypass times
+# it flat, with test mode at 1, scan enable at 0 and the resets free.
 set_case_analysis 0 [get_ports test_mode]
 
 # Sign-off holds scan enable off too. The flow leaves it free, so that the shift paths get their hold repair.

@@ -16,7 +16,8 @@ source [file join $sdc_dir clocks.sdc]
 # Hold test mode and scan enable, so that every chain shifts and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
-# Hold the resets inactive, since a reset during shift would clear the chains.
+# Hold the resets inactive, since a reset during shift would clear the chains. The reset bypass is then constant
+# here too, and make davos_ctr-reset-bypass times it with scan enable at 0 and the resets free.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n trst_n}]
 
 source [file join $sdc_dir interfaces.sdc]

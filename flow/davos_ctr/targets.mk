@@ -11,7 +11,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
     davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-flat-timing-150 davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate davos_ctr-reset-reach-150 \
-    davos_ctr-reset-reach davos_ctr-cfg-reset-reach davos_ctr-cfg-reset-reach-150 davos_ctr-clock-slew-150 davos_ctr-clean
+    davos_ctr-reset-reach davos_ctr-cfg-reset-reach davos_ctr-cfg-reset-reach-150 davos_ctr-clock-slew-150 davos_ctr-reset-skew \
+    davos_ctr-reset-skew-150 davos_ctr-reset-skew-test davos_ctr-reset-bypass \
+    davos_ctr-reset-bypass-test davos_ctr-clean
 
 # Synthesis always runs again, and the stages after it follow.
 davos_ctr-synth:
@@ -176,3 +178,47 @@ davos_ctr-cfg-reset-reach-150:
 davos_ctr-clock-slew-150:
 	CLOCK_SLEW_RUN_DIR=$(BUILD_DIR)/signoff/davos_ctr-150 CLOCK_SLEW_REPORT_DIR=$(BUILD_DIR)/clock_slew_150 \
 	    $(MAKE) --no-print-directory davos_ctr-clock-slew CORE_PERIOD=$(GRADE_150_PERIOD)
+
+# Time the core reset's release at the top's synchronizer against each engine's, flat, at both corners: an engine
+# may take it at most two clk edges after the top, or the first frame-start message is lost.
+RESET_SKEW_DIR ?= $(BUILD_DIR)/reset_skew
+davos_ctr-reset-skew:
+	status=0; for corner in slow fast; do \
+	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_TOP_DIR=$(TOP_SIGNOFF) \
+	    RESET_SKEW_REPORT=$(RESET_SKEW_DIR)/$$corner.txt $(PNR_EXE) -exit -threads 4 scripts/core_reset_skew.tcl || status=1; \
+	done; exit $$status
+
+davos_ctr-reset-skew-150:
+	$(MAKE) --no-print-directory davos_ctr-reset-skew CORE_PERIOD=$(GRADE_150_PERIOD) \
+	    TOP_SIGNOFF=$(BUILD_DIR)/signoff/davos_ctr-150 RESET_SKEW_DIR=$(BUILD_DIR)/reset_skew_150
+
+# The same check on a tree whose branch into engine 3 is two periods late must fail on that engine's margin.
+davos_ctr-reset-skew-test:
+	mkdir -p $(RESET_SKEW_DIR)
+	FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_DIR=$(TOP_SIGNOFF) \
+	    RESET_SKEW_CASE=tests/cases/reset_skew/late_engine.tcl RESET_SKEW_REPORT=$(RESET_SKEW_DIR)/late_engine.txt \
+	    $(PNR_EXE) -exit -threads 4 scripts/core_reset_skew.tcl > $(RESET_SKEW_DIR)/late_engine.log 2>&1; \
+	    grep '^RESET_SKEW' $(RESET_SKEW_DIR)/late_engine.log; \
+	    grep -q 'RESET_SKEW: FAIL .*more than 2 edges after the top' $(RESET_SKEW_DIR)/late_engine.log || \
+	    { echo "RESET_SKEW: the late branch did not fail on its margin, so the check is broken"; exit 1; }
+	@echo "RESET_SKEW: the late branch failed as it must"
+
+# Time the test-mode reset bypass, flat, at both corners: the shift mode's clocks and bounds with scan enable at 0
+# and the resets free. The mode's clocks do not depend on the speed grade.
+RESET_BYPASS_DIR ?= $(BUILD_DIR)/reset_bypass
+davos_ctr-reset-bypass:
+	status=0; for corner in slow fast; do \
+	    FLOW_HOME=$(FLOW_HOME) FLAT_MODE=shift FLAT_CORNER=$$corner FLAT_TOP_DIR=$(TOP_SIGNOFF) \
+	    RESET_BYPASS_REPORT=$(RESET_BYPASS_DIR)/$$corner.txt $(PNR_EXE) -exit -threads 4 scripts/reset_bypass.tcl || status=1; \
+	done; exit $$status
+
+# The same check with every reset bound cut to 2 ns must fail on its slack.
+davos_ctr-reset-bypass-test:
+	mkdir -p $(RESET_BYPASS_DIR)
+	FLOW_HOME=$(FLOW_HOME) FLAT_MODE=shift FLAT_CORNER=slow FLAT_TOP_DIR=$(TOP_SIGNOFF) RESET_BYPASS_BOUND_SCALE=0.05 \
+	    RESET_BYPASS_REPORT=$(RESET_BYPASS_DIR)/short_bound.txt $(PNR_EXE) -exit -threads 4 scripts/reset_bypass.tcl \
+	    > $(RESET_BYPASS_DIR)/short_bound.log 2>&1; \
+	    grep '^RESET_BYPASS' $(RESET_BYPASS_DIR)/short_bound.log; \
+	    grep -q 'RESET_BYPASS: FAIL .*worst slack -' $(RESET_BYPASS_DIR)/short_bound.log || \
+	    { echo "RESET_BYPASS: 2 ns bounds did not fail on their slack, so the check is broken"; exit 1; }
+	@echo "RESET_BYPASS: 2 ns bounds failed as they must"
