@@ -1,0 +1,194 @@
+# davos_ctr sign-off configuration, ECO 1 on the layout of release 1.1
+include = "signoff/davos_ctr.limits.toml"
+name = "davos_ctr-eco1"
+design = "designs/davos_ctr_eco1.json"
+patience = 6
+
+# the patched RTL's netlist, and the rewired layout
+[files]
+synth = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/eco1/1_2_yosys.v"
+def = "build/davos_ctr/eco1_final.def"
+gds = "build/davos_ctr/results/ihp-sg13g2/davos_ctr/eco1/6_final.gds"
+
+# The ECO rewires the first stage of the lane-enable synchronizer and one spare group, and changes no cell.
+[frozen]
+start = "build/davos_ctr/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change of release 1.1: the eight reset pins of the lane-enable synchronizer's first stage move from tie cells to the configuration reset, through two spare gates"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
+# The die spans 4.8 by 3.4 mm, on which the kit's extra rules take over an hour on one core.
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/davos_ctr/func.sdc"]
+vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/davos_ctr/shift.sdc"]
+vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/davos_ctr/bist.sdc"]
+vars = { TOP_SDC_DIR = "constraints/davos_ctr" }
+
+# The chip's core ring feeds each rail at six taps on TopMetal2, three on the north strap of the west arm and three
+# on the south strap. scripts/power_sources.py writes both lines from the floorplan's supply_taps.txt.
+[power]
+sources.VDD = [["TopMetal2", 389.28, 2.00], ["TopMetal2", 457.28, 2.00], ["TopMetal2", 1094.88, 2.00], ["TopMetal2", 1162.88, 2.00], ["TopMetal2", 2345.92, 2.00], ["TopMetal2", 2413.92, 2.00], ["TopMetal2", 3941.44, 2.00], ["TopMetal2", 4009.44, 2.00], ["TopMetal2", 423.28, 3369.76], ["TopMetal2", 1128.88, 3369.76]]
+sources.VSS = [["TopMetal2", 423.28, 2.00], ["TopMetal2", 1128.88, 2.00], ["TopMetal2", 2379.92, 2.00], ["TopMetal2", 3975.44, 2.00], ["TopMetal2", 389.28, 3369.76], ["TopMetal2", 457.28, 3369.76], ["TopMetal2", 1094.88, 3369.76], ["TopMetal2", 1162.88, 3369.76]]
+
+# the hardened partition, from its own run
+[[macro]]
+name = "ctr_engine"
+lef = "build/ctr_engine/views/ctr_engine.lef"
+gds = "build/ctr_engine/views/ctr_engine.gds"
+lib = { slow = "build/ctr_engine/views/ctr_engine_slow.lib", typical = "build/ctr_engine/views/ctr_engine_typ.lib", fast = "build/ctr_engine/views/ctr_engine_fast.lib" }
+report = "build/signoff/ctr_engine/report.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# unused port bits
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]"]
+reason = "addresses are byte addresses of 32-bit words, so bits 1 and 0 are ignored, and no register has bits 23 to 21"
+
+# crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine*.rst_n"]
+reason = "each engine takes the raw core reset and releases it through its own two-flop synchronizer, which the engine's own crossings check judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each clock that the reset serves"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's flops are reset directly from trst_n, as IEEE 1149.1 needs; the host holds tms at 1 while trst_n rises, which keeps the TAP in Test-Logic-Reset through the release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_reg_port.done_level", "u_reg_port.request_level", "u_tap.bist_run"]
+reason = "levels of the register-port handshake and of RUNBIST, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.result_shift"]
+reason = "held from the end of a BIST run until the next one starts, and taken by the TAP only with the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_addr", "u_reg_port.held_we", "u_reg_port.held_wdata"]
+reason = "held in the register clock while the request level crosses, and taken in the core clock only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_rdata"]
+reason = "held in the core clock while the done level crosses back, and taken in the register clock only on the synchronized done"
+
+# ports the specification leaves open, at the budgets the constraints give them
+[[timing.port]]
+name = "sym*_ready"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp*_ready"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.9]
+load_ff = 10
+
+[[timing.port]]
+name = "frm_ready"
+modes = ["func", "bist"]
+output_ns = [0.0, 3.3]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "frm_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "sym*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
