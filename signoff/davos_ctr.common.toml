@@ -42,12 +42,6 @@ from = ["rst_n"]
 to = ["u_engine*.rst_n"]
 reason = "each engine takes the raw core reset and releases it through its own two-flop synchronizer, which the engine's own crossings check judges"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func", "bist"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each clock that the reset serves"
-
 # The configuration reset's synchronizer samples reg_rst_n as data, so the words clear at a clk edge.
 [[crossing]]
 scheme = "synchroniser"
@@ -55,6 +49,12 @@ from = ["reg_rst_n"]
 to = ["u_cfg_reset_sync.meta"]
 modes = ["func", "bist"]
 reason = "the register-port reset into the configuration reset's two-flop synchronizer, whose output clears the configuration words just after a clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each clock that the reset serves"
 
 [[crossing]]
 scheme = "other"
