@@ -1366,7 +1366,9 @@ and the diodes at the engines' pins and on long nets.
 
 Decap cells take at least 5% of the placed standard-cell area and spare
 cells about 1% of instances at each level, with no row more than 100 um from
-a spare group.
+a spare group. Every spare group at both levels holds a NAND2, a NOR2, an
+inverter, a 2-input mux and a scan flop, with the tie cells that hold their
+inputs.
 
 Speed grades
 ------------
