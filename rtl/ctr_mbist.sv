@@ -45,6 +45,7 @@ module ctr_mbist
   logic [3:0] timer;
   logic [2:0] element;
   logic completed;
+  logic abort_held;
   logic stop;
 
   // register the engine pins
@@ -60,7 +61,8 @@ module ctr_mbist
     end
   end
 
-  assign stop = ~run | abort;
+  // A reset pulse can be over before the drain ends, so stop reads the held abort and not the level.
+  assign stop = ~run | abort_held;
   assign hold = state != IDLE;
 
   // sequence drain, enable, six elements, disable and release
@@ -75,6 +77,7 @@ module ctr_mbist
       timer <= '0;
       element <= '0;
       completed <= 1'b0;
+      abort_held <= 1'b0;
       done <= 1'b0;
       fail <= '0;
     end else begin
@@ -83,12 +86,17 @@ module ctr_mbist
       if (timer != '0)
         timer <= timer - 1'b1;
 
+      // hold a reset request until the next start
+      if (abort)
+        abort_held <= 1'b1;
+
       case (state)
         IDLE: begin
           if (run && !run_last && !abort) begin
             bist_req <= 1'b1;
             done <= 1'b0;
             completed <= 1'b0;
+            abort_held <= 1'b0;
             state <= DRAIN;
           end
         end
@@ -96,7 +104,9 @@ module ctr_mbist
         // A run cut short here still waits for every engine to drain, so that no engine
         // sees bist_req fall in the middle of a burst. The drain also waits for the symbol
         // lanes to empty, because hold clears the delivered-symbol counts and a symbol of
-        // the old run taken after hold falls would be counted.
+        // the old run taken after hold falls would be counted. Leaving Run-Test/Idle is read
+        // only as the drain ends, so a return before then lets the run go on, but a reset
+        // taken at any time in the drain ends it.
         DRAIN: begin
           if (&ready_pin && lanes_idle) begin
             if (stop) begin
