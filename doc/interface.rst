@@ -850,7 +850,10 @@ where the run makes the requests meet only at random.
        ``reg_rst_n`` is low
      - No run starts, and you must leave Run-Test/Idle and enter it again
        after the reset. After ``reg_rst_n`` the done bit and fail flags of
-       the previous run still show.
+       the previous run still show. This holds for a ``reg_rst_n`` that falls
+       at least 3 ``clk`` cycles before the TAP enters Run-Test/Idle. One
+       that falls later can let the run start, and then ends it with done = 0
+       and the previous result cleared.
      - ``bist_concurrent``
    * - ``rst_n`` during a transfer
      - Items in the top's queues and the engines are lost. A pending
@@ -880,5 +883,10 @@ where the run makes the requests meet only at random.
    * - ``trst_n`` or any other reset during BIST, or leaving Run-Test/Idle
        during the drain
      - The run ends cleanly, done stays 0 and every context reacquires. A
-       run cut short in the drain still lets every engine drain first.
-     - ``bist_reset``
+       run cut short in the drain still lets every engine drain first. A
+       ``reg_rst_n`` pulse ends the run even if it is over before the drain
+       ends. ``trst_n`` counts as leaving Run-Test/Idle, so entering it again
+       with ``RUNBIST`` before the drain has drained lets the run go on, as
+       in the row above.
+     - ``bist_reset`` (also ``reg_rst_n`` pulses inside a drain held by the
+       symbol lanes, and falls 0 to 9 ``clk`` cycles after the entry)
