@@ -94,12 +94,14 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # Hold is repaired with 0.1 ns in hand. With the engines on their own clock trunk, sign-off read +0.085 ns of hold
 # with this margin and 381 hold cells, where a margin of 0.2 ns took 4,230 and bought nothing (run record T6).
 # Setup met with no margin in the flow read -0.05 ns at sign-off on the symbol-lane inputs, so it gets one too.
+# With 0.15 ns, a sample lane's ready register read -0.037 ns at sign-off at 150 MHz, from smp0_ctx through the
+# lane dispatch, and 0.3 ns left it +0.038 ns with the input registers' clocks trimmed (run record R9).
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance, and detailed routing lengthens the long
 # lane nets beyond their global routes, so repair keeps 30% of each capacitance limit in hand.
 # With 0 and with 15% a lane register drove 613 fF against its 600 fF limit at sign-off (run record T6).
 export CAP_MARGIN = 30
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.3
 
 # routing
 # The top routes on every layer through TopMetal2, so that the far engines' nets pass over the near engines.

@@ -143,27 +143,33 @@ top_clock_balance placement
 # Port registers near the mean
 # Sign-off holds the registers at the ports within 0.5 ns of the mean clock arrival, and the tree left a few of
 # the symbol arbiter's output registers 0.54 ns early (run record T6). Each port register more than 0.3 ns early
-# gets buffers at its clock pin until it is within 0.3 ns.
+# gets buffers at its clock pin until it is within 0.3 ns. A register that an input port reaches gets them until
+# it is within 0.1 ns, since its input budget counts from the mean and a lane's ready register missed the 150 MHz
+# grade by 0.037 ns with its clock 0.25 ns early (run record R9).
 estimate_parasitics -placement
 set mean [top_mean_arrival]
-set port_registers [concat \
-  [get_fanout -from [get_ports -quiet {smp* frm_* sym* reg_* tms tdi}] -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set input_registers [dict create]
+foreach cell [get_fanout -from [get_ports -quiet {smp* frm_* sym* reg_* tms tdi}] -endpoints_only -only_cells] {
+  dict set input_registers [get_full_name $cell] 1
+}
+set port_registers [concat [dict keys $input_registers] \
+  [lmap cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {get_full_name $cell}]]
 set core_registers [dict create]
 foreach cell [all_registers -clock clk -edge_triggered] {
   dict set core_registers [get_full_name $cell] 1
 }
 set padded 0
-foreach cell [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+foreach cell [lsort -unique $port_registers] {
   if {$cell eq ""} continue
   set clock_pin [get_pins -quiet $cell/CLK]
   if {$clock_pin eq "" || ![dict exists $core_registers $cell]} continue
   set arrival [get_property $clock_pin arrival_max_rise]
   if {$arrival eq ""} continue
+  set window [expr {[dict exists $input_registers $cell] ? 0.1 : 0.3}]
   set inst [[ord::get_db_block] findInst $cell]
   lassign [$inst getLocation] x y
   set added 0
-  while {[get_property $clock_pin arrival_max_rise] < $mean - 0.3 && $added < 4} {
+  while {[get_property $clock_pin arrival_max_rise] < $mean - $window && $added < 4} {
     insert_buffer -buffer_cell $trunk_buffer -load_pins [list $clock_pin] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name port_clock_delay -net_name port_clock_delay
