@@ -102,10 +102,14 @@ module ctr_burst_buffer
   // report room and full slots
   // Room is reported only with 8 free entries. Up to four samples are already on their
   // way when the top sees smp_ready fall, and the top relies on room for four more.
+  // The words of the slot under read count as free once both their reads have issued, so
+  // the two slots of a context form one ring and a write never meets a read of its word.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       logic [8:0] space;
-      space = 9'd256 - {full_count[c], 7'd0} - {2'd0, write_count[c]};
+      logic [6:0] taken;
+      taken = (reader_active && reader_ctx == c[LCTX_W-1:0]) ? {reader_index[6:1], 1'b0} : 7'd0;
+      space = 9'd256 - {full_count[c], 7'd0} - {2'd0, write_count[c]} + {2'd0, taken};
       smp_room[c] = space >= 9'd8;
       slot_ready[c] = (full_count[c] != 2'd0) && !(reader_active && reader_ctx == c[LCTX_W-1:0] && full_count[c] == 2'd1);
     end
@@ -164,8 +168,10 @@ module ctr_burst_buffer
     write_sample <= {smp_i, smp_q};
   end
 
-  // check that no sample lands in a full slot
-  assert property (@(posedge clk) disable iff (!rst_n) !smp_valid || clear || full_count[write_ctx] != 2'd2)
+  // check that a sample lands only in a free slot or behind the reads of the slot under read
+  assert property (@(posedge clk) disable iff (!rst_n) !smp_valid || clear || full_count[write_ctx] != 2'd2
+                   || (reader_active && reader_ctx == write_ctx && reader_slot == write_slot[write_ctx]
+                       && write_count[write_ctx] < {reader_index[6:1], 1'b0}))
     else $error("sample accepted into a full burst slot");
 
   // read one sample a cycle while the queue has room

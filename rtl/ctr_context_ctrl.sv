@@ -69,6 +69,7 @@ module ctr_context_ctrl
   localparam int CFG_BEATS_ENGINE = 6;
   localparam int SWITCH_IDLE = 12;
   localparam logic [8:0] BURST_RESERVE = 9'(BURST_SYMBOLS_MAX);
+  localparam logic signed [10:0] START_HEADROOM = 11'(BURST_SYMBOLS_MAX);
   localparam int SAVED_WORDS = TSTATE_SAVED_WORDS + CSTATE_SAVED_WORDS;
   localparam logic [3:0] LAST_WORD = 4'(SAVED_WORDS - 1);
 
@@ -189,7 +190,7 @@ module ctr_context_ctrl
   // commit the prepared burst
   assign state_ready = (phase == STATE_DONE);
   assign start = next_valid && !swap_pending && !cfg_wait && state_ready && !reading
-                 && !bist_req && (headroom >= 11'sd65);
+                 && !bist_req && (headroom >= START_HEADROOM);
   assign start_ctx = next_ctx;
 
   // track the chosen burst up to its carrier swap

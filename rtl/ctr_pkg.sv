@@ -10,7 +10,8 @@ package ctr_pkg;
 
   // burst and switch
   localparam int BURST_SAMPLES = 128;
-  localparam int BURST_SYMBOLS_MAX = 65;
+  // 133 interpolants at the spacing's clamp of 31/32 sample, 67 of them strobes
+  localparam int BURST_SYMBOLS_MAX = 67;
   localparam int TIMING_LATENCY = 12;
   localparam int CARRIER_LATENCY = 12;
   localparam int FARROW_LATENCY = 5;
