@@ -148,20 +148,69 @@ multiply-adds.
 One sample enters the Farrow in each cycle of a burst. For each input sample
 the timing NCO asks for zero, one or two interpolants, which alternate between
 midpoint and strobe. When it asks for two, the timing path raises ``hold`` and
-the burst read leaves a one-cycle bubble. For symbol-rate offsets below 1/128
-(about 7,800 ppm) the fractional interval wraps at most once in a burst, so a
-burst of 128 samples gives 63 to 65 symbols in at most 129 cycles. A burst
-starts only when the symbol buffer has 65 free entries that no burst in
-progress has reserved, so the carrier path is never stalled.
+the burst read leaves a one-cycle bubble, so a burst spends 128 cycles at the
+Farrow input plus one for each hold.
+
+The interpolant spacing is one sample less the loop output ``v``. The timing
+loop clamps ``v`` and its integrator to ``V_MAX`` = 2^19 - 1 in units of 2^-24
+sample, just under 1/32 of a sample. Interpolant ``k`` of a burst therefore
+lies at least ``k * 31/32`` samples after the burst's first sample, wherever
+the previous burst left the fractional interval, and at most
+``(k + 1) * 33/32`` samples after it. A burst of 128 samples gives 124 to 133
+interpolants, that is 62 to 67 symbols, at every loop setting and for every
+input.
+
+.. list-table:: Symbols and cycles of a burst of 128 samples
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Interpolant spacing
+     - Symbols
+     - Holds
+     - Cycles at the Farrow input
+   * - within 1/128 of a sample of nominal (about 7,800 ppm)
+     - 63 to 65
+     - 0 to 2
+     - 128 to 130
+   * - at the upper clamp, 1/32 closer
+     - 66 or 67
+     - 4 or 5
+     - 132 or 133
+   * - at the lower clamp, 1/32 wider
+     - 62 or 63
+     - 0
+     - 128
+   * - swinging between the clamps from one loop update to the next
+     - 62 to 67
+     - up to 33
+     - up to 161
+
+A hold needs ``v`` > 0. A steady spacing gives about ``128 * v / (1 - v)``
+holds a burst (``v`` in samples). Two holds less than 30 samples apart need
+``v`` to change sign twice in between, and the loop updates ``v`` once a
+strobe, so even a loop whose ``v`` swings between its clamps holds at most
+once in four samples.
+
+A burst starts only when the symbol buffer has 67 free entries
+(``BURST_SYMBOLS_MAX`` in ``ctr_pkg``) that no burst in progress has
+reserved. A burst reserves 67 entries at its carrier swap, and each of its
+symbols moves from the reservation to the carrier path as it leaves the
+timing path. The carrier path is therefore never stalled, and no symbol is
+lost however long the symbol lanes are held.
 
 Bursts and switches
 -------------------
 
 Samples of a local context fill that context's two burst slots of 128
 samples in turn. Each slot is 64 words of two samples in the burst-buffer
-macros (see `Memories`_). A burst of context ``c`` may start when a slot of
-``c`` is full and the symbol buffer has room as above. Ready contexts are
-served round robin.
+macros (see `Memories`_). The two slots form one ring of 256 entries. A word
+of the slot being read is free again once both of its samples have been read,
+so the next burst of the same context fills behind the reads, and a write
+never meets the read of its word. The engine reports room for a context
+(``smp_ready``) while at least 8 entries of its ring are free, which covers
+the four samples that can be on their way when ``smp_ready`` falls and four
+more. A burst of context ``c`` may start when a slot of ``c`` is full and the
+symbol buffer has room as above. Ready contexts are served round robin.
 
 Between the last sample of one burst and the first sample of the next there
 are exactly 12 idle cycles whenever the next burst is ready. If the last
@@ -184,39 +233,102 @@ frame tracker and statistics together. With both loops at their limit, a
 single swap point at the Farrow input would need 12 + 5 = 17 idle cycles, one
 more than the limit of 16.
 
+The next burst is chosen in the cycle after its slot fills, but not before
+the carrier swap of the burst ahead of it, and its configuration is requested
+in the same cycle. The time from the choice to its first sample at the Farrow
+depends on where its loop state comes from, with the configuration beats
+answered two cycles after the request as the top does. The next burst is
+ready, and gets exactly 12 idle cycles, when its last sample enters the burst
+buffer by the cycle in the table, one cycle after the engine takes it at its
+sample pins, and the symbol buffer has its room. A burst that fills later
+waits for its own path. At the full input rate a context that follows itself
+is always ready, because its next slot fills behind the reads of the running
+burst.
+
+.. list-table:: Readiness of the next burst (last sample of the running burst at the Farrow in cycle ``t``)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Loop state of the next context
+     - Choice to first sample, cycles
+     - Ready if filled by
+     - First sample if filled in cycle ``b`` after that
+   * - live, in the shadow registers, or zero-filled with no write-back
+       (every burst at ``CONTEXTS`` = 2)
+     - 16
+     - ``t - 4``
+     - ``b + 17``
+   * - zero-filled after a write-back
+     - up to 22
+     - ``t - 10``
+     - ``b + 23``
+   * - prefetched from the loop-state macro
+     - up to 25
+     - ``t - 13``
+     - ``b + 26``
+
+The burst starts 10 cycles after the choice, when the sixth configuration
+beat is in, and its first sample reaches the Farrow 6 cycles later through
+the burst-buffer macro and queue. After a write-back of the shadow registers,
+the loop state is ready 16 cycles after the choice for a zero fill and 19 for
+a prefetch, which delays the start.
+
 Every switch drains the loops, also when a context follows itself (A then A).
 A context's output then depends only on its own samples and never on the
 schedule, and the reference model runs one context at a time.
 
-.. list-table:: Burst period and throughput at 137.5 MHz, 64 symbols a burst
+.. list-table:: Burst period and throughput at 137.5 MHz
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Case
+     - Symbols a burst
      - Cycles a burst
      - Per engine, Msym/s
      - Bank, Msym/s
    * - 128 samples and 12 idle cycles
+     - 64
      - 140
      - 62.86
      - 251.4
    * - with one hold bubble
+     - 64
      - 141
      - 62.41
      - 249.6
    * - budget
+     - 64
      - 142
      - 61.97
      - 247.9
    * - limit of 16 idle cycles a switch
+     - 64
      - 144
      - 61.11
      - 244.4
+   * - spacing at the upper clamp, average
+     - 66.06
+     - 144.13
+     - 63.03
+     - 252.1
+   * - spacing at the lower clamp, average
+     - 62.06
+     - 140
+     - 60.95
+     - 243.8
 
-The budget of 142 cycles keeps one cycle in hand over the worst case. It
-gives 61.97 Msym/s an engine and 247.9 Msym/s for the bank, whatever the value
-of ``CONTEXTS``. At ``CONTEXTS`` = 2 the bank serves eight transponders at
-15 Msym/s, and fewer, faster transponders up to that total.
+The first four rows are at two samples a symbol. The budget of 142 cycles
+covers the two holds that a burst can have within 1/128 of the nominal rate.
+It gives 61.97 Msym/s an engine and 247.9 Msym/s for the bank, whatever the
+value of ``CONTEXTS``. At ``CONTEXTS`` = 2 the bank serves eight transponders
+at 15 Msym/s, and fewer, faster transponders up to that total.
+
+At the clamps a symbol is 1/32 shorter or longer than two samples. At the
+upper clamp the holds add 4.13 cycles a burst and the burst carries 2.06 more
+symbols. At the lower clamp a burst carries 1.94 fewer symbols in 140 cycles,
+because the transponder itself is that much slower, and the engine still takes
+128 samples in 140 cycles. A loop that swings between its clamps stretches a
+burst to at most 173 cycles, 50.9 Msym/s at 64 symbols a burst.
 
 The workload run of each testbench (``+test=workload``) prints
 ``FIGURE symbol_rate_msps`` and ``FIGURE switch_idle_cycles``.
@@ -232,7 +344,7 @@ The workload run of each testbench (``+test=workload``) prints
      - 62.85
      - 12
    * - top (``davos_ctr_tb``)
-     - 251.62
+     - 251.64
      - 12
 
 Loop latencies
@@ -1476,26 +1588,40 @@ Throughput, power, drop and clock at 150 MHz
 The burst period is counted in cycles, so the throughput scales with the
 clock:
 
-.. list-table:: Burst period and throughput at 150 MHz, 64 symbols a burst
+.. list-table:: Burst period and throughput at 150 MHz
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Case
+     - Symbols a burst
      - Cycles a burst
      - Per engine, Msym/s
      - Bank, Msym/s
    * - 128 samples and 12 idle cycles
+     - 64
      - 140
      - 68.57
      - 274.3
    * - budget
+     - 64
      - 142
      - 67.61
      - 270.4
    * - limit of 16 idle cycles a switch
+     - 64
      - 144
      - 66.67
      - 266.7
+   * - spacing at the upper clamp, average
+     - 66.06
+     - 144.13
+     - 68.76
+     - 275.0
+   * - spacing at the lower clamp, average
+     - 62.06
+     - 140
+     - 66.49
+     - 266.0
 
 The grade's goals are the specification's 61 and 244 Msym/s scaled by
 150/137.5: 66.55 Msym/s an engine and 266.2 Msym/s for the bank, each bench
