@@ -297,7 +297,9 @@ Each lane holds a queue of four samples for each engine. A lane accepts one
 sample a cycle, and ``smpN_ready`` is low in a cycle in which any of its four
 queues could be full. Each engine takes one sample a cycle from its four
 queues in round-robin order, and only for a context with room in the engine.
-At the bank's rated total, with no lane above one sample a cycle, the lanes
+A context with a lane of its own gets exactly 12 idle cycles a switch even
+when its lane offers a sample in every cycle, and its ``smpN_ready`` is then
+low for 12 of every 140 cycles on average. At the bank's rated total, with no lane above one sample a cycle, the lanes
 keep pace with the engines. When every lane offers a sample in every cycle,
 an engine can wait for samples held behind another engine's full queue, and
 its switches can then take more than 12 idle cycles.
@@ -317,8 +319,11 @@ Symbol lane 0 carries the symbols of engines 0 and 1 (contexts with
 ``g mod 4`` = 0 or 1), and symbol lane 1 those of engines 2 and 3. Each lane
 alternates between its two engines whenever both have a symbol ready. The
 symbols of one context always appear in order on their lane, and the order
-between contexts is free. You may hold ``symN_ready`` low for any time. The
-engines then stop once their symbol buffers are full, and the sample lanes
+between contexts is free. A burst gives 62 to 67 symbols at every
+timing-loop setting, and an engine starts a burst only with room for 67
+symbols in its symbol buffer, so no symbol is lost or overwritten. You may
+hold ``symN_ready`` low for any time. The engines then stop once their symbol
+buffers are full, and the sample lanes
 close when the burst buffers fill in turn.
 
 Frame-start messages
@@ -776,10 +781,12 @@ where the run makes the requests meet only at random.
        samples for the other engines on that lane wait too.
      - ``workload``, ``irregular``
    * - Samples for a context whose burst is being read or switched in
-     - The samples go to the context's other burst slot, and the lane does
-       not wait. It waits only when the context has nearly two bursts of
-       samples stored in the engine.
-     - ``workload``
+     - The samples go to the context's other burst slot and, once that is
+       full, into the entries of the running burst that have already been
+       read, and the lane does not wait. It waits only when 248 of the
+       context's 256 entries hold samples not yet read.
+     - ``workload``, ``start`` (each context following itself at the full
+       input rate)
    * - Two engines with symbols for one symbol lane
      - The lane alternates between them, one symbol a cycle.
      - ``workload``, ``start`` (2, 3 or 4 engines starting their first bursts in
@@ -873,7 +880,7 @@ where the run makes the requests meet only at random.
        the cleared words from C + 2, never on a mix. Partly filled bursts
        stay in the engines.
      - ``concurrent``, ``reset_sweep``, and the gate-level sweep of the
-       fall on the layout (``make reset-sdf-eco2``)
+       fall on the layout (``make reset-sdf``)
    * - ``trst_n`` while traffic flows
      - Only the TAP is reset. Traffic and registers carry on.
      - ``reset_domains`` (the TAP checks follow its resets)
