@@ -583,7 +583,7 @@ crossings scheme and the plan's bounds, and found nine faults.
        gate-level sweep took the fall at the edge up to 3.14 ns after it, since
        its flops sample at the clock edge itself, so the upper bound became
        3.2 ns.
-     - ``make eco2-reset-reach`` and ``make eco2-reset-reach-150``
+     - ``make davos_ctr-cfg-reset-reach`` and ``-150``
    * - W3
      - The plan gave no constraint for the new path from ``reg_rst_n`` into
        the first stage's ``D``.
@@ -601,18 +601,18 @@ crossings scheme and the plan's bounds, and found nine faults.
      - The check finds every endpoint of the second stage by query (618,
        ``u_enable_sync`` among them), at both periods with the SDC's
        uncertainty and 5% variation, and ``make signoff`` runs it.
-     - ``make eco2-reset-reach``, ``-150``, and ``-test`` on release 1.4's
-       layout, which fails
+     - ``make davos_ctr-cfg-reset-reach`` and ``-150``. The same check on
+       release 1.4's layout failed (release record R8).
    * - W5
      - RUNBIST is loaded and the run drains with a symbol lane held. A
        ``reg_rst_n`` pulse of minimum length falls and rises during the
        drain. ``ctr_mbist`` samples the abort only when the drain ends, so
        March C- then runs although the reset should have ended the run.
      - medium
-     - None in ECO 2, which does not change this behaviour of releases 1.2
-       to 1.4: a fix must hold the abort until the run ends, an RTL change
-       with a new flop. Listed as open.
-     - none yet
+     - ``ctr_mbist`` holds the abort in a flop from any cycle until the
+       next run starts, so the pulse ends the run (release 1.6).
+     - top ``+test=bist_reset``, with four pulses inside a drain held by the
+       symbol lanes and four falls 0 to 9 ``clk`` cycles after the entry
    * - W6
      - The plan did not say what a burst completed by a sample kept after
        the fall does, or what becomes of a partly filled burst.

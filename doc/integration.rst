@@ -227,8 +227,8 @@ synchronizers inside the block, and their minimum lengths are in the
 interface (Resets). ``trst_n`` resets the TAP's flops directly, so ``tms``
 must be 1 while ``trst_n`` rises.
 
-``reg_rst_n`` disables every context. From release 1.5 it reaches the
-configuration through a synchronizer in ``clk`` at assertion too, so the
+``reg_rst_n`` disables every context. It reaches the configuration
+through a synchronizer in ``clk`` at assertion too, so the
 words clear and the sample lanes close two and three ``clk`` edges after the
 edge that takes the fall (interface, Resets). If no sample may pass the reset
 at all, keep the sample lanes idle through the third rising edge of ``clk``

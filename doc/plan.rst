@@ -790,8 +790,8 @@ Each clock domain has its own active-low reset (``rst_n``, ``reg_rst_n``,
 two-flop synchronizer in the domain that it resets, and each engine
 synchronizes ``rst_n`` itself. The per-context configuration registers sit in
 ``clk`` but belong to the register port, so ``reg_rst_n`` reaches them
-through a synchronizer of its own in ``clk``, which from release 1.5 both
-asserts and releases on the clock (see `Configuration reset`_). The TAP is the exception. Its
+through a synchronizer of its own in ``clk``, which both asserts and releases
+on the clock (see `Configuration reset`_). The TAP is the exception. Its
 flops reset straight from ``trst_n``, because a release synchronizer would
 make the TAP miss its first ``tck`` edges, and ``tms`` must be 1 while
 ``trst_n`` rises. No port accepts a transfer while the logic behind it is in
@@ -833,23 +833,21 @@ in which each port accepts again.
 Configuration reset
 ~~~~~~~~~~~~~~~~~~~
 
-Up to release 1.4, ``u_cfg_reset_sync`` cleared asynchronously on
-``reg_rst_n``, and its output cleared the 376 configuration flops of the
+The output of ``u_cfg_reset_sync`` clears the 376 configuration flops of the
 eight contexts at once. The snapshot that answers an engine's configuration
 request (``cfg_data`` and ``beats_left_data`` in ``ctr_regfile``) and the
 register read data have no reset and load from those words at a ``clk``
-edge. The clear reaches the words over paths of different delay, so a fall
-near an edge could load a snapshot with some bits old and some cleared.
-That burst then ran on a configuration that was never written (finding E4).
+edge. The clear reaches the words over paths of different delay, so a clear
+that could start at any time would let a fall near an edge load a snapshot
+with some bits old and some cleared (finding E4).
 
-From release 1.5 (ECO 2), neither stage of ``u_cfg_reset_sync`` has a reset.
-The first stage samples ``reg_rst_n`` as data, so it is an ordinary two-flop
-synchronizer of the reset level, and its output falls only just after a
-``clk`` edge. The clear then reaches every word within that cycle, and every
-flop that reads the words sees all of them old at one edge and all of them
-cleared at the next. The release is unchanged: the output rises at the second
-``clk`` edge after ``reg_rst_n`` rises, as before. ``make eco2-reset-reach``
-times both steps on the layout (``scripts/cfg_reset_reach.tcl``, with the
+Neither stage of ``u_cfg_reset_sync`` therefore has a reset. The first stage
+samples ``reg_rst_n`` as data, so it is an ordinary two-flop synchronizer of
+the reset level, and its output falls only just after a ``clk`` edge. The
+clear then reaches every word within that cycle, and every flop that reads
+the words sees all of them old at one edge and all of them cleared at the
+next. The output rises at the second ``clk`` edge after ``reg_rst_n`` rises.
+``make davos_ctr-cfg-reset-reach`` (and ``-150``) times both steps on the layout (``scripts/cfg_reset_reach.tcl``, with the
 preset and clear arcs followed, the SDC's uncertainty and 5% variation, at
 both periods). The first stage's window comes from the port's delay to its
 ``D`` against the clock's insertion delay to it. The clear must settle within
@@ -870,7 +868,7 @@ one that comes 3.02 ns or more after it at the slow corner, and 1.08 ns and
 the reset does. The gate-level simulation, whose flops sample at the clock
 edge itself, takes the fall at the edge up to 3.14 ns after it (slow) and
 1.34 ns (fast). The stated bounds contain both, and ``make
-eco2-reset-reach`` fails if a corner's window leaves them. The release is
+davos_ctr-cfg-reset-reach`` fails if a corner's window leaves them. The release is
 taken by the same stage with the same window, and the output rises at the
 edge after the one that takes the rise.
 The constraints bound ``reg_rst_n`` with a maximum delay of 40 ns and no hold
@@ -905,7 +903,7 @@ In zero-delay simulation the first stage takes the fall and the rise at the
 first edge after them, so a bench that counts from the fall finds C there.
 The gate-level rule above, counted at the ports, differs for a fall up to
 3.2 ns after an edge, and the gate-level sweep of the fall (``make
-reset-sdf-eco2``) checks it on the layout.
+reset-sdf``) checks it on the layout.
 
 A sample kept at C + 1 or C + 2 can complete a burst, as under the earlier
 rule. That burst runs on the words that its configuration read takes, which
