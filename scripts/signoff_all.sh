@@ -5,6 +5,11 @@ cd "$(dirname "$0")/.."
 
 # two runs side by side, one for each grade
 jobs=${SIGNOFF_JOBS:-6}
+
+# After a change that moves the figures, SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, which
+# is then committed, and the record check holds later runs to them.
+record=()
+[[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
 passed=0
 failed=0
 failures=()
@@ -30,7 +35,7 @@ signoff_level() {
   local config=$1
   local log
   log=$(mktemp)
-  signoff run "$config" -j "$jobs" 2>&1 | tee "$log"
+  signoff run "$config" -j "$jobs" "${record[@]}" 2>&1 | tee "$log"
   local verdict
   verdict=$(tail -n 1 "$log")
   rm -f "$log"
