@@ -648,3 +648,53 @@ a write in flight, the first access after the release, the minimum length,
 ``rst_n``, ``trst_n`` and the engines' synchronizers alone and together with
 ``reg_rst_n``, scan and the test-mode bypass, the three-pin rewire and the
 throughput figures.
+
+Review of release 1.6
+---------------------
+
+Release 1.6 lets a context's two burst slots fill as one ring, reserves 67
+symbols a burst, holds a BIST abort until the next run, and adds two checks of
+its own on the layout: the skew of the ``rst_n`` release between the top and
+the engines, and the timing of the test-mode reset bypass. One fresh reviewer
+worked these changes against the requirements, the specification and the RTL,
+with a testbench of its own around ``ctr_mbist`` and the top bench's
+``symbol_limit`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A reset or an exit from Run-Test/Idle that reaches ``ctr_mbist`` in
+       the last cycles of the last March C- element or during its disable and
+       release steps leaves done = 1, while the interface said done stays 0
+       after any reset during BIST.
+     - low
+     - None in the RTL, since March C- has finished and the result is
+       complete. The interface now states this window.
+     - the reviewer's testbench around ``ctr_mbist`` (abort from cycle 61 of
+       78 gives done = 1), not the top bench
+   * - B2
+     - The bypass check times each reset against a 40 ns bound from a clock
+       edge and no removal, but no document said when a tester may move a
+       reset in test mode, so a reset released at a capture edge could let
+       some flops capture a cycle before others and the check would pass.
+     - low
+     - The integration notes now ask for each reset to move only with the
+       scan clocks stopped and no clock pulse for 40 ns (50 ns for
+       ``trst_n``), which is what the check times.
+     - ``make davos_ctr-reset-bypass``
+
+The review also worked these cases without a fault: the 8-entry room margin
+against the top's pipeline, a burst of the same context starting while the
+other slot fills, a reader finishing before the other slot is full, reads
+stalled by the queue or a hold, the BIST clear, one macro for each context,
+the readiness table, the bound of 62 to 67 symbols and every user of the
+reservation, the two-edge tolerance of the reset skew for every transfer from
+the top to an engine after reset, an engine released first, and ``reg_rst_n``
+before and after the entry to Run-Test/Idle.

@@ -243,7 +243,10 @@ hold the resets inactive, then shift with ``scan_en`` = 1 at up to 25 MHz on
 ``clk`` and ``reg_clk``. There are 20 chains. Chains 0 to 15 run in the
 engines (``scan_in[4e+3:4e]`` for engine ``e``), chains 16 to 18 in the top
 on ``clk``, and chain 19 in the top on ``reg_clk``. ``scan_out`` of every
-chain is a plain port. The TAP is not scanned.
+chain is a plain port. The TAP is not scanned. In test mode a reset reaches
+every flop it clears directly, through the bypass, so move ``rst_n``,
+``reg_rst_n`` or ``trst_n`` only while the scan clocks are stopped, and pulse
+no clock until 40 ns after the change (50 ns for ``trst_n``).
 
 The TAP has BYPASS, IDCODE and RUNBIST, and can stand in a board chain like
 any IEEE 1149.1 device. ``tdo`` changes on the falling edge of ``tck``.

@@ -894,6 +894,8 @@ where the run makes the requests meet only at random.
        ``reg_rst_n`` pulse ends the run even if it is over before the drain
        ends. ``trst_n`` counts as leaving Run-Test/Idle, so entering it again
        with ``RUNBIST`` before the drain has drained lets the run go on, as
-       in the row above.
+       in the row above. A reset or an exit that reaches the BIST controller
+       after the last March C- element, while bit 17 still reads 1, leaves
+       done = 1 with the run's result, which is then complete.
      - ``bist_reset`` (also ``reg_rst_n`` pulses inside a drain held by the
        symbol lanes, and falls 0 to 9 ``clk`` cycles after the entry)

@@ -66,7 +66,7 @@ set_output_delay {*}$tap_arrival -clock_fall -min 0.0 [get_ports {tdo tdo_en}]
 
 # asynchronous inputs
 # The raw resets reach registers directly only in test mode, through the reset bypass, where the tester moves
-# them with the scan clock stopped or at the shift period. In functional use each reset is released through a
+# them with the scan clocks stopped and pulses no clock until the bound below has passed. In functional use each reset is released through a
 # synchronizer in its own domain. So each has no clock, and is bounded by the shift period. No sign-off mode
 # times the bypass, since test mode is 0 in operation and the resets are 1 in shift: make davos_ctr-reset-bypass
 # times it against these bounds.
