@@ -69,12 +69,15 @@ wait_log() {
   return $status
 }
 
-# build and sign off the partition first, since the top reads its views and report
-step ctr_engine-build make ctr_engine-synth ctr_engine-finish ctr_engine-views ctr_engine-def grade-150-designs
-signoff_grades ctr_engine
-step ctr_engine-clock-slew make ctr_engine-clock-slew
-step ctr_engine-floorplan make ctr_engine-check ENGINE_CHECKED=build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.odb
-step ctr_engine-census make ctr_engine-census
+# build and sign off the partition first, since the top reads its views and report; SIGNOFF_FROM=top starts
+# from the top on the engine that an earlier run in this build folder signed off
+if [[ ${SIGNOFF_FROM:-engine} != top ]]; then
+  step ctr_engine-build make ctr_engine-synth ctr_engine-finish ctr_engine-views ctr_engine-def grade-150-designs
+  signoff_grades ctr_engine
+  step ctr_engine-clock-slew make ctr_engine-clock-slew
+  step ctr_engine-floorplan make ctr_engine-check ENGINE_CHECKED=build/ctr_engine/results/ihp-sg13g2/ctr_engine/base/6_final.odb
+  step ctr_engine-census make ctr_engine-census
+fi
 
 # then the top on the partition's views
 step davos_ctr-build make davos_ctr-synth davos_ctr-finish davos_ctr-def
