@@ -71,7 +71,7 @@ puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-
 # stand at most 150 um apart, since legalization there, among the pin buffers, moved a channel group 25 um along
 # the channel and left its end 113 um from it.
 # Every group holds the five spare types. Groups in the strip and the channel stand against the engine's edge,
-# at the strip's west side and the channel's east side, beside the pin buffers, and take 34 um of the 40.
+# at the strip's west side and the channel's east side, beside the pin buffers.
 source $::env(TOP_FLOW_DIR)/outline.tcl
 set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}
 set regions [list \
@@ -95,25 +95,32 @@ foreach region $regions {
       lassign [nearest_row $block $x $y] x y
       set names [spare_group $block [ord::get_db] $group $masters $x $y {sg13g2_tielo L_LO} {sg13g2_tiehi L_HI} $clock]
 
-      # move a narrow region's group against the engine's edge
+      # Move a narrow region's group against the engine's edge, its flop on the row above the gates, since the
+      # whole group takes 34 um of the channel's 35 um rows and legalization moved it 35 um to a free row.
       if {$side ne ""} {
-        set width 0
-        foreach name $names {
-          incr width [[[$block findInst $name] getMaster] getWidth]
-        }
         set site [expr {round(0.48 * $dbu)}]
-        if {$side eq "west"} {
-          set x [lindex [nearest_row $block [expr {round($left * $dbu)}] $y] 0]
-        } else {
-          set x [expr {(round($right * $dbu) - $width) / $site * $site}]
+        set height [[[$block findInst [lindex $names 0]] getMaster] getHeight]
+        set gates [lsearch -all -inline -not $names *_sdfrbp_*]
+        set flops [lsearch -all -inline $names *_sdfrbp_*]
+        set row_y $y
+        foreach cells [list $gates $flops] {
+          set width 0
+          foreach name $cells {
+            incr width [[[$block findInst $name] getMaster] getWidth]
+          }
+          if {$side eq "west"} {
+            set row_x [lindex [nearest_row $block [expr {round($left * $dbu)}] $row_y] 0]
+          } else {
+            set row_x [expr {(round($right * $dbu) - $width) / $site * $site}]
+          }
+          foreach name $cells {
+            set inst [$block findInst $name]
+            $inst setLocation $row_x $row_y
+            incr row_x [[$inst getMaster] getWidth]
+          }
+          incr row_y $height
         }
-        foreach name $names {
-          set inst [$block findInst $name]
-          $inst setLocation $x $y
-          incr x [[$inst getMaster] getWidth]
-        }
-        set x [[$block findInst [lindex $names 0]] getLocation]
-        set x [lindex $x 0]
+        set x [lindex [[$block findInst [lindex $names 0]] getLocation] 0]
       }
       puts $report [format "%-6d %-10.1f %-10.1f %s" $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $names]
       incr group
