@@ -68,8 +68,8 @@ puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-
 # Put spare groups only where there are rows: the elbow with the channel beside engine 2, the west strip and
 # the channel between engines 2 and 3. Groups stand at most 180 um apart, so that every point of a row has one
 # within 100 um along the row and across it, with room for the move onto a row. In the strip and the channel they
-# stand at most 150 um apart, since legalization there, among the pin buffers, moved a channel group 25 um along
-# the channel and left its end 113 um from it.
+# stand at most 130 um apart, the first and last 25 um from the ends, since legalization there, among the pin
+# buffers, moved the channel's last group 35 um along the channel, and 65 + 35 um stays within reach.
 # Every group holds the five spare types. Groups in the strip and the channel stand against the engine's edge,
 # at the strip's west side and the channel's east side, beside the pin buffers.
 source $::env(TOP_FLOW_DIR)/outline.tcl
@@ -85,13 +85,21 @@ puts $report [format "%-6s %-10s %-10s %s" group x_um y_um cells]
 set group 0
 foreach region $regions {
   lassign $region left bottom right top masters side
-  set pitch [expr {$side eq "" ? 180.0 : 150.0}]
-  set columns [expr {max(1, int(ceil(($right - $left) / $pitch)))}]
-  set lines [expr {max(1, int(ceil(($top - $bottom) / $pitch)))}]
+  if {$side eq ""} {
+    set columns [expr {max(1, int(ceil(($right - $left) / 180.0)))}]
+    set lines [expr {max(1, int(ceil(($top - $bottom) / 180.0)))}]
+  } else {
+    set columns 1
+    set lines [expr {int(ceil(($top - $bottom - 50.0) / 130.0)) + 1}]
+  }
   for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [expr {round(($left + ($column + 0.5) * ($right - $left) / $columns) * $dbu)}]
-      set y [expr {round(($bottom + ($line + 0.5) * ($top - $bottom) / $lines) * $dbu)}]
+      if {$side eq ""} {
+        set y [expr {round(($bottom + ($line + 0.5) * ($top - $bottom) / $lines) * $dbu)}]
+      } else {
+        set y [expr {round(($bottom + 25.0 + $line * ($top - $bottom - 50.0) / ($lines - 1)) * $dbu)}]
+      }
       lassign [nearest_row $block $x $y] x y
       set names [spare_group $block [ord::get_db] $group $masters $x $y {sg13g2_tielo L_LO} {sg13g2_tiehi L_HI} $clock]
 
