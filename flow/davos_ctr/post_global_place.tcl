@@ -71,7 +71,10 @@ puts "Scan: $core_flops core flops in chains 16 to 18, $register_flops register-
 # stand at most 130 um apart, the first and last 25 um from the ends, since legalization there, among the pin
 # buffers, moved the channel's last group 35 um along the channel, and 65 + 35 um stays within reach.
 # Every group holds the five spare types. Groups in the strip and the channel stand against the engine's edge,
-# at the strip's west side and the channel's east side, beside the pin buffers.
+# at the strip's west side and the channel's east side, beside the pin buffers. Their flops have the clock pin
+# tied low, and an ECO that takes one connects it to the nearest leaf: clocked, they spread the top's tree over
+# the whole die, which took its insertion delay from 3.8 to 6.8 ns and moved the configuration reset's first
+# stage out of the interface's window (run record R9).
 source $::env(TOP_FLOW_DIR)/outline.tcl
 set spare_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}
 set regions [list \
@@ -101,7 +104,8 @@ foreach region $regions {
         set y [expr {round(($bottom + 25.0 + $line * ($top - $bottom - 50.0) / ($lines - 1)) * $dbu)}]
       }
       lassign [nearest_row $block $x $y] x y
-      set names [spare_group $block [ord::get_db] $group $masters $x $y {sg13g2_tielo L_LO} {sg13g2_tiehi L_HI} $clock]
+      set names [spare_group $block [ord::get_db] $group $masters $x $y {sg13g2_tielo L_LO} {sg13g2_tiehi L_HI} \
+        [expr {$side eq "" ? $clock : ""}]]
 
       # Move a narrow region's group against the engine's edge, its flop on the row above the gates, since the
       # whole group takes 34 um of the channel's 35 um rows and legalization moved it 35 um to a free row.

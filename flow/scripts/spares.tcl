@@ -112,9 +112,10 @@ proc spare_group {block db group masters x y tie_low tie_high clock} {
             if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
                 continue
             }
-            # Clock the flops, so they join the tree, hold a reset inactive and every other input low.
+            # Clock the flops, so they join the tree, hold a reset inactive and every other input low. With no
+            # clock net the flop's clock pin is tied low too.
             set iterm [$inst findITerm [$mterm getName]]
-            if {[$mterm getSigType] eq "CLOCK"} {
+            if {[$mterm getSigType] eq "CLOCK" && $clock ne ""} {
                 $iterm connect $clock
             } elseif {[string match RESET* [$mterm getName]] || [string match SET* [$mterm getName]]} {
                 $iterm connect [spare_tie $block $db $group $tie_high ties cells]
