@@ -552,7 +552,7 @@ The configuration words and the lanes' context enables take ``reg_rst_n``
 through a two-flop synchronizer in ``clk``. Call C the rising edge of
 ``clk`` at which its first stage takes the fall. Counted at the ports, C is
 the last edge at or before the fall if the fall comes at most 1.0 ns after
-it, the next edge if the fall comes more than 3.2 ns after the last one, and
+it, the next edge if the fall comes more than 4.6 ns after the last one, and
 either edge in between.
 
 .. list-table:: Register-port reset, counted from edge C

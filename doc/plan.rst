@@ -852,7 +852,7 @@ preset and clear arcs followed, the SDC's uncertainty and 5% variation, at
 both periods). The first stage's window comes from the port's delay to its
 ``D`` against the clock's insertion delay to it. The clear must settle within
 one period of the second stage's edge at every flop that the second stage
-reaches, found by query (618 endpoints, the snapshot, the read data and
+reaches, found by query (619 endpoints, the snapshot, the read data and
 ``u_enable_sync`` among them), with no path short enough to reach one at
 that same edge. Sign-off's own timing follows no clear arc, so this check is
 the only one of that reach, and ``make signoff`` runs it.
@@ -860,15 +860,15 @@ the only one of that reach, and ``make signoff`` runs it.
 Let C be the rising edge of ``clk`` at which the first stage takes the fall.
 Counted at the ports, C is the last edge at or before the fall if the fall
 comes at most 1.0 ns after it, the next edge if the fall comes more than
-3.2 ns after the last one, and either edge in between. On the ECO's layout,
-by static timing with the flop's setup and hold, the first stage surely takes
-a fall that comes up to 2.48 ns after an edge at that edge and surely misses
-one that comes 3.02 ns or more after it at the slow corner, and 1.08 ns and
-1.29 ns at the fast corner, because the clock reaches the stage later than
-the reset does. The gate-level simulation, whose flops sample at the clock
-edge itself, takes the fall at the edge up to 3.14 ns after it (slow) and
-1.34 ns (fast). The stated bounds contain both, and ``make
-davos_ctr-cfg-reset-reach`` fails if a corner's window leaves them. The release is
+4.6 ns after the last one, and either edge in between. On the layout, by
+static timing with the flop's setup and hold, the first stage surely takes a
+fall that comes up to 3.67 ns after an edge at that edge and surely misses
+one that comes 4.30 ns or more after it at the slow corner, and 1.52 ns and
+1.77 ns at the fast corner, because the clock reaches the stage (4.51 ns at
+the slow corner) later than the reset does (0.48 ns). The gate-level
+simulation, whose flops sample at the clock edge itself, falls inside the
+same bounds (run record R9). ``make davos_ctr-cfg-reset-reach`` fails if a
+corner's window leaves them. The release is
 taken by the same stage with the same window, and the output rises at the
 edge after the one that takes the rise.
 The constraints bound ``reg_rst_n`` with a maximum delay of 40 ns and no hold
@@ -902,7 +902,7 @@ exactly when a configuration read at edge n - 1 takes the cleared words.
 In zero-delay simulation the first stage takes the fall and the rise at the
 first edge after them, so a bench that counts from the fall finds C there.
 The gate-level rule above, counted at the ports, differs for a fall up to
-3.2 ns after an edge, and the gate-level sweep of the fall (``make
+4.6 ns after an edge, and the gate-level sweep of the fall (``make
 reset-sdf``) checks it on the layout.
 
 A sample kept at C + 1 or C + 2 can complete a burst, as under the earlier

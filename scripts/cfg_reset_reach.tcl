@@ -160,10 +160,10 @@ foreach corner $corners {
     keeps the old value for a lead of [ns $sure_old] ns or less"
   dict set window $corner [list $sure_old $sure_new]
 
-  # The interface takes a fall at most 1.0 ns after an edge at that edge, and one over 3.2 ns after it at the next.
-  if {$sure_new > -1.0e-9 || $sure_old < -3.2e-9} {
+  # The interface takes a fall at most 1.0 ns after an edge at that edge, and one over 4.6 ns after it at the next.
+  if {$sure_new > -1.0e-9 || $sure_old < -4.6e-9} {
     fail "$corner: the first stage's window, [ns [expr {-$sure_new}]] to [ns [expr {-$sure_old}]] ns after an edge,\
-      leaves the interface's 1.0 to 3.2 ns"
+      leaves the interface's 1.0 to 4.6 ns"
   }
 
   # the clear from the output stage to every flop that samples it or a word

@@ -210,7 +210,7 @@ def sample_kept(result, number):
 # Edge C takes the fall: the last edge at or before it for a fall at most EDGE_TAKEN ps after that edge, the next one
 # for a fall over EDGE_MISSED ps after it, and either in between (interface, Resets).
 EDGE_TAKEN = 1000
-EDGE_MISSED = 3200
+EDGE_MISSED = 4600
 
 
 def edges_taking(result, period):
