@@ -106,7 +106,7 @@ def probes(sdf_text, names):
     facts["wire"] = best
 
     # the wire from the clk port to the root buffer
-    m = re.search(r"\(INTERCONNECT clk (clkbuf\w*)/A \(([\d.:]+)\)", sdf_text)
+    m = re.search(r"\(INTERCONNECT clk ((?:clkbuf|wire)\w*)/A \(([\d.:]+)\)", sdf_text)
     if not m:
         stop("no wire from the clk port to a clock buffer in the SDF")
     facts["port_wire"] = (m.group(1), float(m.group(2).split(":")[1]))

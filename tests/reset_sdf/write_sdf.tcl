@@ -35,12 +35,19 @@ set sta_preset_clear_arcs_enabled 1
 # report unannotated nets
 report_parasitic_annotation
 
-# report the clock latency from the root buffer to the reference pin of the core clock ports
+# Report the clock latency from the root buffer to the reference pin of the core clock ports. The root is the
+# tree's first buffer on the clk port, a repair buffer (wire*) where repair put one ahead of the tree.
 set root ""
-foreach load [get_pins -quiet -of_objects [get_nets clk] -filter "direction == input"] {
-  if {[string match clkbuf* [get_full_name $load]]} {
-    set root $load
+foreach pattern {clkbuf* wire*} {
+  foreach load [get_pins -quiet -of_objects [get_nets clk] -filter "direction == input"] {
+    if {$root eq "" && [string match $pattern [get_full_name $load]]} {
+      set root $load
+    }
   }
+}
+if {$root eq ""} {
+  puts "RESET_SDF: $corner: Error, no root buffer of the clock tree on the clk port"
+  exit 1
 }
 foreach key [array names ::clock_arrival::chosen clk,*] {
   set pin $::clock_arrival::chosen($key)
