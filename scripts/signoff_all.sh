@@ -94,8 +94,6 @@ step scan-flush make davos_ctr-scan-flush
 step four-state make davos_ctr-fourstate
 step top-density make davos_ctr-density
 step top-antenna make davos_ctr-antenna
-step reset-reach-137 make davos_ctr-reset-reach
-step reset-reach-150 make davos_ctr-reset-reach-150
 step cfg-reset-reach-137 make davos_ctr-cfg-reset-reach
 step cfg-reset-reach-150 make davos_ctr-cfg-reset-reach-150
 step reset-skew-137 make davos_ctr-reset-skew

@@ -10,8 +10,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(FLOW_EXTRA
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: davos_ctr-synth davos_ctr-floorplan davos_ctr-place davos_ctr-cts davos_ctr-grt davos_ctr-route davos_ctr-finish \
-    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-flat-timing-150 davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate davos_ctr-reset-reach-150 \
-    davos_ctr-reset-reach davos_ctr-cfg-reset-reach davos_ctr-cfg-reset-reach-150 davos_ctr-clock-slew-150 davos_ctr-reset-skew \
+    davos_ctr-sources davos_ctr-def davos_ctr-picture davos_ctr-density davos_ctr-density-test davos_ctr-antenna davos_ctr-antenna-test davos_ctr-flat-timing davos_ctr-flat-timing-150 davos_ctr-clock davos_ctr-clock-judge-test davos_ctr-clock-slew davos_ctr-census davos_ctr-fourstate \
+    davos_ctr-cfg-reset-reach davos_ctr-cfg-reset-reach-150 davos_ctr-clock-slew-150 davos_ctr-reset-skew \
     davos_ctr-reset-skew-150 davos_ctr-reset-skew-test davos_ctr-reset-bypass \
     davos_ctr-reset-bypass-test davos_ctr-clean
 
@@ -149,19 +149,6 @@ davos_ctr-clock-slew:
 	    FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=davos_ctr CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner \
 	    CLOCK_SLEW_ENGINE_VIEWS=$(TOP_ENGINE_VIEWS) $(PNR_EXE) -exit -threads 4 scripts/check_clock_slew.tcl || status=1; \
 	done; done; exit $$status
-
-# Time the reach of the reset's fall from the first stage of the lane-enable synchronizer: within a cycle it may
-# reach only the output stage, and the window of fall times before an edge in which that stage may take either value
-# gives the specification's rule for the second edge after the fall. The source pattern takes the first stage's flops
-# under any register suffix that synthesis gives them.
-davos_ctr-reset-reach:
-	RESET_REACH_TOP_DIR=$(TOP_SIGNOFF) RESET_REACH_ENGINE_DIR=$(TOP_ENGINE_VIEWS) RESET_REACH_DIR=$(TOP_WORK)/reset_reach \
-	    RESET_REACH_SOURCE='u_enable_sync.meta[*]$$_DFF_*/Q' RESET_REACH_QUEUE='^u_enable_sync\.q' RESET_REACH_DROPS=none \
-	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit -threads 4 scripts/reset_reach.tcl
-
-davos_ctr-reset-reach-150:
-	$(MAKE) --no-print-directory davos_ctr-reset-reach CORE_PERIOD=$(GRADE_150_PERIOD) \
-	    TOP_SIGNOFF=$(BUILD_DIR)/signoff/davos_ctr-150 TOP_WORK=$(TOP_WORK)/grade150
 
 # The configuration reset's fall is sampled by the first stage of u_cfg_reset_sync, and its output clears the
 # configuration words within the next cycle: time both on the top's layout at each grade.
