@@ -344,7 +344,9 @@ databases and the sign-off runs of ``make signoff``, and writes
      - the same at 150 MHz
    * - ``davos_ctr/davos_ctr_spares.txt``
      - the top's spare-cell groups, with any spare cell that an ECO has
-       wired in listed as in use
+       wired in listed as in use. The flops of the groups in the west strip
+       and the channel between engines 2 and 3 have their clock pin tied
+       low, so an ECO that takes one connects it to the nearest clock leaf.
    * - ``davos_ctr/davos_ctr.def``
      - the top's final DEF
 

@@ -398,3 +398,24 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only
      - 453,796 / 489,008 (placed, sign-off)
+   * - R9 (release 1.6)
+     - both
+     - 6fb489e (layout inputs of 7a6ae6e and 3d27b15)
+     - clean-checkout make signoff SIGNOFF_RECORD=1 in three parts (engine; top after the spares' fixes; own checks): engine PASS at both grades and --release PASS, top OPEN on the density windows at both; every own check passed
+     - +0.762 / +0.805 at 137.5 MHz, +0.187 / +0.199 at 150 MHz
+     - 0
+     - +0.056 / +0.053
+     - 0
+     - density windows across the notch only
+     - 459,437 / 509,465 (placed, sign-off)
+   * - R9 trial tops (dev build)
+     - davos_ctr
+     - e451318 and its flow changes
+     - layouts on the new sources: 150 MHz setup -0.037 ns at u_lane_dispatch.lane_ready[0] (input registers padded to 0.1 ns, then repair margin 0.3 ns: +0.009, +0.038 ns); spares' reach failed twice at global route; clocked side spares put u_cfg_reset_sync's clock at 6.77 ns
+     - -0.037 to +0.199 at 150 MHz
+     - n/a
+     - +0.050 to +0.067
+     - 0
+     - not run
+     - n/a
+

@@ -14,61 +14,67 @@ Engines 0 and 1 sit in the west arm, 2 and 3 in the south arm, around the channe
 
 ## Status
 
-Release 1.5 is commit 529319e: ECO 2 on release 1.4's routed top, after which no configuration
-read takes a mix of old and cleared bits at a `reg_rst_n` fall (finding E4). `ctr_engine` is
-SIGNOFF PASS at both grades. The ECO's top is SIGNOFF OPEN at both grades on the notch's density
-windows alone, so `signoff run --release` fails on it. Figures: the clean-checkout `make signoff`
-of 529319e (release record R8); the top's columns are the ECO's layout. Later commits hold records,
-documents and the configuration of the extra DRC rules, run on the ECO's GDS. Open, with its figure from R8 and the record that holds its cause:
+Release 1.6 is commit 6fb489e, a new layout of both levels. A context that follows itself at the full input
+rate now gets 12 idle cycles a switch, a burst at the timing loop's clamp can no longer overflow the symbol
+buffer, a `reg_rst_n` pulse in a BIST drain ends the run, every top spare group has all five types, and two
+checks of the project's own time the `rst_n` release skew between the top and the engines and the test-mode
+reset bypass. `ctr_engine` is SIGNOFF PASS at both grades. The top is SIGNOFF OPEN at both grades on the notch's
+density windows alone, so it is not signed off. Figures: the clean-checkout `make signoff SIGNOFF_RECORD=1` of
+release record R9, which ran in three parts on the release's build inputs (R9 says how). ECO 1's scripts
+(`eco/eco1`) run at 384e583 and ECO 2's (`eco/`, `signoff/davos_ctr_eco2*.toml`) at c7648f7, outside the
+build and CI. Open, with its figure from R9 and the record that holds its cause:
 
-- Density windows across the notch, judged with the notch empty: at least 33.55% Activ and 31.59% metal inside, limit 25% (`tool:` rows; integration notes, Fill and density).
-- Engine hold +0.0085 ns at an SRAM address pin, fast corner (run record G2).
-- F1: the RUNBIST result can read as passing for two `tck` edges after an `rst_n` fall; F2: read data against the acknowledge at an `rst_n` fall, 0.08 ns at fast, not settled (run record H1).
-- W5: a `reg_rst_n` pulse inside a BIST drain does not end the run (design review, Review of ECO 2).
+- Density windows across the notch, judged with the notch empty: at least 33.54% Activ and 31.76% metal inside, limit 25% (`tool:` rows; integration notes, Fill and density).
+- F1: the RUNBIST result can read as passing for two `tck` edges after an `rst_n` fall, against the interface's `rst_n` row; F2: read data against the acknowledge at an `rst_n` fall, not settled (run record H1).
 - G7: prefetch reads untested below three contexts (design review, engine's clock gating).
+- B1 and B2 are stated in the documents and not tested in the bench (design review, Review of release 1.6).
 - Four-state test forces x on `frm_ready`'s flop, since the RTL masks x at handshake inputs (run record G3).
-- Surviving mutants: four top (86.7% caught, release record R4), three engine (90%, release record R7).
-- Cells over the estimate: 25,757 and 15,435 synthesized against 18,000 and 13,000 (release records R8, R7).
+- Surviving mutants: four top (86.7% caught), three engine (90%), the same as release records R4 and R7.
+- Cells over the estimate: 25,817 and 15,421 synthesized against 18,000 and 13,000; the top's spares are 2.5% of its placed cells (87 groups of eight, for the reach), against about 1%.
+- Not run or not ended on this release: `--release`, the kit's extra DRC rules and the strict antenna check on the top (release record R9).
 
 | Target | Limit or goal | engine 137.5 | engine 150 | top 137.5 | top 150 |
 |---|---|---|---|---|---|
 | sign-off verdict | PASS | PASS | PASS | OPEN (drc) | OPEN (drc) |
 | core period (ns) | 7.2727, goal 6.6667 | 7.2727 | 6.6667 | 7.2727 | 6.6667 |
-| setup, slow (ns) | ≥ 0 | +1.084 | +0.478 | +0.942 | +0.336 |
-| hold, every corner (ns) | ≥ 0 | +0.0085 | | +0.083 | |
-| flat timing, setup / fast hold (ns, own) | ≥ 0 | n/a | n/a | +0.942 / +0.032 | +0.336 / +0.032 |
-| peak power, typical (mW) | goal 37.3 / 173.0 | 31.75 | 34.64 | 152.4 | 166.1 |
-| peak symbol rate (Msym/s) | 61 / 244, at 150 MHz 66.55 / 266.2 | 62.85 | 68.56 | 251.62 | 274.49 |
-| idle cycles at a switch | ≤ 16 | 12 | 12 | 12 | 12 |
-| static drop, VDD / VSS (%) | 0.3 / 1.3 | 0.102 / 0.098 | 0.111 / 0.107 | 0.540 / 0.512 | 0.589 / 0.559 |
-| drop of both levels at 1.25 × power (%) | 2 | | | 0.80 | 0.88 |
-| clock-tree slew (ns, own) | 0.4, target 0.36 | 0.269 | | 0.268 | |
-| engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.077 / -0.050 to +0.025; 0.068 / -0.009 to +0.058 | |
-| configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 3.2 ns; clear within a cycle | | | slow 2.48 to 3.02 ns, setup +0.948, hold +0.808 ns; fast hold +0.242 ns | setup +0.342 ns |
-| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 308 steps a corner follow the rule | the same |
-| ECO goals: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 8 | | | 0, 0, 0, 0; 3 | the same |
+| setup, slow (ns) | ≥ 0 | +0.762 | +0.187 | +0.805 | +0.199 |
+| hold, every corner (ns) | ≥ 0 | +0.056 | | +0.053 | |
+| flat timing, setup / fast hold (ns, own) | ≥ 0 | n/a | n/a | +0.805 / +0.058 | +0.199 / +0.058 |
+| peak power, typical (mW) | goal 37.3 / 173.0 | 31.92 | 34.82 | 157.6 | 171.8 |
+| peak symbol rate (Msym/s) | 61 / 244, at 150 MHz 66.55 / 266.2 | 62.85 | 68.56 | 251.64 | 274.52 |
+| idle cycles at a switch, also a context following itself | ≤ 16 | 12 | 12 | 12 | 12 |
+| symbols a burst, reserved | every burst fits | 62 to 67, 67 | | | |
+| static drop (%) | 0.3 / 1.3 | 0.097 | 0.106 | 0.554 | 0.604 |
+| clock-tree slew (ns, own) | 0.4, target 0.36 | 0.215 | | 0.259 | |
+| engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.056 / -0.026 to +0.029; 0.069 / +0.054 to +0.123 | |
+| configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 4.6 ns; clear within a cycle | | | slow 3.67 to 4.30 ns, fast 1.52 to 1.77 ns; setup +0.745, hold +0.208 ns | setup +0.139 ns |
+| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 358 steps a corner follow the rule; C the edge before for a fall up to 4,394 ps (slow), 1,795 ps (fast) | |
+| `rst_n` release, engines within two edges of the top (own) | margin ≥ 0 | | | +10.31 ns slow, +12.92 ns fast | +9.10 ns, +11.70 ns |
+| test-mode reset bypass, every clear pin (own) | within 40 ns (50 ns `trst_n`) | | | 5,733 pins, +30.99 ns | |
 | DRC, kit deck | no marker | clean | clean | six window rules across the notch | the same |
-| kit's extra DRC rules | no marker | clean | | the six window rules only | |
-| 28 windows across the outline (own) | 25% to 65% / 75% | none cross | | Activ ≥ 33.55%, Metal2 ≥ 31.59% | |
+| 28 windows across the outline (own) | 25% to 65% / 75% | none cross | | Activ ≥ 33.54%, Metal2 ≥ 31.76% | |
 | LVS, routing, antenna | clean | clean | clean | clean | clean |
-| strict antenna, ratio 220 (own) | no marker | not run | | 0 markers | |
+| strict antenna, ratio 220 (own) | no marker | not run | | not ended (R9) | |
 | bench runs, RTL and both netlists | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
-| lines, branches covered | ≥ 90% | 98.15%, 97.90% | | 97.25%, 95.57% | |
+| lines, branches covered | ≥ 90% | 98.15%, 97.90% | | 97.54%, 95.86% | |
 | mutants caught, all, control | 85%, 70% | 90%, 85% | | 86.7%, 100% | |
-| die area | engine ≤ 1,600,000 µm² | 1,599,488 µm² | | 9.10 mm² (L) | |
-| engine utilization, specification's count (tool's) | 52% ± 1 point | 52.42% (50.83%) | | n/a | |
-| cells at synthesis | estimate 18,000 / 13,000 | 25,757 | | 15,435 (patched RTL) | |
-| placed cells (decap, spares) | about 85,000 in all | 33,054 | | 26,331 (158,547 in all) | |
-| global route overflow | none | none | | none | |
+| die area | engine ≤ 1,600,000 µm² | 1,599,488 µm² | | 16.19 mm² box, 9.10 mm² (L) | |
+| engine utilization, specification's count (tool's) | 52% ± 1 point | 52.81% (51.19%) | | n/a | |
+| cells at synthesis | estimate 18,000 / 13,000 | 25,817 | | 15,421 | |
+| placed cells (decap, spares) | about 85,000 in all | 33,825 | | 27,546 (162,846 in all) | |
+| spares, all five types in every group | about 1% of instances, reach 100 µm | 568 (1.7%) | | 696 (2.5%), 95.5 µm | |
 | scan flush (own) | pass | 4 chains | | 20 chains | |
 | four-state reset check (own) | pass | pass | | pass | |
 
 ### Closed
 
-- E4, by ECO 2; the gate-level sweep shows the mix on release 1.4 and none on the ECO (records X2, H1).
-- The 150 MHz grade on one layout, every goal met (release record R7; run records G1, G2).
+- A context that follows itself at the full input rate: 12 idle cycles a switch, 62.86 Msym/s an engine (`throughput` inside the `start` run; release record R9).
+- Bursts at the timing loop's clamp: up to 67 symbols, all reserved, none lost (`symbol_limit` inside `message_order`; R9).
+- W5: a `reg_rst_n` pulse in a BIST drain ends the run (`bist_reset`; R9).
+- The engine's hold margin, now +0.056 ns (+0.0085 ns in release 1.5).
+- E4, by ECO 2, now in the sources; the gate-level sweep mixes no read (records X2, H1, R9).
+- The 150 MHz grade on one layout, every goal met (release records R7, R9; run records G1, G2).
 - Peak power under the goals by clock gating (run records P1, D1 to D6).
-- Top drop, clock-pin targets and clock-path slew (run records T6, D8 to D11, G2).
 - Every concurrent-request case on RTL and both netlists (release records R4, R5).
 - Frame dispatch counts equal to release 1.3.1's by proof (design review, V1).
 
@@ -81,12 +87,12 @@ the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy and the klayout modul
 | Command | What it does |
 |---|---|
 | `make ci` | the CI tests of `.ci/run` |
-| `make signoff` | rebuilds both levels, applies ECO 2, signs each off at both grades with the own checks (about 30 GB) |
+| `make signoff` | rebuilds both levels and signs each off at both grades with the own checks (about 30 GB); `SIGNOFF_RECORD=1` records the figures, `SIGNOFF_FROM=top` starts from the top |
 | `make handoff` | after `make signoff`, every hand-off view and a manifest in `build/handoff` |
-| `signoff run signoff/NAME.toml` | one configuration: `ctr_engine`, `davos_ctr_eco2` (`davos_ctr` is release 1.4's top), `_150` for 150 MHz after `make grade-150-designs eco2-designs`; the engine first |
+| `signoff run signoff/NAME.toml` | one configuration: `ctr_engine` or `davos_ctr`, `_150` for 150 MHz after `make grade-150-designs`; the engine first |
 
 Only `SIGNOFF PASS` signs a level off, and `signoff/pending` lists every unmet check with its cause.
 
-`make signoff` rebuilds release 1.4 (76e2b5e) and then applies ECO 2. Releases 1.4, 1.3.1
-(53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are rebuilt by `make signoff` in a fresh clone of the
-commit with an empty build folder, then `make handoff` (release records R7, R6, R5, R4).
+Releases 1.5 (529319e), 1.4 (76e2b5e), 1.3.1 (53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are rebuilt by
+`make signoff` in a fresh clone of the commit with an empty build folder, then `make handoff` (release records
+R8, R7, R6, R5, R4).
