@@ -44,7 +44,7 @@ passed at both grades (30 passed). Every own check passed: clock-path slew (engi
 at the slow corner, -0.026 to +0.029 ns from the top's mean), the scan flush of 20 chains, four-state, density
 over the outline (Activ at least 33.54%, Metal2 at least 31.76%), the configuration reset's reach at both grades,
 the reset skew at both grades and its test, the reset bypass and its test, and the gate-level sweep, which mixes
-no snapshot in 358 steps at each corner and grade. The strict antenna check had not ended when this record was written (see Not checked). ``make handoff`` wrote 29 files with the manifest
+no snapshot in 358 steps at each corner and grade. The strict antenna check found 0 markers on the top's GDS. ``make handoff`` wrote 29 files with the manifest
 at 6fb489e. CI (``.ci/run`` on a fresh clone with an empty HOME) passed 20 of 20 at 3729530, whose CI inputs
 equal the release's.
 
@@ -179,8 +179,6 @@ Not checked
 
 - The kit's extra DRC rules and ``--release`` were not run on the top, for lack of time; the engine's
   ``--release`` passed at both grades.
-- The strict antenna check (``make davos_ctr-antenna``) on the top's GDS had not ended when this record was
-  written.
 - The swinging-loop bound of 33 holds a burst is an argument, not a formal proof, and no RTL run drives it.
 - ``throughput`` and ``symbol_limit`` ran at ``CONTEXTS`` = 4 only alone, on a copy of the RTL.
 - Review items B1 (a reset after the last March C- element) and B2 (tester reset timing) are stated in the
