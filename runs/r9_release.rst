@@ -45,8 +45,8 @@ at the slow corner, -0.026 to +0.029 ns from the top's mean), the scan flush of 
 over the outline (Activ at least 33.54%, Metal2 at least 31.76%), the configuration reset's reach at both grades,
 the reset skew at both grades and its test, the reset bypass and its test, and the gate-level sweep, which mixes
 no snapshot in 358 steps at each corner and grade. The strict antenna check found 0 markers on the top's GDS. ``make handoff`` wrote 29 files with the manifest
-at 6fb489e. CI (``.ci/run`` on a fresh clone with an empty HOME) passed 20 of 20 at 3729530, whose CI inputs
-equal the release's.
+at 6fb489e. CI (``.ci/run`` on a fresh clone with an empty HOME) passed 20 of 20 at 3729530 and again at b89a4b7
+(1,362 s), whose CI inputs equal the release's.
 
 Faults and changes
 ------------------
