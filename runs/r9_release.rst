@@ -155,6 +155,9 @@ Before and after
    * - top drop
      - 0.540 / 0.589%
      - 0.554 / 0.604%
+   * - drop of both levels at 1.25 times the peak power, (engine + top) x 1.25
+     - 0.80 / 0.88%
+     - 0.81 / 0.89%
    * - clock at ``u_cfg_reset_sync``'s first stage, slow
      - 3.76 ns
      - 4.51 ns

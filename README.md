@@ -33,6 +33,8 @@ build and CI. Open, with its figure from R9 and the record that holds its cause:
 - Cells over the estimate: 25,817 and 15,421 synthesized against 18,000 and 13,000; the top's spares are 2.5% of its placed cells (87 groups of eight, for the reach), against about 1%.
 - Not run on this release: `--release` and the kit's extra DRC rules on the top (release record R9).
 
+Every figure below is from release record R9, on the layouts of release commit 6fb489e; a blank cell at 150 MHz means the same layout gives the same figure.
+
 | Target | Limit or goal | engine 137.5 | engine 150 | top 137.5 | top 150 |
 |---|---|---|---|---|---|
 | sign-off verdict | PASS | PASS | PASS | OPEN (drc) | OPEN (drc) |
@@ -45,6 +47,7 @@ build and CI. Open, with its figure from R9 and the record that holds its cause:
 | idle cycles at a switch, also a context following itself | ≤ 16 | 12 | 12 | 12 | 12 |
 | symbols a burst, reserved | every burst fits | 62 to 67, 67 | | | |
 | static drop (%) | 0.3 / 1.3 | 0.097 | 0.106 | 0.554 | 0.604 |
+| drop of both levels at 1.25 × power, (engine + top) × 1.25 (%) | 2 | | | 0.81 | 0.89 |
 | clock-tree slew (ns, own) | 0.4, target 0.36 | 0.215 | | 0.259 | |
 | engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.056 / -0.026 to +0.029; 0.069 / +0.054 to +0.123 | |
 | configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 4.6 ns; clear within a cycle | | | slow 3.67 to 4.30 ns, fast 1.52 to 1.77 ns; setup +0.745, hold +0.208 ns | setup +0.139 ns |
