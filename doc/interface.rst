@@ -299,8 +299,9 @@ queues could be full. Each engine takes one sample a cycle from its four
 queues in round-robin order, and only for a context with room in the engine.
 A context with a lane of its own gets exactly 12 idle cycles a switch even
 when its lane offers a sample in every cycle, and its ``smpN_ready`` is then
-low for 12 of every 140 cycles on average. At the bank's rated total, with no lane above one sample a cycle, the lanes
-keep pace with the engines. When every lane offers a sample in every cycle,
+low for 12 + h of every 140 + h cycles on average, with h hold bubbles a
+burst (none at two samples a symbol). At the bank's rated total, with no
+lane above one sample a cycle, the lanes keep pace with the engines. When every lane offers a sample in every cycle,
 an engine can wait for samples held behind another engine's full queue, and
 its switches can then take more than 12 idle cycles.
 
