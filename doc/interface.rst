@@ -529,8 +529,10 @@ reset.
        ``symN_valid`` are 0 during the reset. ``smpN_ready`` and ``frm_ready``
        rise at the third or fourth rising edge of ``clk`` after ``rst_n``
        rises, and a transfer in the first cycle in which they are 1 is
-       taken. ``rst_n`` clears the done bit and the fail flags, in
-       ``BIST_STATUS`` and in the ``RUNBIST`` result. The configuration
+       taken. ``rst_n`` clears the done bit and the fail flags in
+       ``BIST_STATUS`` at once. A ``RUNBIST`` capture three ``tck`` periods
+       or more after the fall reads 0, and an earlier one reads either 0 or
+       the whole result of the last completed run. The configuration
        registers keep their values.
    * - ``reg_rst_n``
      - Clears the register port and the configuration registers, so every

@@ -987,7 +987,11 @@ TAP stays there, and leaving Run-Test/Idle ends it. The start crosses into
    (18.6 us). Each engine keeps a sticky fail flag per macro, cleared when
    ``bist_en`` rises.
 5. The result (a done bit and one fail bit per engine) is captured in
-   Capture-DR. When the run ends, every fresh flag is set, the live and
+   Capture-DR. ``ctr_mbist`` keeps a copy of the fail bits for the TAP,
+   loaded as done rises and cleared by no reset. The TAP reads the copy
+   only with its synchronized done, so a reset that clears ``BIST_STATUS``
+   just before a capture gives done = 0 or the whole last result, never a
+   done bit without its fail bits. When the run ends, every fresh flag is set, the live and
    shadow context tags are invalidated, pending messages are dropped, the
    delivered-symbol counts restart from zero and the lanes open again. Every
    context reacquires.

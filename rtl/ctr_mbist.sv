@@ -25,7 +25,10 @@ module ctr_mbist
   // state and result
   output logic                                 hold,
   output logic                                 done,
-  output logic [4*ENGINES-1:0]                 fail
+  output logic [4*ENGINES-1:0]                 fail,
+
+  // the fail flags of the last completed run, one for each engine, for the TAP
+  output logic [ENGINES-1:0]                   result
 );
 
   typedef enum logic [2:0] {
@@ -170,6 +173,15 @@ module ctr_mbist
           end
         end
       endcase
+    end
+  end
+
+  // The TAP's copy changes only as done rises, and no reset clears it, so the TAP, which takes it
+  // qualified by its synchronized done, never sees fail flags that a reset cleared under a done of 1.
+  always_ff @(posedge clk) begin
+    if (state == RELEASE && timer == '0 && completed) begin
+      for (int e = 0; e < ENGINES; e++)
+        result[e] <= |fail[4*e +: 4];
     end
   end
 

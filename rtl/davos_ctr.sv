@@ -342,6 +342,7 @@ module davos_ctr
   logic [4*ENGINES-1:0] bist_fail;
   logic tap_bist_run;
   logic bist_run;
+  logic [ENGINES-1:0] bist_result;
   logic [ENGINES:0] tap_result;
   logic tap_done;
 
@@ -383,7 +384,8 @@ module davos_ctr
     .bist_fail(eng_bist_fail),
     .hold(bist_hold),
     .done(bist_done),
-    .fail(bist_fail)
+    .fail(bist_fail),
+    .result(bist_result)
   );
 
   // return the result to the TAP, data held while done crosses
@@ -397,10 +399,13 @@ module davos_ctr
     .q(tap_done)
   );
 
+  // The fail flags come from the copy that changes only as done rises and that no reset clears, so
+  // a capture reads either done = 0 or done with the fail flags of the run that set it. After rst_n,
+  // the last result shows until the synchronized done falls.
   always_comb begin
     tap_result[0] = tap_done;
     for (int e = 0; e < ENGINES; e++)
-      tap_result[e + 1] = tap_done & (|bist_fail[4*e +: 4]);
+      tap_result[e + 1] = tap_done & bist_result[e];
   end
 
   ctr_tap u_tap (

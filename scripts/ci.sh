@@ -126,6 +126,10 @@ step davos_ctr-early top_early
 # four-state reset check
 step fourstate make --no-print-directory fourstate
 
+# the RUNBIST result across an rst_n fall, and a copy that reads the cleared fail flags, which must fail
+step bist-result make --no-print-directory davos_ctr-bist-result-rtl
+step bist-result-check make --no-print-directory davos_ctr-bist-result-test
+
 # scan flush of the engine's final netlist, built for the top's views above, and of a copy with two links
 # exchanged, which must fail
 step scan-flush-engine bash tools/scanflush.sh --work build/ci/scan engine swapped

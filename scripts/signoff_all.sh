@@ -101,6 +101,8 @@ step reset-skew-150 make davos_ctr-reset-skew-150
 step reset-skew-test make davos_ctr-reset-skew-test
 step reset-bypass make davos_ctr-reset-bypass
 step reset-bypass-test make davos_ctr-reset-bypass-test
+step bist-result make davos_ctr-bist-result
+step bist-result-test make davos_ctr-bist-result-test
 
 # gate-level sweep of the reg_rst_n fall at both grades and corners, judged by the rule from edge C
 step reset-sdf make reset-sdf

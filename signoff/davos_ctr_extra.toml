@@ -85,9 +85,9 @@ reason = "levels of the register-port handshake and of RUNBIST, each into a two-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.fail"]
+from = ["u_mbist.result"]
 to = ["u_tap.result_shift"]
-reason = "held from the end of a BIST run until the next one starts, and taken by the TAP only with the synchronized done"
+reason = "the fail flags of the last completed run, which change only as done rises and which no reset clears, taken by the TAP only with the synchronized done"
 
 [[crossing]]
 scheme = "qualified"
