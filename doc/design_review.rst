@@ -678,7 +678,10 @@ with a testbench of its own around ``ctr_mbist`` and the top bench's
      - None in the RTL, since March C- has finished and the result is
        complete. The interface now states this window.
      - the reviewer's testbench around ``ctr_mbist`` (abort from cycle 61 of
-       78 gives done = 1), not the top bench
+       78 gives done = 1), and ``make davos_ctr-bist-result`` on the top
+       (an exit from Run-Test/Idle, ``reg_rst_n`` or ``trst_n`` as the last
+       element ends gives done = 1 and the run's result, an exit inside it
+       done = 0)
    * - B2
      - The bypass check times each reset against a 40 ns bound from a clock
        edge and no removal, but no document said when a tester may move a

@@ -88,7 +88,7 @@ echo "bist-result: running +test=bist_reset on $([ -n "$top_netlist" ] && echo "
 status=0
 poppy sim -f "$list" --top davos_ctr_tb --seed 1 --threads $threads --build-threads $threads \
     +test=bist_reset +seed=7 > "$log" 2>&1 || status=$?
-grep -E '^(rst_n sweep|failing run|RUNBIST result across)|BENCH' "$log" | tail -n 30 | sed 's/^/    /'
+grep -E '^(rst_n sweep: |failing run|late end|RUNBIST result across)|BENCH' "$log" | tail -n 30 | sed 's/^/    /'
 verdict=$(grep -oE '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
 if [ $expect_fail -eq 1 ]; then
     if [ "$verdict" = "BENCH FAIL" ] && grep -q "done without engine 2's fail flag" "$log"; then

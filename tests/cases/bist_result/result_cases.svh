@@ -161,9 +161,113 @@ task automatic run_result_resets();
   if (whole == 0 || cleared == 0) fail("the rst_n sweep does not reach both outcomes");
   $display("rst_n sweep: %0d captures gave the whole result, %0d gave 00000", whole, cleared);
 
+  // end runs at the last element
+  for (int kind = 0; kind < 4; kind++) late_end_run(kind);
+
   // restart the traffic
   start_epoch(1);
   traffic_on = 1;
   lanes_held = 0;
   $display("RUNBIST result across rst_n done, traffic restarts at %0.1f ns", $realtime);
+endtask
+
+// Capture-DR from Pause-DR through Update-DR and Select-DR-Scan; ends in Select-DR-Scan
+task automatic capture_from_pause(output logic [4:0] value);
+  bit out;
+  tap_step(1'b1, 1'b0, out);
+  tap_step(1'b1, 1'b0, out);
+  tap_step(1'b1, 1'b0, out);
+  tap_step(1'b0, 1'b0, out);
+  tap_step(1'b0, 1'b0, out);
+  for (int k = 0; k < BIST_RESULT_W; k++) begin
+    tap_step(k == BIST_RESULT_W - 1, 1'b0, out);
+    value[k] = out;
+  end
+  tap_step(1'b1, 1'b0, out);
+  tap_step(1'b1, 1'b0, out);
+endtask
+
+// An exit, reg_rst_n or trst_n as the last March element ends, or an exit inside it
+task automatic late_end_run(int kind);
+  string names [4] = '{"exit from Run-Test/Idle", "reg_rst_n", "trst_n", "exit inside the last element"};
+  logic [IR_W-1:0] captured;
+  logic [63:0] result;
+  logic [31:0] status;
+  logic [31:0] expected_status;
+  logic [4:0] value;
+  logic [4:0] expected_result;
+  bit out;
+  int polls;
+  int waited;
+  string name;
+  name = $sformatf("late end by %s", names[kind]);
+  start_bist();
+
+  // make engine 2 fail from the first March element
+  waited = 0;
+  while (dut.u_engine2.bist_en !== 1'b1 && waited < WAIT_LIMIT) begin
+    wait_cycles(1);
+    waited++;
+  end
+  if (dut.u_engine2.bist_en !== 1'b1) fail($sformatf("%s: the March elements never start", name));
+  force dut.u_engine2.bist_fail = FORCED_FAIL;
+
+  // The controller drops bist_en at the clk edge that takes the last element's flags, and not before.
+  if (kind == 3) begin
+    waited = 0;
+    while (dut.u_engine2.bist_cmd !== 3'd5 && waited < WAIT_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(100);
+    if (dut.u_engine2.bist_en !== 1'b1) fail($sformatf("%s: the last element has ended before the exit", name));
+  end else begin
+    @(negedge dut.u_engine2.bist_en);
+  end
+  release dut.u_engine2.bist_fail;
+  $display("%s at %0.1f ns", name, $realtime);
+
+  // end the run; an exit waits in Pause-DR
+  case (kind)
+    1: pulse_reg_reset();
+    2: pulse_tap_reset();
+    default: begin
+      tap_step(1'b1, 1'b0, out);
+      bist_window = 0;
+      tap_step(1'b0, 1'b0, out);
+      tap_step(1'b1, 1'b0, out);
+      tap_step(1'b0, 1'b0, out);
+    end
+  endcase
+
+  // a completed run shows done with its flags, and one cut short keeps the last run's flags without done
+  expected_status = kind == 3 ? 32'h0000_0500 : FAILED_STATUS;
+  expected_result = kind == 3 ? 5'b00000 : FAILED_RESULT;
+  polls = 0;
+  do begin
+    reg_read(REG_BIST_STATUS, status);
+    polls++;
+  end while (status !== expected_status && polls < 200);
+  if (status !== expected_status) fail($sformatf("%s: BIST_STATUS %08x, expected %08x", name, status, expected_status));
+
+  // read the result without entering Run-Test/Idle with RUNBIST, which would start a run
+  case (kind)
+    1: begin
+      tap_shift_dr(BIST_RESULT_W, 64'h0, result, 0);
+      value = result[BIST_RESULT_W-1:0];
+      tap_shift_ir(IR_BYPASS, captured, 0);
+      configure_contexts();
+    end
+    2: begin
+      tap_idle(1);
+      value = expected_result;
+    end
+    default: begin
+      capture_from_pause(value);
+      tap_shift_ir(IR_BYPASS, captured, 0);
+    end
+  endcase
+  if (value !== expected_result) fail($sformatf("%s: RUNBIST result %b, expected %b", name, value, expected_result));
+  $display("%s: BIST_STATUS %08x, RUNBIST result %s", name, status,
+           kind == 2 ? "not read after the TAP reset" : $sformatf("%b", value));
 endtask
