@@ -459,8 +459,14 @@ finding rests on a detail that the plan left open, the plan now states it.
      - A burst is chosen only after the previous carrier swap, so a
        write-back starts after it. The plan states that the reads-in-flight
        term is exercised only at three or more contexts.
-     - write-back: engine ``+test=switch``; reads in flight: open, no
-       bench run at three or more contexts
+     - write-back: engine ``+test=switch``; reads in flight:
+       ``make ctr_engine-contexts``, every engine run at ``CONTEXTS`` = 3
+       and 4 with each prefetched word checked against its write-back and
+       each swap against the saved state (``switch``: 651 and 868 cycles
+       with a read in flight). The prefetch phase keeps the gate open in
+       each of those cycles too, so the term stands alone only if
+       ``bist_req`` fell during a prefetch, which the BIST sequence rules
+       out
    * - G8
      - A burst-buffer word holds two samples. If one read filled two queue
        entries, one entry gate would open for the two, and every second

@@ -110,6 +110,9 @@ step davos_ctr-150-bench signoff_run signoff/davos_ctr_150.toml \
 # the frame dispatch's registered counts against release 1.3.1's, and a bad copy that must fail
 step frame-dispatch-proof make --no-print-directory frame-dispatch-proof
 
+# every engine run at three and four contexts, with the shadow and prefetch probes
+step engine-contexts make --no-print-directory ctr_engine-contexts
+
 # synthesis and placement of the engine
 step ctr_engine-flow make --no-print-directory ci-engine
 
