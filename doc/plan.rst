@@ -862,12 +862,12 @@ Counted at the ports, C is the last edge at or before the fall if the fall
 comes at most 1.0 ns after it, the next edge if the fall comes more than
 4.6 ns after the last one, and either edge in between. On the layout, by
 static timing with the flop's setup and hold, the first stage surely takes a
-fall that comes up to 3.67 ns after an edge at that edge and surely misses
-one that comes 4.30 ns or more after it at the slow corner, and 1.52 ns and
-1.77 ns at the fast corner, because the clock reaches the stage (4.51 ns at
+fall that comes up to 3.59 ns after an edge at that edge and surely misses
+one that comes 4.21 ns or more after it at the slow corner, and 1.48 ns and
+1.72 ns at the fast corner, because the clock reaches the stage (4.43 ns at
 the slow corner) later than the reset does (0.48 ns). The gate-level
 simulation, whose flops sample at the clock edge itself, falls inside the
-same bounds (run record R9). ``make davos_ctr-cfg-reset-reach`` fails if a
+same bounds (release record R10). ``make davos_ctr-cfg-reset-reach`` fails if a
 corner's window leaves them. The release is
 taken by the same stage with the same window, and the output rises at the
 edge after the one that takes the rise.

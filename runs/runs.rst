@@ -408,6 +408,16 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only
      - 459,437 / 509,465 (placed, sign-off)
+   * - R10 (release 1.7)
+     - both
+     - 922d909 (layout inputs of 3aab090)
+     - clean-checkout make signoff SIGNOFF_RECORD=1 in one run: engine PASS at both grades, top OPEN on the density windows at both, also with the kit's extra rules; top --release fails on them alone; every own check passed
+     - +0.762 / +0.968 at 137.5 MHz, +0.187 / +0.362 at 150 MHz
+     - 0
+     - +0.056 / +0.054
+     - 0
+     - density windows across the notch only
+     - 459,437 / 516,505 (placed, sign-off)
    * - R9 trial tops (dev build)
      - davos_ctr
      - e451318 and its flow changes

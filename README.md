@@ -14,63 +14,69 @@ Engines 0 and 1 sit in the west arm, 2 and 3 in the south arm, around the channe
 
 ## Status
 
-Release 1.6 is commit 6fb489e, a new layout of both levels. A context that follows itself at the full input
-rate now gets 12 idle cycles a switch, a burst at the timing loop's clamp can no longer overflow the symbol
-buffer, a `reg_rst_n` pulse in a BIST drain ends the run, every top spare group has all five types, and two
-checks of the project's own time the `rst_n` release skew between the top and the engines and the test-mode
-reset bypass. `ctr_engine` is SIGNOFF PASS at both grades. The top is SIGNOFF OPEN at both grades on the notch's
-density windows alone, so it is not signed off. Figures: the clean-checkout `make signoff SIGNOFF_RECORD=1` of
-release record R9, which ran in three parts on the release's build inputs (R9 says how). ECO 1's scripts
-(`eco/eco1`) run at 384e583 and ECO 2's (`eco/`, `signoff/davos_ctr_eco2*.toml`) at c7648f7, outside the
-build and CI. Open, with its figure from R9 and the record that holds its cause:
+Release 1.7 is commit 922d909, a new layout of the top on release 1.6's engine, whose layout is rebuilt
+unchanged. The TAP now reads the BIST fail flags from a copy that only a completed run changes, so an `rst_n` fall
+before a capture can no longer turn a failed run into a pass. The engine bench now catches the pilot-estimate
+mutant and runs at three and four contexts, and a new own check on the top tests the `RUNBIST` result across
+`rst_n` and the ends of a run at its last March element. `ctr_engine` is SIGNOFF PASS at both grades. The top is
+SIGNOFF OPEN at both grades on the notch's density windows alone, so it is not signed off; the kit's extra rules
+add no marker. Figures: the single clean-checkout `make signoff SIGNOFF_RECORD=1` of release record R10. ECO 1's
+scripts (`eco/eco1`) run at 384e583 and ECO 2's (`eco/`, `signoff/davos_ctr_eco2*.toml`) at c7648f7, outside the
+build and CI. Open, with its figure from R10 and the record that holds its cause:
 
-- Density windows across the notch, judged with the notch empty: at least 33.54% Activ and 31.76% metal inside, limit 25% (`tool:` rows; integration notes, Fill and density).
-- F1: the RUNBIST result can read as passing for two `tck` edges after an `rst_n` fall, against the interface's `rst_n` row; F2: read data against the acknowledge at an `rst_n` fall, not settled (run record H1).
-- G7: prefetch reads untested below three contexts (design review, engine's clock gating).
-- B1 and B2 are stated in the documents and not tested in the bench (design review, Review of release 1.6).
+- Density windows across the notch, judged with the notch empty: at least 33.54% Activ and 31.76% metal inside, limit 25% (`tool:` rows, tried again with signoff 1.6d; integration notes, Fill and density).
+- The top's `--release` run fails on those rows alone (release record R10).
+- F2: read data against the acknowledge at an `rst_n` fall, not settled (run record H1).
+- B2 is a rule for the tester, stated in the integration notes and timed by `make davos_ctr-reset-bypass`, and not simulated (design review, Review of release 1.6).
 - Four-state test forces x on `frm_ready`'s flop, since the RTL masks x at handshake inputs (run record G3).
-- Surviving mutants: four top (86.7% caught), three engine (90%), the same as release records R4 and R7.
-- Cells over the estimate: 25,817 and 15,421 synthesized against 18,000 and 13,000; the top's spares are 2.5% of its placed cells (87 groups of eight, for the reach), against about 1%.
-- Not run on this release: `--release` and the kit's extra DRC rules on the top (release record R9).
+- Surviving mutants: four top (86.7% caught), two engine (93.3%) and three engine control mutants (85%), none of which a port sequence reaches within the interface (release records R4, R7, R10).
+- Cells over the estimate: 25,817 and 15,405 synthesized against 18,000 and 13,000; the top's spares are 2.50% of its placed cells (87 groups of eight, for the reach), against about 1%.
 
-Every figure below is from release record R9, on the layouts of release commit 6fb489e; a blank cell at 150 MHz means the same layout gives the same figure.
+Every figure below is from release record R10, on the layouts of release commit 922d909; a blank cell at 150 MHz means the same layout gives the same figure.
 
 | Target | Limit or goal | engine 137.5 | engine 150 | top 137.5 | top 150 |
 |---|---|---|---|---|---|
 | sign-off verdict | PASS | PASS | PASS | OPEN (drc) | OPEN (drc) |
 | core period (ns) | 7.2727, goal 6.6667 | 7.2727 | 6.6667 | 7.2727 | 6.6667 |
-| setup, slow (ns) | ≥ 0 | +0.762 | +0.187 | +0.805 | +0.199 |
-| hold, every corner (ns) | ≥ 0 | +0.056 | | +0.053 | |
-| flat timing, setup / fast hold (ns, own) | ≥ 0 | n/a | n/a | +0.805 / +0.058 | +0.199 / +0.058 |
-| peak power, typical (mW) | goal 37.3 / 173.0 | 31.92 | 34.82 | 157.6 | 171.8 |
+| setup, slow (ns) | ≥ 0 | +0.762 | +0.187 | +0.968 | +0.362 |
+| hold, every corner (ns) | ≥ 0 | +0.056 | | +0.054 | |
+| flat timing, setup / fast hold (ns, own) | ≥ 0 | n/a | n/a | +0.878 / +0.051 | +0.272 / +0.051 |
+| peak power, typical (mW) | goal 37.3 / 173.0 | 31.92 | 34.82 | 157.2 | 171.3 |
 | peak symbol rate (Msym/s) | 61 / 244, at 150 MHz 66.55 / 266.2 | 62.85 | 68.56 | 251.64 | 274.52 |
 | idle cycles at a switch, also a context following itself | ≤ 16 | 12 | 12 | 12 | 12 |
 | symbols a burst, reserved | every burst fits | 62 to 67, 67 | | | |
-| static drop (%) | 0.3 / 1.3 | 0.097 | 0.106 | 0.554 | 0.604 |
-| drop of both levels at 1.25 × power, (engine + top) × 1.25 (%) | 2 | | | 0.81 | 0.89 |
-| clock-tree slew (ns, own) | 0.4, target 0.36 | 0.215 | | 0.259 | |
-| engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.056 / -0.026 to +0.029; 0.069 / +0.054 to +0.123 | |
-| configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 4.6 ns; clear within a cycle | | | slow 3.67 to 4.30 ns, fast 1.52 to 1.77 ns; setup +0.745, hold +0.208 ns | setup +0.139 ns |
-| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 358 steps a corner follow the rule; C the edge before for a fall up to 4,394 ps (slow), 1,795 ps (fast) | |
-| `rst_n` release, engines within two edges of the top (own) | margin ≥ 0 | | | +10.31 ns slow, +12.92 ns fast | +9.10 ns, +11.70 ns |
-| test-mode reset bypass, every clear pin (own) | within 40 ns (50 ns `trst_n`) | | | 5,733 pins, +30.99 ns | |
-| DRC, kit deck | no marker | clean | clean | six window rules across the notch | the same |
+| static drop (%) | 0.3 / 1.3 | 0.097 | 0.106 | 0.498 | 0.543 |
+| drop of both levels at 1.25 × power, (engine + top) × 1.25 (%) | 2 | | | 0.74 | 0.81 |
+| clock-tree slew (ns, own) | 0.4, target 0.36 | 0.215 | | 0.314 | |
+| engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.019 / -0.022 to -0.002; 0.058 / +0.061 to +0.118 | |
+| configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 4.6 ns; clear within a cycle | | | slow 3.59 to 4.21 ns, fast 1.48 to 1.72 ns; setup +1.077, hold +0.277 ns | setup +0.471 ns |
+| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 358 steps a corner follow the rule; C the edge before for a fall up to 4,296 ps (slow), 1,746 ps (fast) | |
+| `rst_n` release, engines within two edges of the top (own) | margin ≥ 0 | | | +10.70 ns slow, +13.03 ns fast | +9.49 ns, +11.82 ns |
+| test-mode reset bypass, every clear pin (own) | within 40 ns (50 ns `trst_n`) | | | 5,733 pins, +31.63 ns | |
+| DRC, kit deck | no marker | clean | clean | six window rules across the notch, also with the extra rules | the same |
 | 28 windows across the outline (own) | 25% to 65% / 75% | none cross | | Activ ≥ 33.54%, Metal2 ≥ 31.76% | |
 | LVS, routing, antenna | clean | clean | clean | clean | clean |
 | strict antenna, ratio 220 (own) | no marker | not run | | 0 markers | |
 | bench runs, RTL and both netlists | all pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | lines, branches covered | ≥ 90% | 98.15%, 97.90% | | 97.54%, 95.86% | |
-| mutants caught, all, control | 85%, 70% | 90%, 85% | | 86.7%, 100% | |
+| mutants caught, all, control | 85%, 70% | 93.3%, 85% | | 86.7%, 100% | |
 | die area | engine ≤ 1,600,000 µm² | 1,599,488 µm² | | 16.19 mm² box, 9.10 mm² (L) | |
 | engine utilization, specification's count (tool's) | 52% ± 1 point | 52.81% (51.19%) | | n/a | |
-| cells at synthesis | estimate 18,000 / 13,000 | 25,817 | | 15,421 | |
-| placed cells (decap, spares) | about 85,000 in all | 33,825 | | 27,546 (162,846 in all) | |
-| spares, all five types in every group | about 1% of instances, reach 100 µm | 568 (1.7%) | | 696 (2.5%), 95.5 µm | |
+| cells at synthesis | estimate 18,000 / 13,000 | 25,817 | | 15,405 | |
+| placed cells (decap, spares) | about 85,000 in all | 33,825 | | 27,818 (163,118 in all) | |
+| spares, all five types in every group | about 1% of instances, reach 100 µm | 568 (1.7%) | | 696 (2.50%), 93.7 µm | |
 | scan flush (own) | pass | 4 chains | | 20 chains | |
+| `RUNBIST` result across an `rst_n` fall, and runs ended at the last March element (own) | 0 or the whole result; done = 1 after the last element | n/a | | 13 whole, 7 cleared, no false pass; RTL and both netlists | |
+| every engine run at `CONTEXTS` = 3 and 4 (own) | all pass | 12 of 12 at each | | n/a | |
 | four-state reset check (own) | pass | pass | | pass | |
 
 ### Closed
 
+- F1: a capture after an `rst_n` fall reads done = 0 or the whole result of the last completed run, never a pass for a failed run (`make davos_ctr-bist-result`, which fails on a copy with the old result path; release record R10).
+- B1: an exit, `reg_rst_n` or `trst_n` as the last March element ends leaves done = 1 with the run's result, and an exit inside it done = 0 (the same check).
+- G7: every engine run at three and four contexts, with each prefetched word and each swap checked (`make ctr_engine-contexts`; design review, engine's clock gating).
+- The pilot-estimate mutant, caught by the `pilot_rounding` cases in the engine's `faint` run (release record R10).
+- The kit's extra DRC rules on the top add no marker (release record R10).
 - A context that follows itself at the full input rate: 12 idle cycles a switch, 62.86 Msym/s an engine (`throughput` inside the `start` run; release record R9).
 - Bursts at the timing loop's clamp: up to 67 symbols, all reserved, none lost (`symbol_limit` inside `message_order`; R9).
 - W5: a `reg_rst_n` pulse in a BIST drain ends the run (`bist_reset`; R9).
@@ -96,6 +102,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy and the klayout modul
 
 Only `SIGNOFF PASS` signs a level off, and `signoff/pending` lists every unmet check with its cause.
 
-Releases 1.5 (529319e), 1.4 (76e2b5e), 1.3.1 (53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are rebuilt by
-`make signoff` in a fresh clone of the commit with an empty build folder, then `make handoff` (release records
-R8, R7, R6, R5, R4).
+Releases 1.6 (6fb489e), 1.5 (529319e), 1.4 (76e2b5e), 1.3.1 (53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are
+rebuilt by `make signoff` in a fresh clone of the commit with an empty build folder, then `make handoff` (release
+records R9, R8, R7, R6, R5, R4). `scripts/signoff_excerpts.sh` writes `runs/signoff_excerpts.txt` from such a run's
+logs.
