@@ -29,7 +29,7 @@ build and CI. Open, with its figure from R10 and the record that holds its cause
 - F2: read data against the acknowledge at an `rst_n` fall, not settled (run record H1).
 - B2 is a rule for the tester, stated in the integration notes and timed by `make davos_ctr-reset-bypass`, and not simulated (design review, Review of release 1.6).
 - Four-state test forces x on `frm_ready`'s flop, since the RTL masks x at handshake inputs (run record G3).
-- Surviving mutants: four top (86.7% caught), two engine (93.3%) and three engine control mutants (85%), none of which a port sequence reaches within the interface (release records R4, R7, R10).
+- Surviving mutants: four top (86.7% caught), two engine (93.3%) and three engine control mutants (85%), none of which changes an output for inputs that the interface allows (release records R4, R7, R10).
 - Cells over the estimate: 25,817 and 15,405 synthesized against 18,000 and 13,000; the top's spares are 2.50% of its placed cells (87 groups of eight, for the reach), against about 1%.
 
 Every figure below is from release record R10, on the layouts of release commit 922d909; a blank cell at 150 MHz means the same layout gives the same figure.
