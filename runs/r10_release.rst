@@ -44,7 +44,7 @@ skew at both grades and its test, the reset bypass and its test, the ``RUNBIST``
 both routed netlists and its test, and the gate-level sweep. The sweep mixes no snapshot in 358 steps at each
 corner and grade, and takes the fall at the edge before it up to 4,296 ps (slow) and 1,746 ps (fast).
 ``make handoff`` wrote 29 files with the manifest at 922d909, the commit that records the figures. CI
-(``.ci/run`` on a fresh clone of 3aab090 with an empty HOME) passed 23 of 23 in 1,542 s, and again at 3a5b384 (1,463 s), whose CI inputs differ only in the recorded figures.
+(``.ci/run`` on a fresh clone of 3aab090 with an empty HOME) passed 23 of 23 in 1,542 s, and again at 3a5b384 (1,463 s), whose changes since are records, documents and the pending rows' wording.
 ``runs/signoff_excerpts.txt`` holds the report lines of these runs.
 
 Faults and changes
