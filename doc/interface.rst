@@ -530,9 +530,10 @@ reset.
        rise at the third or fourth rising edge of ``clk`` after ``rst_n``
        rises, and a transfer in the first cycle in which they are 1 is
        taken. ``rst_n`` clears the done bit and the fail flags in
-       ``BIST_STATUS`` at once. A ``RUNBIST`` capture three ``tck`` periods
-       or more after the fall reads 0, and an earlier one reads either 0 or
-       the whole result of the last completed run. The configuration
+       ``BIST_STATUS`` at once. A ``RUNBIST`` capture at the fourth rising
+       edge of ``tck`` after the fall or later reads 0, and an earlier one
+       reads either 0 or the whole result of the last completed run. Edges
+       count, not time: while ``tck`` is stopped none comes. The configuration
        registers keep their values.
    * - ``reg_rst_n``
      - Clears the register port and the configuration registers, so every
