@@ -795,7 +795,13 @@ on the clock (see `Configuration reset`_). The TAP is the exception. Its
 flops reset straight from ``trst_n``, because a release synchronizer would
 make the TAP miss its first ``tck`` edges, and ``tms`` must be 1 while
 ``trst_n`` rises. No port accepts a transfer while the logic behind it is in
-reset.
+reset. The register file's completion flop (``access_done``) has no reset, so
+it changes only at ``clk`` edges, and the register port's read data and
+acknowledge, which load from it at the same edge, agree even when ``rst_n``
+falls at that edge. ``rst_n`` clears the access that it follows, so it is 0
+from the second edge of the reset on, and the acknowledge stays 0 until the
+reset ends. ``make davos_ctr-read-cone`` checks both netlists for a flop with
+an asynchronous clear or set in the read data's cone.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

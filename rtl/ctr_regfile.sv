@@ -188,11 +188,12 @@ module ctr_regfile
   );
 
   // read data, one cycle after the access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      access_done <= 1'b0;
-    else
-      access_done <= access_valid;
+  // The completion has no reset, so it changes only at clk edges: the register port's read data and its
+  // acknowledge, which both load from it, then always agree, even when rst_n falls at that edge. rst_n clears
+  // access_valid, so the completion is 0 from the second edge of the reset on, and the acknowledge, which rst_n
+  // clears, stays 0 until the reset ends.
+  always_ff @(posedge clk) begin
+    access_done <= access_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -133,6 +133,11 @@ step fourstate make --no-print-directory fourstate
 step bist-result make --no-print-directory davos_ctr-bist-result-rtl
 step bist-result-check make --no-print-directory davos_ctr-bist-result-test
 
+# the register port's read-data cone on the synthesized top, and a netlist whose completion flop rst_n clears,
+# which must fail
+step read-cone make --no-print-directory davos_ctr-read-cone-synth
+step read-cone-check make --no-print-directory davos_ctr-read-cone-test
+
 # scan flush of the engine's final netlist, built for the top's views above, and of a copy with two links
 # exchanged, which must fail
 step scan-flush-engine bash tools/scanflush.sh --work build/ci/scan engine swapped

@@ -103,6 +103,8 @@ step reset-bypass make davos_ctr-reset-bypass
 step reset-bypass-test make davos_ctr-reset-bypass-test
 step bist-result make davos_ctr-bist-result
 step bist-result-test make davos_ctr-bist-result-test
+step read-cone make davos_ctr-read-cone
+step read-cone-test make davos_ctr-read-cone-test
 
 # gate-level sweep of the reg_rst_n fall at both grades and corners, judged by the rule from edge C
 step reset-sdf make reset-sdf
