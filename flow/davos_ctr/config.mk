@@ -87,6 +87,11 @@ export TOP_CLOCK_GRT_EDITS ?= 0
 # OpenROAD, for the trim's extraction (tools/tools.mk)
 export TOP_EXTRACT_EXE
 export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
+# The tree's common delay line is trimmed until the top's mean lies this far (ns) above the latest engine pin plus
+# its insertion, bypassing only buffers whose nets span under TOP_CHAIN_SHORT um (post_cts.tcl). Release 1.7's
+# layout had 0.57 ns there.
+export TOP_CHAIN_MARGIN ?= 0.5
+export TOP_CHAIN_SHORT ?= 40
 export TOP_TRUNK_STEP ?= 400
 export TOP_TRUNK_SPAN ?= 600
 export TOP_TRUNK_SPAN_BUFFER ?= sg13g2_buf_16

@@ -138,6 +138,132 @@ foreach engine {u_engine0 u_engine1 u_engine2 u_engine3} {
 
 # pad each pin to the target, on placement estimates
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
+
+# Common delay line
+# The tree builder balanced the top's registers against the engines' pins, each with the longest insertion of its
+# view, and so ran the whole tree through a line of single buffers: in one layout 33 of them fed all 4,696 top
+# sinks, 13 of them on short nets, and put the top's mean register arrival at 6.6 ns, where the engines, now on
+# their trunks, need only 4.4 ns. That common delay moves no register against another, but it moved the configuration reset's first
+# stage to 5.2 to 6.0 ns after the port's edge, against the 1.0 to 4.6 ns that the interface gives, and sign-off's
+# 5% derates, which no common-path credit returns on port paths, took 0.34 ns from the inputs at 150 MHz (release
+# record R11). Buffers of that line are bypassed until the top's mean lies TOP_CHAIN_MARGIN above the latest engine
+# pin plus its insertion, so that every engine still takes delay buffers. A buffer qualifies only where its input
+# and output nets each span under TOP_CHAIN_SHORT um and it drives a single buffer, so no long-wire repeater goes.
+proc net_span {net} {
+  set box ""
+  foreach iterm [$net getITerms] {
+    set b [$iterm getBBox]
+    if {$box eq ""} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] [expr {max($x1, [$b xMax])}] \
+        [expr {max($y1, [$b yMax])}]]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  expr {($x1 - $x0 + $y1 - $y0) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  return [lindex $loads 0]
+}
+
+# the buffers from the tree's root down to its first branch
+proc common_line {port_net} {
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match *_clock_trunk* $name] && ![string match *_clock_delay* $name] &&
+        [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      if {$root ne ""} {
+        error "post_cts.tcl: the clock port's net feeds two tree roots, [$root getName] and $name"
+      }
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "post_cts.tcl: no tree root on the clock port's net"
+  }
+  set line {}
+  set inst $root
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend line $inst
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} break
+    set load [single_load [$out getNet]]
+    if {$load eq "" || [$load getMTerm] eq "NULL" || [[$load getMTerm] getName] ne "A"} break
+    set inst [$load getInst]
+  }
+  return $line
+}
+
+# bypass one buffer: its load goes over to its input net
+proc bypass_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set driver [$inst findITerm X]
+  foreach iterm [$out_net getITerms] {
+    if {$iterm eq $driver} continue
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $in_net
+    $load setDoNotTouch $kept
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+set figures [top_clock_figures placement slow]
+top_clock_report "placement before the line is trimmed, slow" $figures
+set latest [tcl::mathfunc::max {*}[dict values [dict get $figures pin]]]
+set floor [expr {$latest + [dict get $figures insertion] + $::env(TOP_CHAIN_MARGIN)}]
+set excess [expr {[dict get $figures top] - $floor}]
+set line [common_line $port_net]
+set candidates {}
+foreach inst [lrange $line 1 end] {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  if {[net_span $in_net] < $::env(TOP_CHAIN_SHORT) && [net_span $out_net] < $::env(TOP_CHAIN_SHORT)} {
+    lappend candidates [$inst getName]
+  }
+}
+puts [format "post_cts.tcl: the tree runs through %d common buffers, %d of them on short nets; top mean %.3f ns, floor %.3f ns" \
+  [llength $line] [llength $candidates] [dict get $figures top] $floor]
+set mean_before [top_mean_arrival]
+set removed 0
+foreach name $candidates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set input_arrival [get_property [get_pins $name/A] arrival_max_rise]
+  set output_arrival [get_property [get_pins $name/X] arrival_max_rise]
+  # the buffer's own delay and its net's, as the next one's input sees them
+  set gain [expr {$output_arrival - $input_arrival}]
+  if {[expr {$mean_before - [top_mean_arrival] + $gain}] > $excess} break
+  bypass_buffer $inst
+  incr removed
+  estimate_parasitics -placement
+}
+if {$removed > 0} {
+  detailed_placement
+}
+puts [format "post_cts.tcl: %d buffers of the common line bypassed, top mean %.3f to %.3f ns on this session's estimate" \
+  $removed $mean_before [top_mean_arrival]]
+
 top_clock_balance placement
 
 # Port registers near the mean
