@@ -91,6 +91,9 @@ export TOP_ENGINE_CLOCK_BUFFER ?= sg13g2_buf_8
 # its insertion, bypassing only buffers whose nets span under TOP_CHAIN_SHORT um (post_cts.tcl). Release 1.7's
 # layout had 0.57 ns there.
 export TOP_CHAIN_MARGIN ?= 0.5
+# Tree buffers whose loads read over this slew (ns, slow corner, placement estimates) are strengthened after the
+# long-wire repair (post_cts.tcl): the estimate read 0.333 ns where extraction read 0.504 ns, limit 0.4 ns.
+export TOP_CLOCK_NET_SLEW ?= 0.3
 export TOP_CHAIN_SHORT ?= 40
 export TOP_TRUNK_STEP ?= 400
 export TOP_TRUNK_SPAN ?= 600

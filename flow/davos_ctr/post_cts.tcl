@@ -4,6 +4,47 @@
 # upper levels, which cross the die, at up to 0.96 ns at the slow corner against the 0.4 ns clock-path limit.
 repair_clock_nets -max_wire_length $::env(TOP_CLOCK_WIRE)
 
+# Strengthen the tree's buffers whose nets still read a slow slew. The repair left an sg13g2_buf_4 on a net of
+# 250 fF at the root of the tree, whose far pin read 0.333 ns on placement estimates and 0.504 ns once extracted,
+# against the 0.4 ns clock-path limit (make davos_ctr-clock-slew, release record R11). A buffer of the top's tree
+# whose loads read over TOP_CLOCK_NET_SLEW ns at the slow corner on placement estimates takes the next stronger
+# tree buffer, until they read under it or it is an sg13g2_buf_16.
+proc clock_net_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/X]] -filter "direction == input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+set stronger [dict create sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+estimate_parasitics -placement
+set strengthened 0
+foreach inst [get_cells -quiet {clkbuf_* wire*}] {
+  if {[get_pins -quiet [get_full_name $inst]/X] eq ""} continue
+  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  set db_net [[$db_inst findITerm X] getNet]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} continue
+  set before [clock_net_slew $inst]
+  set slew $before
+  set from [[$db_inst getMaster] getName]
+  while {$slew > $::env(TOP_CLOCK_NET_SLEW) && [dict exists $stronger [[$db_inst getMaster] getName]]} {
+    $db_inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$db_inst getMaster] getName]]]
+    estimate_parasitics -placement
+    set slew [clock_net_slew $inst]
+  }
+  if {[[$db_inst getMaster] getName] ne $from} {
+    incr strengthened
+    puts [format "post_cts.tcl: %s from %s to %s, slew at its loads %.3f to %.3f ns" [get_full_name $inst] $from \
+      [[$db_inst getMaster] getName] $before $slew]
+  }
+}
+puts "post_cts.tcl: $strengthened tree buffers strengthened for slew"
+
 # Engine clock trunk
 # The tree builder balances each engine's pin by the longest insertion in its Liberty view, through the
 # long-wire buffers of the tree, and left the pins 0.5 to 1.4 ns apart and up to 1 ns off the top's registers
