@@ -418,6 +418,26 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - density windows across the notch only
      - 459,437 / 516,505 (placed, sign-off)
+   * - R11 (release 1.8)
+     - both
+     - cc8eb8e (layout inputs of bb68e3b; engine of 3b97658)
+     - clean-checkout make signoff SIGNOFF_RECORD=1 of 3b97658 for the engine (PASS at both grades) and make signoff SIGNOFF_FROM=top SIGNOFF_RECORD=1 of bb68e3b for the top: OPEN on the density windows at both; own checks in lanes, all passed
+     - +0.762 / +0.915 at 137.5 MHz, +0.187 / +0.309 at 150 MHz
+     - 0
+     - +0.056 / +0.044
+     - 0
+     - density windows across the notch only
+     - 459,437 / 505,436 (placed, sign-off)
+   * - R11 trial tops (dev build and first release run)
+     - davos_ctr
+     - 171692c, 3b97658
+     - layout of the F2 change as built: top mean 6.6 ns, configuration reset's first stage 5.20 to 6.01 ns (make davos_ctr-cfg-reset-reach failed), 150 MHz setup +0.026 ns; with the common line trimmed (3b97658): +0.857 / +0.251 ns, then make davos_ctr-clock-slew failed at 0.504 ns on wire8716/A in the first release run, which was stopped
+     - +0.026 to +0.251 at 150 MHz
+     - 0
+     - +0.050 to +0.057
+     - 0
+     - six window rules, also with the extra rules (3b97658)
+     - 506,976 (3b97658, sign-off)
    * - R9 trial tops (dev build)
      - davos_ctr
      - e451318 and its flow changes
