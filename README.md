@@ -106,7 +106,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`, and Python 3 with NumPy and the klayout modul
 
 Only `SIGNOFF PASS` signs a level off, and `signoff/pending` lists every unmet check with its cause.
 
-Releases 1.6 (6fb489e), 1.5 (529319e), 1.4 (76e2b5e), 1.3.1 (53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are
+Releases 1.7 (922d909), 1.6 (6fb489e), 1.5 (529319e), 1.4 (76e2b5e), 1.3.1 (53054f1), 1.3 (2a3caf7) and 1.2 (4ceaa09) are
 rebuilt by `make signoff` in a fresh clone of the commit with an empty build folder, then `make handoff` (release
-records R9, R8, R7, R6, R5, R4). `scripts/signoff_excerpts.sh` writes `runs/signoff_excerpts.txt` from such a run's
+records R10, R9, R8, R7, R6, R5, R4). `scripts/signoff_excerpts.sh` writes `runs/signoff_excerpts.txt` from such a run's
 logs.
