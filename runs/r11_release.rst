@@ -21,7 +21,8 @@ How the release run went
 - bb68e3b changes only the top's flow (``post_cts.tcl``, ``config.mk``). ``make signoff SIGNOFF_FROM=top
   SIGNOFF_RECORD=1`` then ran in a fresh clone of bb68e3b, on the engine build and sign-off of the first run
   copied into its empty build folder. It rebuilt the top (the same netlist as the development build) and signed
-  it off at both grades. The own checks ran as make signoff's targets, in lanes side by side rather than one
+  it off at both grades. Beside it the kit's extra rules ran again on this layout (5,352 s), and flagged the same
+  six window rules and nothing else. The own checks ran as make signoff's targets, in lanes side by side rather than one
   after another, to save time: the read-data cone, the ``RUNBIST`` result check, four-state, the scan flush,
   the census, the strict antenna check and the density check while the sign-off runs went, and the rest after
   them.
