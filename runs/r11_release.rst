@@ -26,6 +26,9 @@ How the release run went
   after another, to save time: the read-data cone, the ``RUNBIST`` result check, four-state, the scan flush,
   the census, the strict antenna check and the density check while the sign-off runs went, and the rest after
   them.
+- ``runs/signoff_excerpts.txt`` holds the report lines of the second run, its own-check lanes (their logs joined
+  to make signoff's) and the extra rules' run. Its make signoff steps end at the clock tree, where the run was
+  stopped for the lanes; the two top sign-off steps count as failed because their verdict is OPEN.
 - CI (``.ci/run`` on a fresh clone with an empty HOME) passed 25 of 25 at 3b97658 (1,586 s) and at bb68e3b
   (1,684 s).
 
@@ -60,7 +63,9 @@ the routed netlist) and its test, the ``RUNBIST`` result check on the RTL and bo
 results, 7 cleared, no false pass; the last-element ends as in R10) and its test, four-state, the scan flush of 20
 chains, the density over the outline (Activ at least 33.54%, Metal3 at least 31.75%), the strict antenna check
 (0 markers), the census (15,439 cells at synthesis, 27,442 placed without fillers, 696 spares, 2.54%, reach 95.1
-um). The gate-level sweep of the ``reg_rst_n`` fall was running when this record was first written; its result is added below when it ends.
+um), and the gate-level sweep of the ``reg_rst_n`` fall (1,827 s), which mixes no snapshot in 358 steps at each
+corner and grade and takes the fall at the edge before it up to 4,056 ps (slow) and 1,729 ps (fast), inside the
+interface's 1.0 to 4.6 ns.
 
 Faults and changes
 ------------------

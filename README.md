@@ -50,7 +50,7 @@ Every figure below is from release record R11, on the layouts of release commit 
 | clock-tree slew (ns, own) | 0.4, target 0.36 | 0.215 | | 0.371 (over the target) | |
 | engine clock pins, spread / offset, slow; fast (ns, own) | 0.2 / 0.25 | | | 0.072 / -0.029 to +0.043; 0.101 / -0.015 to +0.086 | |
 | configuration reset, first stage and clear's reach (own) | edge C within 1.0 to 4.6 ns; clear within a cycle | | | slow 3.36 to 4.01 ns, fast 1.45 to 1.72 ns; setup +1.001, hold +0.312 ns | setup +0.395 ns |
-| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | running when this was written (R11); R10's layout: none mixed, 358 steps a corner | |
+| `reg_rst_n` fall swept at gate level with SDF (own) | no mixed read, the rule from C | | | none mixed, 358 steps a corner follow the rule; C the edge before for a fall up to 4,056 ps (slow), 1,729 ps (fast) | |
 | `rst_n` release, engines within two edges of the top (own) | margin ≥ 0 | | | +10.47 ns slow, +12.88 ns fast | +9.25 ns, +11.67 ns |
 | test-mode reset bypass, every clear pin (own) | within 40 ns (50 ns `trst_n`) | | | 5,732 pins, +30.94 ns | |
 | DRC, kit deck | no marker | clean | clean | six window rules across the notch, also with the extra rules | the same |
