@@ -19,8 +19,8 @@ register file's completion flop has no reset, so the register port's read data a
 at one edge, agree at an `rst_n` fall (F2), and a new own check walks the read data's cone. The top's flow now
 trims the clock tree's common delay line once the engines are on their trunks and strengthens tree buffers whose
 nets read a slow slew. `ctr_engine` is SIGNOFF PASS at both grades. The top is SIGNOFF OPEN at both grades on the
-notch's density windows alone, so it is not signed off. Figures: release record R11 (the engine's sign-off of its
-first run, and `make signoff SIGNOFF_FROM=top SIGNOFF_RECORD=1` of bb68e3b for the top). ECO 1's scripts
+notch's density windows alone, so it is not signed off. Figures: release record R11 (the engine's from `make signoff SIGNOFF_RECORD=1` of 3b97658,
+the top's from `make signoff SIGNOFF_FROM=top SIGNOFF_RECORD=1` of bb68e3b). ECO 1's scripts
 (`eco/eco1`) run at 384e583 and ECO 2's (`eco/`, `signoff/davos_ctr_eco2*.toml`) at c7648f7, outside the build and
 CI. Open, with its figure from R11 and the record that holds its cause:
 
