@@ -259,7 +259,9 @@ Fill and density
 
 The block's GDS holds its own metal fill on Metal1 to TopMetal2 and Activ
 and GatPoly fill beside the cells, and the engines' GDS hold theirs. The
-chip must not fill over the block. Both GDS carry their die outline on
+block's Activ and GatPoly fill keeps 1.1 um from each engine's outline, and
+its wires over an engine keep 3 um from the engine's TopMetal1 and TopMetal2
+fill. The chip must not fill over the block. Both GDS carry their die outline on
 prBoundary (189/0) in their top cell, the L for ``davos_ctr`` and the
 rectangle for ``ctr_engine``, so the kit's density deck takes the outline,
 9,100,801.77 um2 for the block, as the area of the design.

@@ -1209,8 +1209,13 @@ The engine's own supply stays at TopMetal1 and below, as its sign-off limits
 require, and its TopMetal2 density leaves no room for wider channels.
 The engine's abstract holds every shape that it draws on TopMetal1 and
 TopMetal2 and obstructs only those shapes, so the top's router sees the
-corridor and the channels as free. For the Activ density the engine adds
-Activ fill shapes beside its cells (30,753 um2).
+corridor and the channels as free. Each fill piece is obstructed grown by
+1.4 um on TopMetal1 and 1 um on TopMetal2: the router keeps 1.64 um and 2 um
+from an obstruction, and the kit asks 3 um between fill and other metal on
+those layers (TM1Fil.c, TM2Fil.c). For the Activ density the engine adds
+Activ fill shapes beside its cells (30,753 um2), 1.1 um or more inside its
+edge. The top's own Activ and GatPoly fill keeps 1.1 um from each engine's
+outline, not only from its cells, whose rows start further in.
 
 Power grid
 ~~~~~~~~~~

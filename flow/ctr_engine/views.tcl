@@ -26,8 +26,9 @@ write_timing_model -library_name ctr_engine_$corner $views/ctr_engine_$corner.li
 puts "Views: ctr_engine_$corner.lib and ctr_engine_$corner.spef"
 
 # Obstruct only the engine's own shapes on TopMetal1 (straps and fill) and TopMetal2 (fill), so the top can
-# route over the rest of both layers. Fill on TopMetal2 needs 3 um from other metal (TM2Fil.c), 1 um more
-# than the router keeps from an obstruction, so those obstructions are the fill grown by 1 um.
+# route over the rest of both layers. Fill on either layer needs 3 um from other metal on it (TM1Fil.c,
+# TM2Fil.c), more than the router keeps from an obstruction (1.64 um on TopMetal1, 2 um on TopMetal2), so
+# those obstructions are the fill grown by 1.4 um on TopMetal1 and 1 um on TopMetal2.
 proc rect_line {box dbu {grow 0.0}} {
     set corners [list [expr {[$box xMin] / double($dbu) - $grow}] [expr {[$box yMin] / double($dbu) - $grow}] \
         [expr {[$box xMax] / double($dbu) + $grow}] [expr {[$box yMax] / double($dbu) + $grow}]]
@@ -53,7 +54,7 @@ proc write_engine_lef {lef} {
         if {$layer eq "TopMetal2"} {
             dict lappend shapes $layer [rect_line [$fill getRect] $dbu 1.0]
         } elseif {$layer eq "TopMetal1"} {
-            dict lappend shapes $layer [rect_line [$fill getRect] $dbu]
+            dict lappend shapes $layer [rect_line [$fill getRect] $dbu 1.4]
         }
     }
     set in [open $lef.full]

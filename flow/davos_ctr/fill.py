@@ -35,20 +35,31 @@ def report(text):
     print(f"Fill: {text}", flush=True)
 
 
-# extent of each instance on the device layers, engines included, so that no fill lies over a cell
+# Extent of each instance on the device layers, so that no fill lies over a cell. A partition's extent is its
+# whole outline (prBoundary, which its GDS draws): it brings Activ fill of its own up to 1.1 um inside its edge,
+# and its rows start further in, so the top's tiles keep the clearance from the edge, not from its cells.
+PARTITIONS = ["ctr_engine"]
 layers = [index for index in (layout.find_layer(*pair) for pair in DEVICE_LAYERS) if index is not None]
 extents = {}
 outlines = db.Region()
+partitions = 0
 for inst in top.each_inst():
     if inst.cell_index not in extents:
         box = db.Box()
-        for index in layers:
-            box += inst.cell.bbox_per_layer(index)
+        if inst.cell.name in PARTITIONS:
+            box = inst.cell.bbox()
+        else:
+            for index in layers:
+                box += inst.cell.bbox_per_layer(index)
         extents[inst.cell_index] = box
+    if inst.cell.name in PARTITIONS:
+        partitions += inst.size()
     if not extents[inst.cell_index].empty():
         outlines.insert(inst.cplx_trans * extents[inst.cell_index])
 outlines.merge()
-report(f"{outlines.count()} cell outlines")
+if partitions == 0:
+    sys.exit(f"Fill: FAIL, no instance of {', '.join(PARTITIONS)} in {top_name}")
+report(f"{outlines.count()} cell outlines, {partitions} of them partitions")
 
 # free area: the die polygon, less the outlines, each with the clearance
 points = [db.Point(um(x), um(y)) for x, y in zip(die_points[0::2], die_points[1::2])]
