@@ -148,6 +148,10 @@ step antenna-check make --no-print-directory davos_ctr-antenna-test
 # the density check across the die outline on fill that reaches the notch edge and on fill that stops short
 step density-check make --no-print-directory davos_ctr-density-test
 
+# the kit's decks on cuts where a top meets its partition: a case that keeps its distances, and cases whose fill
+# and wire come too close or whose fill lies inside the partition, which must fail
+step cut-drc-check make --no-print-directory davos_ctr-cut-drc-test
+
 # the project's own checks on their bad inputs: clock-tree slew, the clock trim's judge, cell census and hand-off views
 step clock-slew-check make --no-print-directory clock-slew-test
 step clock-trim-check make --no-print-directory davos_ctr-clock-judge-test

@@ -94,6 +94,8 @@ step scan-flush make davos_ctr-scan-flush
 step four-state make davos_ctr-fourstate
 step top-density make davos_ctr-density
 step top-antenna make davos_ctr-antenna
+step cut-drc make davos_ctr-cut-drc
+step cut-drc-test make davos_ctr-cut-drc-test
 step cfg-reset-reach-137 make davos_ctr-cfg-reset-reach
 step cfg-reset-reach-150 make davos_ctr-cfg-reset-reach-150
 step reset-skew-137 make davos_ctr-reset-skew
