@@ -39,7 +39,7 @@ grep -aE '^[0-9]+ passed, [0-9]+ failed' "$main_log"
 # the own checks' result lines
 echo
 echo "---- own checks"
-grep -aE '^(target:|CLOCK_SLEW: [a-z_]+, mode|CLOCK_SLEW: clk|FLAT: mode|FLAT: .*setup|CFG_RESET: (slow|fast|PASS|FAIL)|RESET_SKEW: [A-Za-z_0-9]+: |RESET_SKEW: the late|RESET_BYPASS: [A-Za-z_0-9]+: all|RESET_BYPASS: 2 ns|RESET_SDF: grade[0-9]+ [a-z]+ period|DENSITY: .*windows across|ANTENNA: [0-9]+ markers|flush: [0-9]+ chains|altered copy|fourstate: (PASS|FAIL)|bist-result: (PASS|FAIL|the copy)|read-data cone: (PASS|FAIL|the case))' \
+grep -aE '^(target:|CLOCK_SLEW: [a-z_]+, mode|CLOCK_SLEW: clk|FLAT: mode|FLAT: .*setup|CFG_RESET: (slow|fast|PASS|FAIL)|RESET_SKEW: [A-Za-z_0-9]+: |RESET_SKEW: the late|RESET_BYPASS: [A-Za-z_0-9]+: all|RESET_BYPASS: 2 ns|RESET_SDF: grade[0-9]+ [a-z]+ period|DENSITY: .*windows across|ANTENNA: [0-9]+ markers|flush: [0-9]+ chains|altered copy|fourstate: (PASS|FAIL)|bist-result: (PASS|FAIL|the copy)|read-data cone: (PASS|FAIL|the case)|CUT DRC: (PASS|FAIL)|cut DRC: the)' \
     "$main_log" | cut -c1-220
 
 # runs beside it
