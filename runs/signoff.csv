@@ -31,34 +31,34 @@ ctr_engine-150,timed_endpoints,28404
 ctr_engine-150,wire_length_um,1.35361e+06
 davos_ctr,bench_switch_idle_cycles,12
 davos_ctr,bench_symbol_rate_msps,251.64
-davos_ctr,cell_area_um2,505436
+davos_ctr,cell_area_um2,497813
 davos_ctr,core_area_um2,1.03442e+07
 davos_ctr,die_area_um2,1.61909e+07
 davos_ctr,excepted_endpoints,812
 davos_ctr,exceptions,22
-davos_ctr,hold_slack_ns,0.043612
+davos_ctr,hold_slack_ns,0.026753
 davos_ctr,max_delays_ns,97.2727
 davos_ctr,period_ns,7.2727
-davos_ctr,power_mw,156.041
-davos_ctr,setup_slack_ns,0.915064
+davos_ctr,power_mw,153.769
+davos_ctr,setup_slack_ns,0.951987
 davos_ctr,synth_cells,15439
 davos_ctr,timed_endpoints,33327
-davos_ctr,wire_length_um,2.19136e+06
+davos_ctr,wire_length_um,2.19767e+06
 davos_ctr-150,bench_switch_idle_cycles,12
 davos_ctr-150,bench_symbol_rate_msps,274.52
-davos_ctr-150,cell_area_um2,505436
+davos_ctr-150,cell_area_um2,497813
 davos_ctr-150,core_area_um2,1.03442e+07
 davos_ctr-150,die_area_um2,1.61909e+07
 davos_ctr-150,excepted_endpoints,812
 davos_ctr-150,exceptions,22
-davos_ctr-150,hold_slack_ns,0.043612
+davos_ctr-150,hold_slack_ns,0.026753
 davos_ctr-150,max_delays_ns,96.6667
 davos_ctr-150,period_ns,6.6667
-davos_ctr-150,power_mw,170.1
-davos_ctr-150,setup_slack_ns,0.309064
+davos_ctr-150,power_mw,167.623
+davos_ctr-150,setup_slack_ns,0.345987
 davos_ctr-150,synth_cells,15439
 davos_ctr-150,timed_endpoints,33327
-davos_ctr-150,wire_length_um,2.19136e+06
+davos_ctr-150,wire_length_um,2.19767e+06
 davos_ctr-eco2,bench_switch_idle_cycles,12
 davos_ctr-eco2,bench_symbol_rate_msps,251.62
 davos_ctr-eco2,cell_area_um2,489008
