@@ -221,11 +221,15 @@ Second review
      - serious
      - A TopMetal1 corridor through the engine is kept free of straps and
        fill, density is met outside it, and every TopMetal1 shape is in the
-       abstract.
+       abstract, each fill piece grown by 1.4 um, so that the top's wires
+       keep the 3 um that the kit asks from fill (TM1Fil.c).
      - floorplan check in CI (corridor free of straps), the engine's DRC
        with its fill (density rules included), the routed top and LVS and
        DRC of the merged top GDS (T5), where only the density rules measured
-       over the L's bounding box fail.
+       over the L's bounding box fail, and the kit's main and maximal decks
+       on cuts of the merged GDS across the engines' edges and over the
+       engines (``make davos_ctr-cut-drc``), which flag nothing (release
+       record R12).
    * - S6
      - After BIST the context served last keeps its old live or shadow
        state while the top clears its counts, so its frame positions are

@@ -868,12 +868,12 @@ Counted at the ports, C is the last edge at or before the fall if the fall
 comes at most 1.0 ns after it, the next edge if the fall comes more than
 4.6 ns after the last one, and either edge in between. On the layout, by
 static timing with the flop's setup and hold, the first stage surely takes a
-fall that comes up to 3.36 ns after an edge at that edge and surely misses
-one that comes 4.01 ns or more after it at the slow corner, and 1.45 ns and
-1.72 ns at the fast corner, because the clock reaches the stage (4.46 ns at
-the slow corner) later than the reset does (0.69 to 0.76 ns). The gate-level
+fall that comes up to 3.38 ns after an edge at that edge and surely misses
+one that comes 4.04 ns or more after it at the slow corner, and 1.41 ns and
+1.68 ns at the fast corner, because the clock reaches the stage (4.50 ns at
+the slow corner) later than the reset does (0.70 to 0.77 ns). The gate-level
 simulation, whose flops sample at the clock edge itself, falls inside the
-same bounds (release record R11). ``make davos_ctr-cfg-reset-reach`` fails if a
+same bounds (release record R12). ``make davos_ctr-cfg-reset-reach`` fails if a
 corner's window leaves them. The top's flow trims the clock tree's common
 delay line once the engines are on their own trunks (``post_cts.tcl``), which
 keeps the stage's clock, and so this window, inside the bounds. The release is

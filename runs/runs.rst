@@ -438,6 +438,16 @@ clocks. Area is the standard-cell area without the macros.
      - 0
      - six window rules, also with the extra rules (3b97658)
      - 506,976 (3b97658, sign-off)
+   * - R12 (release 1.9)
+     - both
+     - de9a4fc (layout inputs of 9442a8e)
+     - clean-checkout make signoff SIGNOFF_RECORD=1 of 9442a8e: engine PASS at both grades (figures unchanged), top OPEN on the density windows at both, also with the kit's extra rules; kit's main and maximal decks on cuts where the top meets the engines: none (release 1.8's layout: 3,091 markers of AFil.a1, AFil.b, GFil.j, TM1Fil.c); own checks in lanes, all passed
+     - +0.762 / +0.952 at 137.5 MHz, +0.187 / +0.346 at 150 MHz
+     - 0
+     - +0.056 / +0.027
+     - 0
+     - density windows across the notch only
+     - 459,437 / 497,813 (placed, sign-off)
    * - R9 trial tops (dev build)
      - davos_ctr
      - e451318 and its flow changes
