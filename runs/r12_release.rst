@@ -93,6 +93,13 @@ which kept the router's 1.64 um from the engine's TopMetal1 fill, under the kit'
     (none)
     CUT DRC: PASS, no marker in 40 runs
 
+What the check leaves out: the kit's memories are emptied in the cuts (they draw nothing above Metal4, so the
+top's wires over an engine meet none of their shapes, and the engine's sign-off takes them as the kit's black
+boxes); markers within 5 um of a cut's edge are not counted, which every point of an engine clears in one cut or
+more, but which leaves the last 5 um at each band's ends, outside the engines, to the top's own sign-off (main
+deck) and the extra rules' run (maximal deck); the notch's and the die's edges are not cut, since no other level
+meets the block there.
+
 The top's fill now covers 804,249 um2 of free area against 956,469 um2 before, and the density over the 28
 windows across the outline is still at least 33.54% Activ and 31.76% metal (Metal2).
 
