@@ -26,7 +26,9 @@ How the release run went
   recorded figures and the excerpt script), wrote 29 files and a manifest at de9a4fc; the four sign-off runs' inputs
   match the hand-off's sources.
 - ``runs/signoff_excerpts.txt`` holds the report lines of the release run, its own-check lanes (their logs joined
-  to make signoff's) and the extra rules' run. Its make signoff steps end at the first clock-slew step, where the
+  to make signoff's) and the extra rules' run. It was written once the clone had moved to de9a4fc for the
+  hand-off, so its header names that commit, whose build inputs are those of 9442a8e; it quotes the ``lock`` lines
+  with the clone's path to the lock folder left out. Its make signoff steps end at the first clock-slew step, where the
   run was stopped for the lanes; the two top sign-off steps count as failed because their verdict is OPEN.
 
 Results

@@ -22,7 +22,8 @@ HEADER
 quote_run() {
     echo
     echo "---- sign-off run $1"
-    grep -aE '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:)' "$2" || true
+    # a run outside the folder that holds the lock names that folder's path: quote it as the lock folder
+    grep -aE '^(PASS|FAIL|OPEN|N/A|SIGNOFF|figures:)' "$2" | sed -E 's#there is no \.\./[A-Za-z0-9_.-]+/lock#the lock folder was not beside the checkout#' || true
     grep -aE '^        fail' "$2" | cut -c1-200 || true
 }
 
